@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who were given only the
+requirements and the plan, and who worked concrete cases through it. Rows 1 to
+14 are their findings. Rows 15 to 18 are a second set of cases that came from a
+later reading. Each fix is part of the specification, and testbench runs are
+named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - \#
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The direction-table index took the history in L1, so the four
+       predictions still in flight were missing from it, and one path trained
+       different counters depending on gaps in fetch.
+     - high
+     - Ten address bits select the row early. The 4 newest history bits select
+       the counter pair at L5, after every earlier prediction has shifted in.
+     - ``+test=direction``: correlated branches in consecutive blocks, with
+       and without fetch gaps, against the model
+   * - 2
+     - A block that missed again before its first allocation was written got a
+       second allocation, in another way or over the first write.
+     - high
+     - The top keeps the last 8 allocations and sends a repeat to the first
+       way. Every update is a tag-checked read-modify-write, and two hits
+       resolve to the lowest way.
+     - ``+test=races``: a miss, its redirect lookup and two allocations of one
+       block inside the window
+   * - 3
+     - A slot update merged into a row that an allocation had meanwhile given
+       to another block, so the new block predicted the old block's branch.
+     - medium
+     - The merge compares the row's tag and drops a slot update on a mismatch,
+       which is counted.
+     - ``+test=races``: an allocation and a slot update to one row in queue
+       order
+   * - 4
+     - Checkpoints came from a table of 32 that was reused after 32
+       predictions, so a late branch restored a wrong-path history. A block
+       with two predicted conditionals could not be repaired, because the
+       redirect did not say which one failed.
+     - high
+     - The 4-bit checkpoint leaves with every prediction and comes back with
+       the redirect, together with the prior and taken facts.
+     - ``+test=redirects``: redirects more than 64 predictions late, and a
+       redirect on slot 1 after a not-taken slot 0
+   * - 5
+     - The way's free-entry count came back registered, so the top sent a
+       second update into a one-entry buffer before the count fell, and the
+       update was lost.
+     - medium
+     - Credit counters in the top fall on each send and rise on the way's
+       release (completed by row 15).
+     - ``+test=buffer``: an assertion that no buffer receives an update
+       without a free entry, under full-buffer stress
+   * - 6
+     - ``holdoff_req`` was a registered level with a round trip of about four
+       cycles. Holding ``fetch_ready`` low while it was high cost four bubbles
+       for each one needed, and a one-shot answer could leave an entry in a
+       loop's bank for good.
+     - high
+     - A one-cycle pulse per free cycle needed, answered by one bubble, and no
+       new pulse until the bubble has reached L3. The wait limit is two round
+       trips (8 cycles).
+     - ``+test=workload`` (hold-off figure) and ``+test=buffer``: a one-block
+       loop that must drain every entry
+   * - 7
+     - The ready outputs came from synchronous-reset flops, so a transfer was
+       accepted on the edge where reset took effect and then lost.
+     - medium
+     - Synchronizers assert asynchronously, and each ready output is gated
+       combinationally by its domain's synchronizer output under its own
+       maximum delay.
+     - ``+test=reset_core`` and ``+test=reset_axi``: each reset alone in
+       mid-traffic, and an access in the first cycle after it ends
+   * - 8
+     - The squash window of a redirect was undefined. Read one way it squashed
+       its own lookup, read the other it needed a 150 ps path from the west
+       pins to the east pins.
+     - medium
+     - The redirect is a live lookup. It squashes the lookups accepted in the
+       four cycles before it, leaves the prediction on the pins, and its own
+       L5 reads the repaired history.
+     - ``+test=redirects``: back-to-back redirects with lookups in every stage
+   * - 9
+     - Upright SRAMs in one row pushed about 1,000 bank nets over the SRAMs on
+       M6, the only east-west layer that they leave free, and global routing
+       would overflow.
+     - high
+     - The partition is tall (about 88 x 175 um), with two SRAM columns
+       facing one central logic channel, so no net crosses an SRAM. The top
+       is a row of partitions around the direction-table column, with a south
+       strip for its logic.
+     - placement and global-route congestion run of the partition, with its
+       layout picture
+   * - 10
+     - ``PUB_ENTRIES`` was chosen by cell count alone, although the 3%
+       hold-off limit is the binding target, and the rule could add entries
+       only to reach a size.
+     - medium
+     - The value is the one nearest 19,000 cells among those whose workload
+       run keeps the hold-off rate at or below 3%, and both figures are
+       reported.
+     - ``+test=workload`` at each candidate value, and the first synthesis
+   * - 11
+     - The direction table's 4-entry buffer filled in about 6% of cycles at 0.4
+       updates a cycle, so it set the hold-off rate instead of
+       ``PUB_ENTRIES``.
+     - medium
+     - Only weak-bias conditionals train the table, unchanged writes are
+       dropped, and the buffer has 8 entries. The queue head waits while it
+       has no credit.
+     - ``+test=workload`` with the direction buffer's occupancy reported, and
+       ``+test=direction``
+   * - 12
+     - Age bits were written only on allocation and hit, so dead entries
+       stayed young and the oldest entry could not be told.
+     - medium
+     - Age bits hold an epoch stamp, and the epoch advances after every 64
+       allocations.
+     - ``+test=victim``: a phase change from one working set to another
+   * - 13
+     - The entry came to 126 bits, not 127, and had no valid bit, although
+       victim choice reads one.
+     - low
+     - An entry valid bit was added (bit 126).
+     - ``+test=victim`` (invalid entries are chosen first) and the entry table
+       of the specification, which the RTL package follows
+   * - 14
+     - The partition's ``test_mode`` input was read by nothing, which the
+       sign-off structure check fails.
+     - low
+     - ``test_mode`` was removed from the partition's ports.
+     - the structure check of the partition's sign-off run
+   * - 15
+     - Merged updates and frees in one cycle lost credits until the update
+       port hung. Each send cost a credit, but the way pulsed once per freed
+       entry, so a merge returned nothing and two frees in one cycle returned
+       one.
+     - high
+     - Every update sent returns one credit, merged and dropped ones included,
+       and ``wu_release`` counts all the releases of a cycle. The
+       direction-table buffer follows the same rule.
+     - ``+test=buffer``: merges and same-cycle frees under full-buffer stress,
+       with the credit assertion, and ``+test=random``
+   * - 16
+     - The recent-allocation list could keep a block out for good. After an
+       invalidation, or when block B evicted A from the row of the recorded
+       way, A's repeat allocation became a slot update and was dropped on
+       every miss.
+     - medium
+     - A repeat stays an allocation with only its way changed. Records expire
+       after 64 cycles, and an invalidation clears the list.
+     - ``+test=races``: an invalidation followed by a recorded block's
+       allocation, and B evicting A in the recorded way before A returns
+   * - 17
+     - Lookups behind a taken prediction put wrong-path bits into the history,
+       because fall-through blocks accepted after the taken block reach L5
+       before the target.
+     - high
+     - The fetch unit follows every taken prediction with a redirect carrying
+       that prediction's checkpoint and slot facts.
+     - ``+test=redirects``: taken predictions with fall-through lookups in
+       flight, and ``+test=direction``
+   * - 18
+     - The prediction port lacked slot facts that the update and the redirect
+       must return: which slot, whether its bias was weak, and whether a
+       predicted not-taken conditional came before it.
+     - high
+     - The valid, offset, conditional and weak flags of both slots leave with
+       every prediction. The update returns ``upd_slot`` and ``upd_weak``,
+       and the redirect's prior and cond flags are formed from them.
+     - ``+test=direction``: weak-bias training through ``upd_slot`` and
+       ``upd_weak``, and ``+test=redirects``: prior and cond from the slot
+       facts

@@ -1,0 +1,707 @@
+Prespa-BTB specification
+========================
+
+Prespa-BTB is the branch target buffer of the server core. It takes one fetch
+address a cycle on its west edge, looks it up in a four-way skewed-associative
+buffer and in a correlating direction table, and returns the prediction on its
+east edge five cycles later. The branch unit trains both tables through the
+update port on the south edge, where software also reaches the control
+registers over AXI4-Lite. We build it on ASAP7 without the SLVT implant, for
+800 MHz (1.25 ns) at SS, 0.63 V and 100 C, with hold also checked at FF.
+
+The ports, the registers and the outcomes seen at them are specified in the
+interface note.
+
+Levels and sizes
+----------------
+
+The design has two levels. Each way of the buffer is one partition,
+``btb_way``, hardened once and placed four times as ``u_way0`` to ``u_way3``.
+Its way number comes in on the tied input ``way_id``, so the four copies share
+one netlist and one layout. The top, ``btb_top``, holds the fetch stage, the
+way select, the direction table, the global history and its repair, the update
+queue, victim choice and the control registers.
+
+=========  ===========  ======  ========================  ================
+level      module       copies  SRAMs                     cells (estimate)
+=========  ===========  ======  ========================  ================
+partition  ``btb_way``  4       4 x ``fakeram_256x128``   19,000 each
+top        ``btb_top``  1       4 x ``fakeram_256x64``    14,000
+block                           20 (16 + 4)               90,000
+=========  ===========  ======  ========================  ================
+
+The cell counts are planning estimates until the first synthesis. The tables
+and buffers are sized as follows.
+
+===========================  ===========================================  ==========
+store                        organization                                 size
+===========================  ===========================================  ==========
+way                          4 banks of 256 rows of 128 bits              1,024 entries
+all four ways                4,096 entries of 2 slots, 32-byte blocks     512 Kbit
+direction table              4 banks of 256 rows of 64 bits               32,768 counters
+pending-update buffer        ``PUB_ENTRIES`` entries in each way          12 (8 to 14)
+direction-table buffer       ``DIR_BUF_ENTRIES`` entries                  8
+update queue                 ``UPDQ_ENTRIES`` entries                     4
+recent-allocation table      ``RECENT_ALLOCS`` records                    8
+===========================  ===========================================  ==========
+
+Lookup pipeline
+---------------
+
+A lookup accepted in cycle t is registered at the top in L1, crosses to the
+partitions, reads one bank in each way and comes back to the top, where the
+prediction is registered at the end of L5 and drives the east pins in cycle
+t+5. The latency is five cycles and the fetch pipeline allows six, so one
+stage is held in reserve. It may be spent only before the trial netlist is
+accepted (see Timing budgets), because it moves the prediction to t+6 and so
+changes the interface.
+
+=====  =================  =========  ==================================================
+stage  registered at end  level      work in the cycle
+=====  =================  =========  ==================================================
+L1     t                  top        west pins to the fetch register, input buffers only
+L2     t+1                partition  route to the four partitions, lookup register at
+                                     the partition pins. The top forms the
+                                     direction-table row address.
+L3     t+2                partition  way hash, bank decode, SRAM address and enable.
+                                     Compare of the index with each pending-buffer
+                                     entry, match vector registered. The top addresses
+                                     the direction-table SRAM.
+L4     t+3                partition  SRAM read (its output is the data register), bank
+                                     mux, forwarding select, 20-bit tag compare, slot
+                                     ordering, partition output register. The top
+                                     registers the direction-table row.
+L5     t+4                top        four return buses to the way select, counter pair
+                                     select by the history, direction combine, target
+                                     assembly, history shift, victim choice, prediction
+                                     register
+pins   t+5                top        the prediction register drives the east pins
+=====  =================  =========  ==================================================
+
+The forwarding select is taken from the match vector registered in L3, so only
+a 2:1 select sits behind the SRAM output in L4. Each way returns its candidate
+entry's valid and age bits and both slots, ordered by offset relative to the
+fetch offset, on a return bus of 109 bits (the ``ret_*`` ports). The top picks
+the lowest-numbered hitting way.
+
+The top carries a copy of each lookup through L1 to L5: a valid bit, the
+fetch offset, ``fetch_addr[47:45]``, the direction-table row and the next
+block address ``B + 1``. The increment is done in L2 to L4, so L5 only selects
+the target.
+
+Entry format
+------------
+
+An entry is one 128-bit SRAM row and covers one 32-byte fetch block. The
+layout is the one in the RTL package ``btb_pkg``.
+
+========  ======  ==============================================================
+bits      width   field
+========  ======  ==============================================================
+127       1       spare, written as zero and not covered by parity
+126       1       entry valid
+125:106   20      partial tag
+105:104   2       age stamp (an epoch value)
+103:102   2       parity, bit 102 over valid, tag and age, bit 103 over both slots
+101:51    51      slot 1
+50:0      51      slot 0
+========  ======  ==============================================================
+
+A slot has the following fields, numbered from the slot's low bit (0 for slot 0,
+51 for slot 1).
+
+========  ======  ==============================================================
+bits      width   field
+========  ======  ==============================================================
+50        1       slot valid
+49:47     3       offset of the branch in the block (address bits 4:2)
+46:45     2       type: 0 conditional, 1 jump, 2 call, 3 return
+44:43     2       bias counter
+42:0      43      target address bits 44:2
+========  ======  ==============================================================
+
+Parity is even over each group and its parity bit, so each parity bit is the
+XOR of the bits it covers. It is recomputed on each write. A row whose parity
+fails is treated as an invalid entry. It never hits, it is the first choice of
+victim, and it is counted in ``PARITY_ERRORS`` when the lookup's prediction is
+valid. The all-zero row that the sweeps write is an invalid entry with good
+parity.
+
+Index and tag
+^^^^^^^^^^^^^
+
+Let B be the fetch block, ``fetch_addr[47:5]``, and let rot(x, n) rotate a
+10-bit value x left by n bits. With ``L = B[9:0]``, ``M = B[19:10]`` and
+``H = B[29:20]``, the 10-bit index of each way is:
+
+=====  ==============================================
+way    index
+=====  ==============================================
+0      L ^ rot(M, 1) ^ rot(H, 2)
+1      L ^ rot(M, 4) ^ rot(H, 9)
+2      L ^ rot(M, 7) ^ rot(H, 6)
+3      L ^ M ^ rot(H, 3)
+=====  ==============================================
+
+Index bits 1:0 select the bank and bits 9:2 the row in it. Consecutive blocks
+therefore fall in different banks, which keeps free bank cycles spread over the
+banks when fetch runs straight.
+
+The tag is the same in all four ways:
+``tag = B[19:0] ^ B[39:20] ^ {17'b0, B[42:40]}``. Address bits above B[29]
+enter only the tag. Two blocks that agree in index and tag alias, which we
+accept for a partial tag.
+
+Update path
+-----------
+
+Update queue
+^^^^^^^^^^^^
+
+Updates from the branch unit enter a 4-entry queue in the top. ``upd_ready``
+is low while the queue is full, and during a core reset, the sweep and an
+invalidation. An update accepted while ``CTRL.update_en`` is clear does not
+enter the queue. Only its effect on the two tables is lost, and the counters,
+the epoch, the selector and the recent-allocation table treat it like any
+other accepted update.
+
+Everything about an update that depends on the order of updates is decided in
+its acceptance cycle, in acceptance order, and then travels with it through
+the queue:
+
+* the target way, which is ``upd_way`` for a slot update and, for an
+  allocation, ``upd_victim`` or the way of a matching recent allocation
+* the age stamp to be written
+* the epoch step and the policy selector's step
+* whether it also trains the direction table
+* the parity-inject flag, taken from ``CTRL.parity_inject``
+
+The testbench can then compute the stamps and ways from the stream of accepted
+updates without modelling credits or buffer occupancy.
+
+The head of the queue is sent when its way has a credit and, if it trains the
+direction table, when the direction-table buffer has one too. It is then sent
+to both in the same cycle. A slot update trains the direction table when it
+is a conditional with ``upd_weak`` set and ``CTRL.dir_en`` is set.
+
+Recent-allocation table
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A block that misses twice before its first allocation is written will be
+allocated twice, once for each miss. To keep it in one way, the top records
+the block address and the way of the last 8 accepted allocations. A record
+made in cycle u matches allocations accepted up to cycle u+64 and is void
+after that. An allocation whose block matches a live record goes to that
+record's way and stays an allocation. Only its way changes. Each accepted
+allocation, matched or not, writes a new record over the oldest one, so all
+live records of one block name the same way. ``CMD.invalidate`` clears the
+table.
+
+The way's merge rule then does the rest. If the first allocation has already
+been written, the repeat finds a valid entry of its tag and is applied as a
+slot update. If another block has taken the row meanwhile, the repeat replaces
+it like any allocation.
+
+Credits
+^^^^^^^
+
+The top keeps one credit counter for each way and one for the direction-table
+buffer. A way's counter starts at ``PUB_ENTRIES`` when its reset ends, falls
+by one for each update sent and rises by the count on ``wu_release``. The way
+returns one credit for each update it received, whatever became of it:
+
+* an update merged into an entry, or dropped on a tag mismatch as it merges,
+  returns its credit in that cycle
+* an update that took an entry returns its credit when the entry is freed
+
+``wu_release`` counts all the releases of one cycle. Up to six can come
+together (one freed entry in each bank, the incoming update and a follower
+merge, see below), so the port is three bits wide. The direction-table buffer
+returns credits by the same rule inside the top. A credit counter that is back
+at its full value shows an empty buffer, which the invalidation uses.
+
+Pending-update buffer
+^^^^^^^^^^^^^^^^^^^^^
+
+The SRAMs have one port and no write mask, so every update is a
+read-modify-write of a whole row. Each way holds ``PUB_ENTRIES`` entries, each
+with a 10-bit index, a 128-bit row and its state. The rules are:
+
+* An update whose index has no entry takes a free entry. Until the row
+  arrives, the entry holds the update itself in place of the row.
+* The entry takes its row from a lookup's read of the same row when one comes
+  by (the L3 match vector covers waiting entries too), else from a read of its
+  own in a free bank cycle. The update is then applied by the tag rule of the
+  interface note (Update port). A matching valid entry takes the slot change,
+  an allocation replaces a row of another tag, and a slot update to a row of
+  another tag is dropped and counted on ``wu_dropped``.
+* An update whose index matches an entry with a complete row merges into that
+  row at once, by the same rule.
+* An update whose index matches an entry that still waits for its row takes
+  an entry of its own as a follower. It issues no read and merges into the
+  first entry once that entry's row is complete. Followers of one index merge
+  in arrival order, one a cycle.
+* Each cycle, each bank that the lookup in L3 does not use serves the oldest
+  waiting operation for it, a read or a write.
+* An entry whose row changed is written back and freed when the write is done.
+  An entry whose row did not change is freed without a write. No entry is
+  freed while a follower waits on it.
+* An update that merges into an entry in the cycle of the entry's write
+  leaves the entry in place, and the entry is written again.
+* A lookup whose index matches an entry with a complete row takes that row in
+  L4 in place of the SRAM's.
+
+At most one entry of an index holds a row, so a lookup has only one to take.
+An entry is not written in the cycle in which the lookup reads its bank, so
+the lookup sees either the entry's row or an SRAM row that already holds it.
+
+``PUB_ENTRIES`` is the sizing parameter. After the first synthesis it is set,
+within 8 to 14, to the value that brings the partition nearest 19,000 cells
+among the values whose workload run keeps the hold-off rate at or below 3%.
+Both figures are reported for the chosen value.
+
+Hold-off
+^^^^^^^^
+
+A way sends a one-cycle ``holdoff_req`` pulse when its buffer is full, or when
+an entry other than a follower has been in the buffer for 8 cycles. The top
+answers each pulse with one cycle of ``fetch_ready`` low, and that bubble
+frees all banks of all ways when it reaches L3.
+
+=====  ==========================================================================
+cycle  event
+=====  ==========================================================================
+p      ``holdoff_req`` is high at the way's output register
+p+1    the top's input register holds it and ``fetch_ready`` is low, so no lookup
+       is accepted
+p+2    the bubble is in L2
+p+3    the bubble is in L3, and no lookup uses any bank of any way
+p+4    earliest cycle of the way's next pulse
+=====  ==========================================================================
+
+A way raises no pulse in p+1 to p+3, whatever the need, so its pulses are at
+least four cycles apart. Pulses that arrive from several ways, or from the
+direction-table buffer, in one cycle share one bubble, because the bubble
+frees all banks. Pulses in different cycles get one bubble each.
+
+The wait limit of 8 cycles is two round trips. It must be at least one round
+trip, or a way would ask again before its first bubble had reached it. The
+second round trip gives ordinary gaps in fetch a chance to serve the entry
+first, since any cycle without an accepted lookup frees all banks three cycles
+later.
+
+Visibility of updates
+^^^^^^^^^^^^^^^^^^^^^
+
+An update accepted in cycle u reaches a buffer entry no earlier than the edge
+that ends cycle u+3. The way's path has two boundary registers (the top's
+output and the partition's input), and the direction-table path keeps two
+register stages for the same reason. A lookup accepted in cycle u or earlier
+takes its forwarding row in its L4 cycle, u+3 at the latest, so it never sees
+the update.
+
+Every lookup accepted 256 cycles (``VISIBLE_WINDOW``) or more after u sees it.
+The window is bounded because the queue is short, because each way's buffer is
+small, and because the hold-off rules guarantee a free bank cycle every four
+cycles to a way that needs one. The worst case below takes ``PUB_ENTRIES`` at
+its largest value of 14, with all entries in the bank that the lookups use (a
+tight loop) and served only by bubbles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - cycles
+   * - queue: 3 updates ahead and this one, each waiting at most 8 cycles
+       for a freed entry and 2 more for the release to return
+     - 40
+   * - transfer to the way's buffer
+     - 3
+   * - buffer: 13 entries ahead and this one, a read and a write each, one
+       free cycle every 4 cycles after the 8-cycle limit, and the 3-cycle
+       round trip
+     - 123
+   * - worst case from acceptance to the SRAM write
+     - 166
+
+The window of 256 cycles leaves about 90 cycles of margin. Between acceptance
+and the end of the window either outcome is correct, and the testbench accepts
+both only there. A core reset loses updates in flight, and an invalidation
+erases them after they are applied. Both are outside this rule.
+
+Direction table
+---------------
+
+The direction table is the (M,2) correlation scheme of "Correlation-Based
+Branch Prediction" by Pan, So and Rahmeh (section 3), built as in its section
+4, with M = 4. Address bits select a row, and the M-bit global history selects
+the counters in it. Ten fetch-block bits (``B[9:0]``) select one 64-bit row,
+which holds 16 counter pairs, one pair for the two slots of a block, and the
+slot selects the counter in the pair. Row bits 1:0 pick the bank and bits 9:2
+the SRAM row, as in the ways. The row is read early, in L3 and L4. The 4
+newest history bits select the pair at L5, after all earlier predictions have
+shifted its bits in, so no prediction in flight is left out of the history.
+The counter numbering is in the interface note (Lookups).
+
+A conditional slot whose bias counter is strong (0 or 3) predicts by that
+counter. A weak one (1 or 2) takes the direction-table counter. Only such
+weak-bias conditionals train the table, which keeps its update rate to a
+fraction of the branch rate. The training update carries the direction-table
+index that its prediction used (``upd_dir_index``), so it writes the counter
+that predicted.
+
+The table's buffer has 8 entries and follows the way rules, with the 10-bit
+row as its index and no tag. Updates to one row merge, forwarding serves the
+lookups, and credits return by the rule above. A write that would leave the
+row unchanged is dropped, and its entry is freed at once. The buffer asks for
+free cycles by the hold-off rule of the ways, through a register like a way's
+output, so its round trip is the same. After a core reset the sweep writes
+every counter to 1 (rows of ``0x5555_5555_5555_5555``). An invalidation leaves
+the table as it is.
+
+Global history and checkpoints
+------------------------------
+
+The global history is a 4-bit register in the top, next to the L5 logic. At L5
+each valid prediction reads it, uses it to select the direction counter pair,
+sends it out as ``pred_ckpt`` and then shifts in the block's bits (none, one
+or two) at the end of the cycle. The shift rule is in the interface note
+(Global history).
+
+The checkpoint leaves with each valid prediction and travels with the block
+through the fetch and branch units. It comes back with a redirect on
+``fetch_redirect_ckpt``, together with ``fetch_redirect_prior`` (a predicted
+not-taken conditional precedes the resolved branch in its block),
+``fetch_redirect_cond`` (the resolved branch is a conditional) and
+``fetch_redirect_taken``. The repair logic sets the history from these in the
+redirect cycle. Because the checkpoint lives outside the block, none can be
+overwritten before its branch resolves, however late that is.
+
+Lookups accepted after a taken block are on the fall-through path, and they
+reach L5 before the target does. The fetch unit must therefore follow every
+taken prediction with a redirect to its target, carrying that prediction's
+``pred_ckpt``, its prior and cond facts (taken from ``pred_slot_valid``,
+``pred_slot_offset`` and ``pred_slot_cond``) and a taken direction. The repair
+then restores the history as the taken block left it and removes the bits of
+the wrong-path lookups.
+
+Redirects
+---------
+
+A redirect is a lookup accepted with ``fetch_redirect`` high, and it is itself
+a live lookup. In its acceptance cycle r it squashes the lookups accepted in
+r-4 to r-1, whose predictions are not yet on the pins. The prediction on the
+pins in cycle r stays, and the fetch unit ignores it.
+
+The squash is done in the top's own pipeline. At the end of cycle r the
+redirect clears the valid bits moving into the top's L2, L3 and L4 registers
+and into the prediction register, so a squashed lookup raises no
+``pred_valid``, shifts no history, moves no victim pointer and is counted
+nowhere. The clear comes straight from the west pins (``fetch_valid``,
+``fetch_ready`` and ``fetch_redirect``), also for the lookup in L5. That path
+is as long as the path from the pins to the fetch register, because the L5
+logic sits in the strip with the fetch stage. The partitions are not told.
+They finish the squashed lookups' reads, and the top ignores their return
+buses.
+
+The history repair is written at the end of cycle r and overrides the shift of
+the squashed lookup in L5. No squashed lookup shifts in r+1 to r+3, so the
+redirect reads the repaired history at its L5 in r+4. Back-to-back redirects
+each squash what came before them, an earlier redirect included.
+
+Victim choice and insertion policy
+----------------------------------
+
+Victim choice runs at L5 on the ``ret_entry_valid`` and ``ret_age`` bits of
+the four ways, with the epoch and a 2-bit rotating pointer held in the top.
+The first way in pointer order whose entry is invalid is taken, else the first
+with the largest age, where the age of an entry is its distance from the
+current epoch. The pointer moves after each valid prediction. The victim way
+leaves on ``pred_victim`` and comes back as ``upd_victim``.
+
+The age bits hold a 2-bit epoch stamp, written on allocation and on each slot
+update. The epoch advances after every 64 accepted allocations
+(``EPOCH_ALLOCS``), so entries that nobody writes grow old. The two insertion
+policies differ only in the stamp of a new entry. Policy A stamps the current
+epoch, and policy B stamps two epochs back, so that a new entry is evicted
+first unless it is used. 32 sampled sets for each policy, chosen by
+``B[9:0]``, always insert with their policy and move a 10-bit selector, which
+chooses the policy of the other sets. The exact set rule, the selector's steps
+and its reset value are in the interface note (Victim choice and insertion
+policy). Stamps and steps are decided when the update is accepted.
+
+Control registers
+-----------------
+
+The AXI4-Lite slave and ``CTRL`` run on ``axi_clk``. The statistics counters
+and the ``STATUS`` fields live in the ``clk`` domain. The register map is in
+the interface note (Control and status registers). ``CTRL`` holds the lookup,
+update and direction enables, the policy override and the parity inject.
+``CMD`` carries the invalidate and clear-counters commands, and seven 32-bit
+counters report lookups, hits, hold-off cycles, updates, allocations, dropped
+slot updates and parity errors.
+
+The two clocks are synchronous, so the ``clk`` logic reads ``CTRL`` directly
+and the slave reads the counters directly, and each such path is timed in one
+``clk`` period. A ``CMD`` write makes a pulse one ``axi_clk`` cycle long,
+which the ``clk`` side sees in two cycles. It acts on the first of them only.
+
+``STATUS.busy`` reads as 1 from the assertion of a core reset to the end of
+the sweep, and during an invalidation.
+
+Invalidation
+^^^^^^^^^^^^
+
+A ``CMD.invalidate`` write runs this sequence in the ``clk`` domain:
+
+#. Within 4 ``clk`` cycles of the write's acceptance, ``fetch_ready`` and
+   ``upd_ready`` fall and ``STATUS.busy`` rises.
+#. The top waits until the update queue is empty, all credit counters are back
+   at its full value and the last lookup accepted before the command has left
+   L4. Updates accepted before the command are applied, those of the direction
+   table included.
+#. The top sends ``inv_req`` to the four ways and clears the recent-allocation
+   table. Each way writes zero to the 256 rows of its four banks at once and
+   holds ``busy`` high while it does.
+#. When all four ways have dropped ``busy``, ``fetch_ready``, ``upd_ready`` and
+   ``STATUS.busy`` return in the same cycle.
+
+Predictions of lookups accepted before the command are delivered as usual. A
+second command during an invalidation is ignored. The direction table, the
+history, the epoch, the selector and the victim pointer keep their state.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+^^^^^^
+
+``clk`` is the core clock at 1.25 ns. ``axi_clk`` is ``clk`` divided by two
+outside the block and brought in on its own port, with rising edges aligned.
+Both trees are built to the same insertion delay, and all paths between them
+is timed as synchronous, in one ``clk`` period. The partitions see ``clk``
+only. In scan shift both clocks run at 10 ns.
+
+Resets
+^^^^^^
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
+Each passes through a two-flop synchronizer at the top that asserts
+asynchronously and releases on the second edge, and ``test_mode`` bypasses
+both. All other flops have a synchronous reset or none, because ASAP7's scan
+flops have no reset pin. The top registers its synchronized core reset once
+more before it drives each partition's ``rst_n``, which is a synchronous
+input.
+
+The ready outputs (``fetch_ready``, ``upd_ready`` and the AXI ``*ready``
+outputs) are gated combinationally by their domain's synchronizer output. No
+port then accepts a transfer on the edge where its reset takes effect, nor
+while the logic behind it is in reset. The path from each reset pin through
+its synchronizer's clear to those outputs has a maximum delay of its own (see
+Timing budgets).
+
+A reset of one domain alone leaves the other working:
+
+* A core reset loses the lookups and updates in flight and restarts the
+  sweep. The AXI slave keeps serving. Reads return the counters' reset values,
+  ``CTRL`` keeps its value, and a command written during the reset or the
+  sweep has no effect.
+* An AXI reset loses the transaction in flight and returns ``CTRL`` to its
+  reset value, which the ``clk`` logic sees at once. Lookups, updates and the
+  counters go on.
+
+After a core reset the sweep writes all rows of the 20 SRAMs in 256 cycles
+(``SWEEP_CYCLES``), the ways with zero and the direction table with counters
+of 1. ``fetch_ready`` and ``upd_ready`` stay low until the sweep ends and then
+rise together. A lookup accepted in the first cycle after that misses, with a
+history of zero. An update accepted in that cycle is applied. After an AXI
+reset the AXI ready outputs rise two ``axi_clk`` edges after ``axi_rst_n``,
+and the first transaction completes normally.
+
+Scan
+^^^^
+
+Every functional flop is a scan flop, apart from the four synchronizer flops,
+which stay out of the chains. The top has 8 chains on ``clk`` and one on
+``axi_clk``. Chain i on ``clk`` (i from 0 to 7) runs through the top's flops
+and then through chain i of ``u_way0``, ``u_way1``, ``u_way2`` and ``u_way3``
+in turn. Chain 8 holds the ``axi_clk`` flops. The partition declares
+``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en`` in its RTL, and the flow
+stitches its chains by location.
+
+Clock gating
+^^^^^^^^^^^^
+
+SRAMs, clock gates and synchronizers sit behind wrappers. A clock gate is an
+integrated cell with its test enable tied to ``scan_en``, so that gated flops
+shift. There is one gate on each pending-buffer entry of each way, each
+update-queue entry, each direction-table buffer entry and the control
+registers.
+
+Floorplan
+---------
+
+Partition
+^^^^^^^^^
+
+The partition is a rectangle of about 88 x 175 um (W x H). Its four SRAMs
+stand upright (84 um tall) in two columns of two. The west column is mirrored
+(MY) and the east column is placed R0, so each SRAM's pin edge faces a central
+channel of about 55 um that holds all the logic. No wire has to cross an SRAM.
+The bank mux, the tag compare and the output registers sit low in the channel,
+next to the read-data pins, which take the lower 37 um of each SRAM's edge,
+and next to the partition pins. The pins are on the south edge, across the
+channel's width, on the vertical layers M3 and M5. The partition routes on M1
+to M6.
+
+We count utilization over all instances, SRAMs included, as the placer reports
+it. The average cell area is our estimate until the first synthesis replaces
+it. Without the smallest (xp) cells, most gates take 0.05 to 0.15 um2 and a
+scan flop 0.36 um2. With about one cell in nine a flop, we take 0.14 um2 a
+cell.
+
+====================  ===========  ============================================
+quantity              value        basis
+====================  ===========  ============================================
+standard cells        2,660 um2    19,000 cells at 0.14 um2 (estimate)
+SRAMs                 5,618 um2    4 x 16.72 x 84 um
+core at 54%           15,330 um2   (2,660 + 5,618) / 0.54
+height                175 um       two SRAMs (168 um) and about 7 um of margin,
+                                   on the row grid (174.96 um)
+width                 88 um        15,330 / 175 = 87.6
+logic channel         54.6 um      88 - 2 x 16.72
+cell density          28%          standard cells over the channel
+====================  ===========  ============================================
+
+The low cell density in the channel is deliberate, because about 1,070 bank
+nets (268 signal pins on each SRAM) end there. The exact width follows from
+the first synthesis.
+
+Top
+^^^
+
+The top is about 420 x 210 um, twice as wide as it is tall. From west to east
+along the north side stand ``u_way0``, ``u_way1``, the direction-table column,
+``u_way2`` and ``u_way3``. The partitions are placed R0, so its pins face
+south. The plain channels between ``u_way0`` and ``u_way1`` and between
+``u_way2`` and ``u_way3`` are at most 12 um wide. The direction-table column
+holds the four 256x64 SRAMs (16.72 x 42 um) stacked, 168 um in all, with their
+pin edges facing the logic beside them.
+
+=========================  =========  ======================================
+quantity                   value      basis
+=========================  =========  ======================================
+partition widths           352 um     4 x 88
+direction-table column     40 um      16.72 um of SRAM and 23 um of logic
+plain channels             20 um      2 x 10 um, at most 12 um each
+gaps beside the column     8 um       2 x 4 um
+width                      420 um
+partition height           175 um
+south strip                30 um      routing of the east-west buses
+north margin               5 um
+height                     210 um     width / height = 2.0
+=========================  =========  ======================================
+
+A strip about 30 um tall along the south edge holds the rest of the top: the
+fetch stage, the L5 logic and way select, the update queue, the history,
+victim choice, the control registers and the clock root. They are gathered
+near the centre, so that no partition pin is more than about 170 um from them
+(the middle of ``u_way0``'s pins is 166 um from the centre). The partitions
+route on M1 to M6, so all east-west top routes run in the strip. At the
+busiest cross-section, beside the column, about 600 nets of two ways and the
+fetch address pass. The strip's M4 and M6 tracks (625 and 469 in 30 um) carry
+them at about 55%.
+
+The fetch pins sit at the south end of the west edge and the prediction pins
+at the south end of the east edge, both level with the strip, on the
+horizontal layers M4 and M6. The update, AXI4-Lite, clock, reset and scan pins
+sit in the middle of the south edge on M5 and M7. The top routes signals on M1
+to M7 and keeps M8 and M9 for power.
+
+Timing budgets
+--------------
+
+These are the specification's limits. Inside budgets are the period less the
+outside share and 40 ps of setup uncertainty. The partition's boundary is
+registered on both sides, so each partition budget holds one wire and its
+buffers.
+
+=============================================  ==============  ============  ===========
+path                                           outside         inside        clock
+=============================================  ==============  ============  ===========
+west pins to L1, and ``fetch_ready`` out       500 ps          710 ps        ``clk``
+L1 to the partition's lookup register          750 ps (top)    460 ps        ``clk``
+top update registers to the partition          750 ps (top)    460 ps        ``clk``
+partition output registers to the top          750 ps (top)    460 ps        ``clk``
+L5 to the east pins                            560 ps          650 ps        ``clk``
+update pins to the queue, ``upd_ready`` out    625 ps          585 ps        ``clk``
+AXI4-Lite ports                                1.25 ns         1.21 ns       ``axi_clk``
+every port in scan shift                       4 ns            5.96 ns       both
+=============================================  ==============  ============  ===========
+
+The L3 and L4 stages each have a whole cycle inside the partition. The SRAM
+view is typical only, so its arcs carry a 10% derate, which takes the
+clock-to-output from 0.218 to 0.240 ns and the setup from 0.050 to 0.055 ns.
+That leaves L4 about 0.9 ns for the bank mux, the forwarding select, the tag
+compare and the slot ordering. On-chip variation is 5% early and late on cells
+and nets. Setup uncertainty is 40 ps and hold uncertainty 10 ps in both modes.
+
+The asynchronous path from a reset pin through its synchronizer's clear to
+the ready outputs has a maximum delay equal to the inside budget of each
+output: 0.71 ns to ``fetch_ready``, 0.585 ns to ``upd_ready`` and 1.21 ns to
+the AXI ready outputs. A reset that falls at the start of a cycle then removes
+ready before that cycle's edge.
+
+The trial netlist is accepted when placed timing at the slow corner, with scan
+flops, clock gates, on-chip variation and uncertainty in, is within 5% of the
+period, a worst slack of -62 ps or better.
+
+Power grid and IR drop
+----------------------
+
+The partition has M1 and M2 rails, M5 and M6 straps and its supply pins on M6.
+The M5 straps cross the SRAMs and drop onto their M4 supply rails. The top
+adds M8 and M9 straps over the whole die, joined to the partitions' M6 pins
+and to the top's M5 and M6 straps, and is fed at modeled bump points on M9.
+
+The static drops of the two levels add, so the 3% budget is shared out: 1%
+inside the partition and 2% at the top. Power analysis counts 2.0 mW for each
+256x128 SRAM and 1.2 mW for each 256x64 SRAM, which is 8.0 mW of SRAM in each
+partition, 4.8 mW in the direction table and 36.8 mW for the block.
+
+Threshold voltages
+------------------
+
+A build step makes a copy of the kit without its SLVT cells, and each flow
+step reads only that copy. Synthesis maps with RVT and LVT cells. Flops, clock
+gates and clock buffers are RVT, and a recovery step after routing swaps LVT
+cells that have slack back to RVT. The Vt report of each level counts cells by
+flavour in the netlist, the DEF and the GDS, and requires no SLVT cell and at
+least 30% RVT among the standard cells.
+
+Sustained workload
+------------------
+
+The sustained workload is the one that the testbench run ``+test=workload``
+drives, and its definition is given there.
+
+Changes after review
+--------------------
+
+The design departs from the reviewed plan in these points:
+
+* The partition's ``lkp_flush`` input was dropped, because the top squashes
+  redirected lookups in its pipeline and ignores their return buses.
+* The way, age stamp, epoch step and selector step of an update are decided
+  when it is accepted, and no longer at the head of the queue.
+* The prediction port carries the valid, offset, conditional and weak flags of
+  both slots (``pred_slot_*``). The update returns ``upd_slot`` and
+  ``upd_weak``, and the redirect gained ``fetch_redirect_cond``.
+* ``wu_release`` is a count of all releases in a cycle, and each update sent
+  returns one credit, merged and dropped ones included. It was a pulse per
+  freed entry.
+* A repeated allocation found in the recent-allocation table stays an
+  allocation with only its way changed. It used to become a slot update.
+  Records expire after 64 cycles, and an invalidation clears them.
+* The partition has no ``test_mode`` input.
