@@ -152,8 +152,8 @@ indexes, one in each way, and from the direction-table row of B:
 Global history
 --------------
 
-The global history is four bits. ``pred_ckpt`` is its value before the
-block. After each valid prediction it shifts in, oldest first, one bit for
+The global history is four bits, with the newest in bit 0. ``pred_ckpt``
+is its value before the block. After each valid prediction it shifts in, oldest first, one bit for
 each active conditional slot up to and including the first taken slot: the
 predicted direction of that slot. A block thus adds zero, one or two bits.
 A miss adds none. The history is zero after a core reset.
@@ -201,7 +201,8 @@ Each way applies its updates to the row of B in the order of acceptance, as
 a read-modify-write of the whole entry:
 
 * An allocation whose row holds a valid entry of the same tag, with good
-  parity, is applied as a slot update. Otherwise it writes a new entry: valid,
+  parity, is applied as a slot update that stamps the entry with the
+  allocation's insertion stamp. Otherwise it writes a new entry: valid,
   the tag of B, the insertion stamp, the branch in slot 0 and slot 1 invalid.
 * A slot update whose row does not hold a valid entry of the same tag with
   good parity is dropped and counted in ``DROPPED``.
@@ -292,8 +293,9 @@ offset  name                access  reset        fields
                                                  bad parity
 ======  ==================  ======  ===========  ==========================================
 
-Unused bits read as zero. Writes honour ``axi_wstrb``. A read or write of
-any other offset returns ``SLVERR`` (2) and read data zero. The counters
+Unused bits read as zero. Writes honour ``axi_wstrb``. A write to a
+read-only register is ignored and answered ``OKAY``. A read or write of any
+other offset returns ``SLVERR`` (2) and read data zero. The counters
 are 32 bits wide, wrap, live in the ``clk`` domain and are cleared by a
 core reset and by ``CMD.clear_counters``. A counter read returns a value
 that is at most 8 ``clk`` cycles old.
