@@ -2,6 +2,11 @@
 package btb_pkg;
 
   // SIZES
+  // A sizing run sets the buffer depth for both levels with this define.
+`ifndef BTB_PUB_ENTRIES
+`define BTB_PUB_ENTRIES 12
+`endif
+  localparam int PUB_ENTRIES  = `BTB_PUB_ENTRIES;  // pending-update buffer, 8 to 14
   localparam int ADDR_W       = 48;
   localparam int BLOCK_W      = 43;   // fetch block, address bits 47:5
   localparam int OFFSET_W     = 3;    // instruction slot in the block
@@ -63,8 +68,8 @@ package btb_pkg;
 
   function automatic logic [9:0] rotl10(input logic [9:0] value, input int amount);
     logic [19:0] doubled;
-    doubled = {value, value} << amount;
-    return doubled[19:10];
+    doubled = {value, value} >> (10 - amount);
+    return doubled[9:0];
   endfunction
 
   // Skewed index: each way folds the block address with its own rotations.
