@@ -1,0 +1,79 @@
+source flow/btb_way/setup.tcl
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+source $kit/setRC.tcl
+
+# SIZE
+# The height holds two SRAMs stacked, with a margin above and below, on a
+# multiple of the row height and the M4 pitch (2.16 um). Utilization counts
+# cells and SRAMs over the core, as the placer's area report does, and the
+# width is rounded up to 0.432 um, a multiple of the site width and the M3 to
+# M5 pitches.
+set utilization 0.54
+set height 174.96
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set srams {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend srams [list [$inst getName] $inst]
+    } else {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    }
+}
+set srams [lmap entry [lsort -dictionary -index 0 $srams] {lindex $entry 1}]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [expr {double([$sram_master getWidth]) / $units}]
+set sram_height [expr {double([$sram_master getHeight]) / $units}]
+set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
+set core_area [expr {($sram_area + $cell_area) / $utilization}]
+set width [expr {ceil($core_area / $height / 0.432) * 0.432}]
+puts [format "floorplan: (cell area %.1f um2 + %d SRAMs %.1f um2) / %.2f = %.1f um2; / height %.2f um = width %.2f um (on 0.432 um)" \
+    $cell_area [llength $srams] $sram_area $utilization $core_area $height $width]
+puts [format "floorplan: logic channel %.2f um between the SRAM columns" [expr {$width - 2 * $sram_width}]]
+
+# OUTLINE
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+source $kit/openRoad/make_tracks.tcl
+
+# SRAMS
+# Banks in name order: even banks in the west column, mirrored so that their
+# pins face east, odd banks in the east column facing west, lower pair first.
+# The pairs sit level, centred in height on the M4 grid.
+set bottom [expr {round(($height - 2 * $sram_height) / 2 / 0.048) * 0.048}]
+set bank 0
+foreach sram $srams {
+    set level [expr {$bank / 2}]
+    set y [expr {$bottom + $level * $sram_height}]
+    if {$bank % 2 == 0} {
+        place_macro -macro_name [$sram getName] -location [list 0 $y] -orientation MY
+    } else {
+        place_macro -macro_name [$sram getName] -location [list [expr {$width - $sram_width}] $y] -orientation R0
+    }
+    $sram setPlacementStatus FIRM
+    puts "floorplan: bank $bank [$sram getName] at [$sram getOrient] [expr {[[$sram getBBox] xMin] / double($units)}] [expr {[[$sram getBBox] yMin] / double($units)}]"
+    incr bank
+}
+
+# KEEP-OUTS AND TAPS
+# Rows stop 1 um short of every SRAM, which leaves the standard cells out of
+# a 1 um halo. Taps every 25 um keep every cell inside the 30 um tap rule.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1.0 -halo_width_y 1.0
+
+# ROUTING LAYERS
+# M1 carries only pins and rails.
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# SCAN FLOPS
+swap_scan_flops $scan_enable_port $scan_exclude
+
+source flow/btb_way/pdn.tcl
+source flow/btb_way/pins.tcl
+
+save_stage 2_floorplan
+report_stage 2_floorplan
