@@ -44,7 +44,8 @@ if {[llength $gates]} {
 }
 
 # BUILD
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $results/equiv/stages
 write_netlist $results/1_synth.v
 
 # REPORTS
