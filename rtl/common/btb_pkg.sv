@@ -6,7 +6,7 @@ package btb_pkg;
 `ifndef BTB_PUB_ENTRIES
 `define BTB_PUB_ENTRIES 12
 `endif
-  localparam int PUB_ENTRIES  = `BTB_PUB_ENTRIES;  // pending-update buffer, 8 to 14
+  localparam int WAY_BUFFER_ENTRIES = `BTB_PUB_ENTRIES;  // pending-update buffer, 8 to 14
   localparam int ADDR_W       = 48;
   localparam int BLOCK_W      = 43;   // fetch block, address bits 47:5
   localparam int OFFSET_W     = 3;    // instruction slot in the block

@@ -73,7 +73,7 @@ module btb_top
 );
 
   // Must equal the default of btb_way, which the top leaves as it is.
-  localparam logic [3:0] PUB_ENTRIES = 4'(btb_pkg::PUB_ENTRIES);
+  localparam logic [3:0] PUB_ENTRIES = 4'(btb_pkg::WAY_BUFFER_ENTRIES);
 
   // RESETS
   // Only the synchronizers are asynchronous. The ways take a registered copy

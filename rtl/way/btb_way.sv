@@ -2,7 +2,7 @@
 module btb_way
   import btb_pkg::*;
 #(
-  parameter int PUB_ENTRIES = btb_pkg::PUB_ENTRIES
+  parameter int PUB_ENTRIES = btb_pkg::WAY_BUFFER_ENTRIES
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -197,6 +197,7 @@ module btb_way
   // L3 TO L4 REGISTERS
   logic                l4_valid_q;
   logic [3:0]          l4_bank_q;         // zero when the buffer forwards the row
+  logic [3:0]          l4_bank_slice_q [4];  // copies of l4_bank_q, one for each quarter of the row
   logic [TAG_W-1:0]    l4_tag_q;
   logic [OFFSET_W-1:0] l4_offset_q;
 
@@ -204,9 +205,11 @@ module btb_way
     if (!rst_n) begin
       l4_valid_q <= 1'b0;
       l4_bank_q <= '0;
+      l4_bank_slice_q <= '{default: '0};
     end else begin
       l4_valid_q <= lookup_valid_q;
       l4_bank_q <= lookup_bank & {4{~forward_hit}};
+      l4_bank_slice_q <= '{default: lookup_bank & {4{~forward_hit}}};
     end
   end
 
@@ -232,7 +235,9 @@ module btb_way
   always_comb begin
     lookup_row = forward_row;
     for (int b = 0; b < 4; b++) begin
-      lookup_row |= read_data[b][ENTRY_W-2:0] & {(ENTRY_W - 1){l4_bank_q[b]}};
+      for (int bit_index = 0; bit_index < ENTRY_W - 1; bit_index++) begin
+        lookup_row[bit_index] |= read_data[b][bit_index] & l4_bank_slice_q[bit_index / 32][b];
+      end
     end
   end
 

@@ -81,6 +81,7 @@ module btb_way_pub
   logic [ENTRIES-1:0]     reading_q;        // own read returns this cycle
   logic [ENTRIES-1:0]     snoop_q;          // a lookup read the row last cycle
   logic [ENTRIES-1:0]     forward_q;
+  logic [ENTRIES-1:0]     forward_slice_q [4];  // copies of forward_q, one for each quarter of the row
   logic [ENTRIES-1:0]     blocked_q [ENTRIES];
   logic [TIMER_W-1:0]     timer_q [ENTRIES];
   logic [PAIRS-1:0]       age_q;
@@ -360,6 +361,7 @@ module btb_way_pub
       reading_q <= '0;
       snoop_q <= '0;
       forward_q <= '0;
+      forward_slice_q <= '{default: '0};
       age_q <= '0;
       apply_q <= '0;
       apply_target_q <= '0;
@@ -380,6 +382,7 @@ module btb_way_pub
       reading_q <= served_read;
       snoop_q <= snoop_next;
       forward_q <= forward_next;
+      forward_slice_q <= '{default: forward_next};
       age_q <= age_next;
       apply_q <= apply_next;
       apply_target_q <= apply_target_next;
@@ -496,10 +499,15 @@ module btb_way_pub
   end
 
   // FORWARDING IN L4
+  // Each quarter of the row has its own copy of the select, because one
+  // register driving all 127 bits of every entry cost a buffer tree of about
+  // 400 ps at placement.
   always_comb begin
     forward_row = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      forward_row |= row_q[i] & {(ENTRY_W - 1){forward_q[i]}};
+      for (int bit_index = 0; bit_index < ENTRY_W - 1; bit_index++) begin
+        forward_row[bit_index] |= row_q[i][bit_index] & forward_slice_q[bit_index / 32][i];
+      end
     end
   end
 
