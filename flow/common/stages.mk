@@ -67,5 +67,20 @@ report-$1:
 	@$$(PNR_RUN) flow/$2/report.tcl > $$($2_DIR)/logs/report_$$(STAGE).log 2>&1 || { tail -20 $$($2_DIR)/logs/report_$$(STAGE).log; exit 1; }
 	@cat $$($2_DIR)/reports/$$(STAGE)_summary.txt
 
-.PHONY: synth-$1 floorplan-$1 place-$1 report-$1
+# gate checks on the placed design: constraints, endpoints, macros, supplies,
+# then the floorplan and scan targets
+check-$1: export DESIGN := $2
+check-$1: export RESULTS := $$($2_DIR)
+check-$1: export REPORTS := $$($2_DIR)/reports
+check-$1: export SDC := $$(or $$(CHECK_SDC),$$($2_SDC))
+check-$1: export MACRO_LEFS := $$(foreach macro,$$($2_MACROS),$$(KIT)/lef/$$(macro).lef)
+check-$1: export MACRO_LIBS := $$(foreach macro,$$($2_MACROS),$$(KIT)/lib/NLDM/$$(macro).lib)
+check-$1: export STAGE := 3_place
+check-$1: $$($2_DIR)/3_place.odb
+	@$$(PNR_RUN) flow/common/check_stage.tcl > $$($2_DIR)/logs/checks.log 2>&1 || { grep "CHECK FAIL" $$($2_DIR)/logs/checks.log; tail -5 $$($2_DIR)/logs/checks.log; exit 1; }
+	@grep "CHECK" $$($2_DIR)/logs/checks.log
+	@python3 scripts/check_floorplan.py --level $2 --stage floorplan --def $$($2_DIR)/2_floorplan.def --lef '$$(KIT)/lef/*.lef' $$(MACRO_LEFS) --flow $$(wildcard flow/$2/*.tcl)
+	@python3 scripts/check_floorplan.py --level $2 --stage place --def $$($2_DIR)/3_place.def --lef '$$(KIT)/lef/*.lef' $$(MACRO_LEFS) --flow $$(wildcard flow/$2/*.tcl)
+
+.PHONY: synth-$1 floorplan-$1 place-$1 report-$1 check-$1
 endef
