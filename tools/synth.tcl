@@ -7,7 +7,7 @@ file mkdir $results $reports
 # LIBRARIES
 # Slow corner, RVT ahead of LVT. The first library sets the time unit (ps),
 # so the SRAM views (ns) come last.
-set_thread_count 8
+set_thread_count $::env(THREADS)
 read_liberty {*}$::env(KIT_SLOW_LIBS)
 read_liberty {*}$::env(MACRO_LIBS)
 read_lef $::env(KIT_TECH_LEF)
