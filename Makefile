@@ -20,3 +20,13 @@ $(eval $(call block_flow,way,btb_way))
 
 .PHONY: kit
 include flow/btb_top/top.mk
+include tools/equiv.mk
+
+# CONTINUOUS INTEGRATION
+# The project's test command: sign-off's function checks of both levels, the
+# partition's flow through placement with its gate checks and equivalence,
+# the early constraint checks of both levels and the own checks' bad inputs.
+ci: kit
+	bash scripts/ci.sh
+
+.PHONY: ci

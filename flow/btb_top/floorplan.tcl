@@ -31,17 +31,20 @@ set sram_height [expr {double([$sram_master getHeight]) / $units}]
 # whole number of 2.16 um steps (rows and M4 tracks), so the ways' rows and
 # pins fall on the top's grid. Widths are on 0.432 um, the step of the sites
 # and the M3 and M5 tracks. The column holds the SRAM stack and its logic.
-# The two plain channels take what is left of an outline twice as wide as
-# tall, up to 12 um each.
+# The outline is twice as wide as tall. The two plain channels take what the
+# blocks leave of that width, up to 12 um each, and any rest is split into
+# plain margins west of u_way0 and east of u_way3.
 set grid 0.432
 set strip [expr {14 * 2.16}]
 set column [expr {ceil(40.0 / $grid) * $grid}]
 set height [expr {$strip + $way_height}]
-set channel [expr {(2 * $height - 4 * $way_width - $column) / 2}]
-set channel [expr {floor(max(0.0, min(12.0, $channel)) / $grid) * $grid}]
-set width [expr {4 * $way_width + 2 * $channel + $column}]
-puts [format "floorplan: die %.3f x %.3f um, ways %.3f x %.3f um, strip %.2f um, column %.3f um, channels %.3f um" \
-    $width $height $way_width $way_height $strip $column $channel]
+set target [expr {round(2 * $height / $grid) * $grid}]
+set channel [expr {floor(max(0.0, min(12.0, ($target - 4 * $way_width - $column) / 2)) / $grid) * $grid}]
+set blocks [expr {4 * $way_width + 2 * $channel + $column}]
+set margin [expr {max(0.0, floor(($target - $blocks) / 2 / $grid) * $grid)}]
+set width [expr {$blocks + 2 * $margin}]
+puts [format "floorplan: die %.3f x %.3f um (%.2f to 1), ways %.3f x %.3f um, strip %.2f um, column %.3f um, channels %.3f um, margins %.3f um" \
+    $width $height [expr {$width / $height}] $way_width $way_height $strip $column $channel $margin]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $kit/openRoad/make_tracks.tcl
@@ -49,8 +52,8 @@ source $kit/openRoad/make_tracks.tcl
 # WAYS
 # West to east: u_way0, channel, u_way1, column, u_way2, channel, u_way3, all
 # R0 with their pins facing the strip.
-set way_x [list 0.0 [expr {$way_width + $channel}] \
-    [expr {2 * $way_width + $channel + $column}] [expr {3 * $way_width + 2 * $channel + $column}]]
+set way_x [lmap offset [list 0.0 [expr {$way_width + $channel}] \
+    [expr {2 * $way_width + $channel + $column}] [expr {3 * $way_width + 2 * $channel + $column}]] {expr {$margin + $offset}}]
 foreach way $ways x $way_x {
     place_macro -macro_name [$way getName] -location [list $x $strip] -orientation R0 -exact
     $way setPlacementStatus FIRM
@@ -61,7 +64,7 @@ foreach way $ways x $way_x {
 # The four banks are stacked against u_way2, R0, so that their pins face west
 # to the column's logic. The stack is centred in the column's height on the
 # M4 grid.
-set column_west [expr {2 * $way_width + $channel}]
+set column_west [expr {$margin + 2 * $way_width + $channel}]
 set sram_x [expr {$column_west + $column - $sram_width}]
 set sram_y [expr {$strip + round(($way_height - [llength $srams] * $sram_height) / 2 / 0.048) * 0.048}]
 foreach sram $srams {
@@ -72,19 +75,31 @@ foreach sram $srams {
 }
 
 # KEEP-OUTS AND TAPS
-# Rows stop 1 um short of every block, and taps every 25 um keep every cell
-# inside the 30 um tap rule. Row pieces narrower than the channel limit are
-# dropped, which leaves the channels without rows, and blockages over them
-# keep the top logic in the strip and the column.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 12.0
-foreach left {0 2} {
-    set west [expr {[lindex $way_x $left] + $way_width}]
-    set east [lindex $way_x [expr {$left + 1}]]
-    if {$east > $west} {
-        create_blockage -region [list $west $strip $east $height]
+# Rows stop 1 um short of every block. Row pieces narrower than the channel
+# limit are dropped, which leaves the channels without rows, and the pieces
+# in the margins beside the ways go too. Blockages over both keep the top
+# logic in the strip and the column. Taps every 25 um keep every cell inside
+# the 30 um tap rule.
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 12.0
+set plain [list [list [expr {[lindex $way_x 0] + $way_width}] [lindex $way_x 1]] \
+    [list [expr {[lindex $way_x 2] + $way_width}] [lindex $way_x 3]]]
+if {$margin > 0} {
+    lappend plain [list 0.0 $margin] [list [expr {$width - $margin}] $width]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach area $plain {
+        if {[$box yMin] >= $strip * $units && [$box xMin] >= [lindex $area 0] * $units && [$box xMax] <= [lindex $area 1] * $units} {
+            odb::dbRow_destroy $row
+            break
+        }
     }
 }
+foreach area $plain {
+    create_blockage -region [list [lindex $area 0] $strip [lindex $area 1] $height]
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 12.0
 
 # ROUTING LAYERS
 # M1 carries only pins and rails.

@@ -14,9 +14,6 @@ $(way_view_files): export SDC := $(btb_way_SDC)
 $(way_view_files): export VIEWS := $(WAY_VIEWS)
 $(way_view_files): export VIEW_SOURCE := $(WAY_VIEW_SOURCE)
 $(way_view_files): export MACRO_LEFS := $(foreach macro,$(btb_way_MACROS),$(KIT)/lef/$(macro).lef)
-# The kit's fast RVT library of simple cells is a link to a newer release
-# that the copy keeps under its own name only.
-$(way_view_files): export KIT_FAST_LIBS := $(subst SIMPLE_RVT_FF_nldm_211120,SIMPLE_RVT_FF_nldm_250407,$(KIT_FAST_LIBS))
 $(way_view_files): export MACRO_LIBS := $(foreach macro,$(btb_way_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 $(way_view_files) &: $(WAY_VIEWS)/stamps/views
 	@mkdir -p $(WAY_VIEWS)/logs
@@ -34,10 +31,8 @@ $(eval $(call block_flow,top,btb_top))
 
 top_stages := $(btb_top_DIR)/1_synth.v $(btb_top_DIR)/2_floorplan.odb $(btb_top_DIR)/3_place.odb report-top
 
-# The top runs on four threads. Synthesis sets its own thread count, so it
-# is held to four processors instead.
+# The top runs on four threads.
 $(top_stages): export THREADS := 4
-$(btb_top_DIR)/1_synth.v: SYNTH_RUN := taskset --cpu-list 0-3 $(SYNTH_RUN)
 
 # The partition enters as a hardened block, by its slow-corner view.
 $(top_stages): MACRO_LEFS += $(WAY_VIEWS)/btb_way.lef

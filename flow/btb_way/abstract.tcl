@@ -1,5 +1,6 @@
-# Abstract and timing views of the partition, one corner a session. With
-# several corners loaded, every view would get the slow clock-to-output.
+# CORNER
+# Each session writes the view of one corner. With several corners loaded,
+# every view would get the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS)
 file mkdir $views

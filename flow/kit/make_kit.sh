@@ -9,7 +9,7 @@ mkdir -p "$(dirname "$dest")"
 
 # CONTENT STAMP
 # The copy is redone only when the kit or these scripts change.
-stamp=$( (cd "$source_dir" && find . -type f -print0 | sort -z | xargs -0 sha256sum; \
+stamp=$( (cd "$source_dir" && find . \( -type f -o -type l \) -print0 | sort -z | xargs -0 sha256sum; \
           sha256sum "$here"/make_kit.sh "$here"/check_kit.py | sed 's|  .*/|  |') | sha256sum | cut -d' ' -f1)
 if [[ -f $dest/.stamp && $(cat "$dest/.stamp") == "$stamp" ]]; then
     echo "kit: $dest is up to date"
@@ -22,9 +22,9 @@ mkdir -p "$work"
 
 # COPY WITHOUT SLVT FILES
 # SLVT files carry SLVT in their names (Liberty), _SL_ (LEF, GDS) or end in _SL.v (Yosys maps).
-(cd "$source_dir" && find . -type f \
+(cd "$source_dir" && find . \( -type f -o -type l \) \
     ! -name '*SLVT*' ! -name '*_SL_*' ! -name '*_SL.v' -print0) |
-    (cd "$source_dir" && xargs -0 cp --parents -t "$work")
+    (cd "$source_dir" && xargs -0 cp --dereference --parents -t "$work")
 
 # DROP SLVT MACROS FROM SHARED LEF FILES
 # The multi-bit flop LEFs hold all three flavours in one file.

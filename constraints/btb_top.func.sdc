@@ -1,0 +1,96 @@
+# Times in ps, capacitances in fF.
+
+# CLOCKS
+# axi_clk is clk divided by two outside the block with rising edges aligned,
+# so paths between the two domains are timed as synchronous.
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name axi_clk -period 2500 [get_ports axi_clk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The direction-table SRAM has a typical view only, so its arcs carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# TEST CONTROLS
+# test_mode is low outside test, so both reset synchronizers are in use.
+set_case_analysis 0 [get_ports test_mode]
+# Place and route sets flow_scan_free to leave scan enable open, so that the
+# shift paths also get hold repair.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+    # scan_en is low outside scan test
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival axi_clk]
+
+# fetch, west edge
+set fetch [get_ports {fetch_valid fetch_addr[*] fetch_redirect fetch_redirect_*}]
+set_input_delay {*}$core -max 500 $fetch
+set_input_delay {*}$core -min 0 $fetch
+set_output_delay {*}$core -max 500 [get_ports fetch_ready]
+set_output_delay {*}$core -min 0 [get_ports fetch_ready]
+
+# prediction, east edge
+set prediction [get_ports pred_*]
+set_output_delay {*}$core -max 560 $prediction
+set_output_delay {*}$core -min 0 $prediction
+
+# update, south edge
+set update [get_ports upd_* -filter "direction == input"]
+set_input_delay {*}$core -max 625 $update
+set_input_delay {*}$core -min 0 $update
+set_output_delay {*}$core -max 625 [get_ports upd_ready]
+set_output_delay {*}$core -min 0 [get_ports upd_ready]
+
+# AXI4-Lite, south edge
+set axi_in [get_ports {axi_aw* axi_w* axi_b* axi_ar* axi_rready} -filter "direction == input"]
+set axi_out [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$register -max 1250 $axi_in
+set_input_delay {*}$register -min 0 $axi_in
+set_output_delay {*}$register -max 1250 $axi_out
+set_output_delay {*}$register -min 0 $axi_out
+
+# scan chains, south edge
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 625 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 625 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$register -max 1250 [get_ports {scan_in[8]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$register -max 1250 [get_ports {scan_out[8]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[8]}]
+
+# RESETS
+# rst_n and axi_rst_n assert without a clock and are released through their
+# synchronizers, so each carries a bound from the pin in place of a clocked
+# budget: one cycle of its domain less setup uncertainty.
+set_max_delay 1210 -ignore_clock_latency -from [get_ports rst_n]
+# Reset must take a ready output low before the edge at which it would accept
+# a transfer. The output budget counts against the bound, which leaves
+# fetch_ready 710 ps and upd_ready 585 ps after rst_n falls.
+set_max_delay 1210 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {fetch_ready upd_ready}]
+# reset assertion is asynchronous and has no hold requirement
+set_false_path -hold -from [get_ports rst_n]
+
+# axi_rst_n gets the same bound on its own cycle
+set_max_delay 2460 -ignore_clock_latency -from [get_ports axi_rst_n]
+# As for rst_n, which leaves the AXI ready outputs 1210 ps after axi_rst_n falls.
+set_max_delay 2460 -ignore_clock_latency -from [get_ports axi_rst_n] -to [get_ports {axi_awready axi_wready axi_arready}]
+# axi_rst_n assertion is asynchronous as well
+set_false_path -hold -from [get_ports axi_rst_n]

@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Each step runs even when an earlier one failed, and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# passes when the command fails and prints the phrase
+must_fail() {
+  local phrase=$1
+  shift
+  local output
+  if output=$("$@" 2>&1); then
+    echo "$output"
+    echo "expected a failure"
+    return 1
+  fi
+  echo "$output"
+  grep -q "$phrase" <<< "$output"
+}
+
+# PARTITION FLOW TO GLOBAL PLACEMENT
+step flow-way make place-way
+step equiv-way make equiv-way
+step targets-way make check-way
+step early-way signoff run signoff/btb_way.toml --early build/btb_way/3_2_global.def -j 8 --out build/signoff/ci_way_early
+
+# PARTITION VIEWS FOR THE TOP
+step views-way make abstract-way
+
+# SIGN-OFF: LOCK, DESIGN, BENCH, MUTANTS
+step signoff-top-function signoff run signoff/btb_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_function
+step signoff-way-function signoff run signoff/btb_way.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_way_function
+
+# TOP: SYNTHESIS AND EARLY CONSTRAINT CHECK
+step synth-top make synth-top
+step early-top signoff run signoff/btb_top.toml --early build/btb_top/1_synth.v -j 8 --out build/signoff/ci_top_early
+
+# OWN CHECKS ON BAD INPUTS
+step gates-bad-input must_fail "CHECK FAIL" make check-way CHECK_SDC=tests/cases/btb_way_unmatched.sdc
+step equiv-bad-input make equiv-way-bad
+step targets-bad-input must_fail "FLOORPLAN FAIL" python3 scripts/check_floorplan.py --level btb_way --stage place \
+  --def tests/cases/floorplan_bad.def --lef 'build/kit/asap7/lef/*.lef' --flow flow/btb_way/floorplan.tcl
+step vt-bad-input must_fail "VT FAIL" python3 scripts/vt_report.py --level case --netlist tests/cases/vt_slvt_netlist.v
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
