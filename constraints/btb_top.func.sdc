@@ -75,6 +75,8 @@ set_input_delay {*}$register -max 1250 [get_ports {scan_in[8]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$register -max 1250 [get_ports {scan_out[8]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[8]}]
+set_input_delay {*}$core -max 625 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # RESETS
 # rst_n and axi_rst_n assert without a clock and are released through their

@@ -19,7 +19,7 @@ Parameters
 =====================  =======  ===================================================
 name                   value    meaning
 =====================  =======  ===================================================
-``PUB_ENTRIES``        12       entries of each way's pending-update buffer (8 to 14)
+``PUB_ENTRIES``        14       entries of each way's pending-update buffer (8 to 14)
 ``DIR_BUF_ENTRIES``    8        entries of the direction table's update buffer
 ``UPDQ_ENTRIES``       4        entries of the update queue
 ``RECENT_ALLOCS``      8        records of the recent-allocation table

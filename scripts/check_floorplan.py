@@ -242,7 +242,7 @@ def next_stage(net, chain, design, masters, pins_to_net, depth=0):
     if depth < 6:
         for instance, pin in design["nets"][net]:
             master = masters.get(instance, "")
-            if re.match(r"(BUF|HB|INV)", master) and pin == "A":
+            if re.match(r"(BUF|HB|INV|CKINV|CKBUF)", master) and pin == "A":
                 out = pins_to_net.get((instance, "Y"))
                 found = next_stage(out, chain, design, masters, pins_to_net, depth + 1) if out else None
                 if found:

@@ -51,9 +51,10 @@ step views-way make abstract-way
 step signoff-top-function signoff run signoff/btb_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_function
 step signoff-way-function signoff run signoff/btb_way.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_way_function
 
-# TOP: SYNTHESIS AND EARLY CONSTRAINT CHECK
-step synth-top make synth-top
-step early-top signoff run signoff/btb_top.toml --early build/btb_top/1_synth.v -j 8 --out build/signoff/ci_top_early
+# TOP TO PLACEMENT AND EARLY CONSTRAINT CHECK
+step flow-top make place-top
+step targets-top make check-top
+step early-top signoff run signoff/btb_top.toml --early build/btb_top/3_2_global.def -j 8 --out build/signoff/ci_top_early
 
 # OWN CHECKS ON BAD INPUTS
 step gates-bad-input must_fail "CHECK FAIL" make check-way CHECK_SDC=tests/cases/btb_way_unmatched.sdc

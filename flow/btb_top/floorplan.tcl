@@ -32,14 +32,16 @@ set sram_height [expr {double([$sram_master getHeight]) / $units}]
 # pins fall on the top's grid. Widths are on 0.432 um, the step of the sites
 # and the M3 and M5 tracks. The column holds the SRAM stack and its logic.
 # The outline is twice as wide as tall. The two plain channels take what the
-# blocks leave of that width, up to 12 um each, and any rest is split into
-# plain margins west of u_way0 and east of u_way3.
+# blocks leave of that width, from 4.32 um (room for the straps that join the
+# ways) up to 12 um each, and any rest is split into plain margins west of
+# u_way0 and east of u_way3. Wider ways make the outline a little wider than
+# twice its height.
 set grid 0.432
 set strip [expr {14 * 2.16}]
 set column [expr {ceil(40.0 / $grid) * $grid}]
 set height [expr {$strip + $way_height}]
 set target [expr {round(2 * $height / $grid) * $grid}]
-set channel [expr {floor(max(0.0, min(12.0, ($target - 4 * $way_width - $column) / 2)) / $grid) * $grid}]
+set channel [expr {floor(max(10 * $grid, min(12.0, ($target - 4 * $way_width - $column) / 2)) / $grid) * $grid}]
 set blocks [expr {4 * $way_width + 2 * $channel + $column}]
 set margin [expr {max(0.0, floor(($target - $blocks) / 2 / $grid) * $grid)}]
 set width [expr {$blocks + 2 * $margin}]

@@ -29,7 +29,7 @@ abstract-way: $(way_view_files)
 include flow/btb_top/config.mk
 $(eval $(call block_flow,top,btb_top))
 
-top_stages := $(btb_top_DIR)/1_synth.v $(btb_top_DIR)/2_floorplan.odb $(btb_top_DIR)/3_place.odb report-top
+top_stages := $(btb_top_DIR)/1_synth.v $(btb_top_DIR)/2_floorplan.odb $(btb_top_DIR)/3_place.odb report-top check-top
 
 # The top runs on four threads.
 $(top_stages): export THREADS := 4

@@ -4,7 +4,7 @@ package btb_pkg;
   // SIZES
   // A sizing run sets the buffer depth for both levels with this define.
 `ifndef BTB_PUB_ENTRIES
-`define BTB_PUB_ENTRIES 12
+`define BTB_PUB_ENTRIES 14
 `endif
   localparam int WAY_BUFFER_ENTRIES = `BTB_PUB_ENTRIES;  // pending-update buffer, 8 to 14
   localparam int ADDR_W       = 48;
@@ -82,6 +82,12 @@ package btb_pkg;
       default: folded = block[19:10] ^ rotl10(block[29:20], 3);
     endcase
     return block[9:0] ^ folded;
+  endfunction
+
+  // Index bits 1:0 pick the bank and move to the top of the internal index,
+  // so that consecutive blocks fall in different banks.
+  function automatic logic [INDEX_W-1:0] bank_first(input logic [INDEX_W-1:0] index);
+    return {index[1:0], index[9:2]};
   endfunction
 
   function automatic logic [TAG_W-1:0] block_tag(input logic [BLOCK_W-1:0] block);

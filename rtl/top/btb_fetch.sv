@@ -66,7 +66,7 @@ module btb_fetch
   end
 
   assign l2_row = l2_block[9:0];
-  assign l3_bank = l3_block[9:8];
+  assign l3_bank = l3_block[1:0];
 
   // VALID AND SQUASH
   // A redirect clears the four older lookups still inside the pipeline.

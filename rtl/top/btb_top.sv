@@ -243,23 +243,25 @@ module btb_top
   logic                 dir_check_waiting;
   logic [3:0]           dir_release;
 
+  // Row bits 1:0 pick the bank, so that straight-line fetch moves from bank
+  // to bank and leaves the other three free for the update buffer.
   btb_dir_table u_dir_table (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
     .sweep_done     (dir_sweep_done),
     .l1_valid       (l1_valid),
-    .l1_bank        (l1_addr[14:13]),
+    .l1_bank        (l1_addr[6:5]),
     .l2_valid       (l2_valid),
-    .l2_row         (l2_row),
+    .l2_row         ({l2_row[1:0], l2_row[9:2]}),
     .l3_valid       (l3_valid),
     .l3_bank        (l3_bank),
     .dir_row        (dir_row),
     .update_valid   (dir_update_valid),
-    .update_row     (dir_update_row),
+    .update_row     ({dir_update_row[1:0], dir_update_row[9:2]}),
     .update_counter (dir_update_counter),
     .update_taken   (dir_update_taken),
-    .check_row      (dir_check_row),
+    .check_row      ({dir_check_row[1:0], dir_check_row[9:2]}),
     .check_waiting  (dir_check_waiting),
     .release_count  (dir_release),
     .holdoff_req    (dir_holdoff_req)

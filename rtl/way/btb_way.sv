@@ -114,7 +114,7 @@ module btb_way
   logic                forward_hit;
 
   assign lookup_block = lookup_addr_q[47:5];
-  assign lookup_index = way_index(lookup_block, way_q);
+  assign lookup_index = bank_first(way_index(lookup_block, way_q));
   assign lookup_bank = {3'b000, lookup_valid_q} << lookup_index[INDEX_W-1:ROW_W];
 
   // UPDATE HASH
@@ -123,7 +123,7 @@ module btb_way
   logic [TAG_W-1:0]    update_tag;
 
   assign update_block = update_addr_q[47:5];
-  assign update_index = way_index(update_block, way_q);
+  assign update_index = bank_first(way_index(update_block, way_q));
   assign update_tag = block_tag(update_block);
 
   // PENDING-UPDATE BUFFER
