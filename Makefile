@@ -22,6 +22,25 @@ $(eval $(call block_flow,way,btb_way))
 include flow/btb_top/top.mk
 include tools/equiv.mk
 
+# THRESHOLD VOLTAGES
+# No SLVT cell and at least 30% RVT, in the netlist and the latest layout of
+# each level.
+vt-report: build/btb_way/3_place.odb build/btb_top/3_place.odb
+	python3 scripts/vt_report.py --level btb_way --netlist build/btb_way/1_synth.v --def build/btb_way/3_place.def
+	python3 scripts/vt_report.py --level btb_top --netlist build/btb_top/1_synth.v --def build/btb_top/3_place.def
+
+# PICTURES FOR THE RECORDS
+# runs/ keeps the placed layout of each level, drawn from its DEF.
+runs/btb_way_place.png: build/btb_way/3_place.odb
+	DEF=build/btb_way/3_place.def PICTURE=$@ RESOLUTION=0.25 MACRO_LEFS="$(KIT)/lef/fakeram_256x128.lef" \
+	  $(PICTURE_RUN) flow/common/picture.tcl > build/btb_way/logs/picture_runs.log 2>&1
+
+runs/btb_top_place.png: build/btb_top/3_place.odb
+	DEF=build/btb_top/3_place.def PICTURE=$@ RESOLUTION=0.6 MACRO_LEFS="$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram_256x128.lef build/btb_way/views/btb_way.lef" \
+	  $(PICTURE_RUN) flow/common/picture.tcl > build/btb_top/logs/picture_runs.log 2>&1
+
+pictures: runs/btb_way_place.png runs/btb_top_place.png
+
 # CONTINUOUS INTEGRATION
 # The project's test command: sign-off's function checks of both levels, the
 # partition's flow through placement with its gate checks and equivalence,
@@ -29,4 +48,4 @@ include tools/equiv.mk
 ci: kit
 	bash scripts/ci.sh
 
-.PHONY: ci
+.PHONY: ci pictures vt-report

@@ -56,6 +56,8 @@ step flow-top make place-top
 step targets-top make check-top
 step early-top signoff run signoff/btb_top.toml --early build/btb_top/3_2_global.def -j 8 --out build/signoff/ci_top_early
 
+step vt-both make vt-report
+
 # OWN CHECKS ON BAD INPUTS
 step gates-bad-input must_fail "CHECK FAIL" make check-way CHECK_SDC=tests/cases/btb_way_unmatched.sdc
 step equiv-bad-input make equiv-way-bad

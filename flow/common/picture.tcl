@@ -5,7 +5,7 @@ foreach lef [concat $::env(KIT_CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(DEF)
 
 # Supplies and taps hidden, so that the cells and SRAMs show.
-save_image -resolution 0.1 \
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/Fill\ cell false} \
