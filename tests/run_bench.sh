@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Build the testbench with Verilator and run the named tests (all runs of design.json when none are named).
+# Set BENCH_SIM=other to run it in the simulator named by SIM_RUN in tools/tools.mk instead.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/tb
+mkdir -p "$out"
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+models="tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv"
+
+if [ $# -eq 0 ]; then
+  mapfile -t runs < <(python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]')
+else
+  runs=("$@")
+fi
+
+if [ "${BENCH_SIM:-verilator}" = verilator ]; then
+  verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    --x-initial unique --x-assign unique --top-module btb_tb -Itb --Mdir "$out/obj" -o bench \
+    $models $rtl $bench > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
+  for run in "${runs[@]}"; do
+    name=$(echo "$run" | tr -d '+' | tr -c 'a-zA-Z0-9=\n' '_')
+    # shellcheck disable=SC2086
+    "$out/obj/bench" $run +period_ns=1.25 > "$out/$name.log" 2>&1 || true
+    if ! grep -q '%Error\|BENCH FAIL' "$out/$name.log" && [ "$(grep -v '^- \|^FIGURE ' "$out/$name.log" | tail -1)" = "BENCH PASS" ]; then
+      echo "PASS $run"
+    else
+      echo "FAIL $run"
+    fi
+  done
+else
+  sim_run=$(sed -n 's/^SIM_RUN = //p' tools/tools.mk | sed "s/\$(SIM)/$(sed -n 's/^SIM := //p' tools/tools.mk)/")
+  printf '%s\n' $models $rtl $bench > "$out/files.f"
+  for run in "${runs[@]}"; do
+    name=$(echo "$run" | tr -d '+' | tr -c 'a-zA-Z0-9=\n' '_')
+    # shellcheck disable=SC2086
+    if $sim_run -f "$out/files.f" -Itb --top btb_tb $run +period_ns=1.25 > "$out/sim_$name.log" 2>&1 \
+        && grep -qx "BENCH PASS" "$out/sim_$name.log"; then
+      echo "PASS $run"
+    else
+      echo "FAIL $run"
+    fi
+  done
+fi
