@@ -59,7 +59,7 @@ named by their ``+test`` argument.
      - medium
      - Credit counters in the top fall on each send and rise on the way's
        release (completed by row 15).
-     - ``+test=buffer``: an assertion that no buffer receives an update
+     - ``+test=pending``: an assertion that no buffer receives an update
        without a free entry, under full-buffer stress
    * - 6
      - ``holdoff_req`` was a registered level with a round trip of about four
@@ -70,7 +70,7 @@ named by their ``+test`` argument.
      - A one-cycle pulse per free cycle needed, answered by one bubble, and no
        new pulse until the bubble has reached L3. The wait limit is two round
        trips (8 cycles).
-     - ``+test=workload`` (hold-off figure) and ``+test=buffer``: a one-block
+     - ``+test=workload`` (hold-off figure) and ``+test=pending``: a one-block
        loop that must drain every entry
    * - 7
      - The ready outputs came from synchronous-reset flops, so a transfer was
@@ -79,7 +79,7 @@ named by their ``+test`` argument.
      - Synchronizers assert asynchronously, and each ready output is gated
        combinationally by its domain's synchronizer output under its own
        maximum delay.
-     - ``+test=reset_core`` and ``+test=reset_axi``: each reset alone in
+     - ``+test=core_reset`` and ``+test=axi_reset``: each reset alone in
        mid-traffic, and an access in the first cycle after it ends
    * - 8
      - The squash window of a redirect was undefined. Read one way it squashed
@@ -149,7 +149,7 @@ named by their ``+test`` argument.
      - Every update sent returns one credit, merged and dropped ones included,
        and ``wu_release`` counts all the releases of a cycle. The
        direction-table buffer follows the same rule.
-     - ``+test=buffer``: merges and same-cycle frees under full-buffer stress,
+     - ``+test=pending``: merges and same-cycle frees under full-buffer stress,
        with the credit assertion, and ``+test=random``
    * - 16
      - The recent-allocation list could keep a block out for good. After an

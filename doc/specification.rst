@@ -39,7 +39,7 @@ store                        organization                                 size
 way                          4 banks of 256 rows of 128 bits              1,024 entries
 all four ways                4,096 entries of 2 slots, 32-byte blocks     512 Kbit
 direction table              4 banks of 256 rows of 64 bits               32,768 counters
-pending-update buffer        ``PUB_ENTRIES`` entries in each way          12 (8 to 14)
+pending-update buffer        ``PUB_ENTRIES`` entries in each way          14 (8 to 14)
 direction-table buffer       ``DIR_BUF_ENTRIES`` entries                  8
 update queue                 ``UPDQ_ENTRIES`` entries                     4
 recent-allocation table      ``RECENT_ALLOCS`` records                    8
@@ -258,13 +258,32 @@ the lookup sees either the entry's row or an SRAM row that already holds it.
 ``PUB_ENTRIES`` is the sizing parameter. After the first synthesis it is set,
 within 8 to 14, to the value that brings the partition nearest 19,000 cells
 among the values whose workload run keeps the hold-off rate at or below 3%.
-Both figures are reported for the chosen value.
+``scripts/size_buffer.sh`` synthesizes the partition and runs the workload at
+each depth:
+
+=====  ================  ========
+depth  partition cells   hold-off
+=====  ================  ========
+8      11,776            0.0%
+9      12,941            0.0%
+10     13,999            0.0%
+11     15,662            0.0%
+12     16,408            0.0%
+13     18,273            0.0%
+14     19,209            0.0%
+=====  ================  ========
+
+Every depth meets the hold-off limit, so the depth is 14, with 19,209
+synthesized cells. The rate is that of the testbench's workload. Because
+index bits 1:0 pick the bank, straight-line fetch leaves three banks free in
+every cycle, and the buffers drain without bubbles there.
 
 Hold-off
 ^^^^^^^^
 
-A way sends a one-cycle ``holdoff_req`` pulse when its buffer is full, or when
-an entry other than a follower has been in the buffer for 8 cycles. The top
+A way sends a one-cycle ``holdoff_req`` pulse when the lookup in L3 takes a
+bank that has an operation waiting for 32 cycles or more, or that has any
+waiting operation while the buffer is full. The top
 answers each pulse with one cycle of ``fetch_ready`` low, and that bubble
 frees all banks of all ways when it reaches L3.
 
@@ -279,16 +298,19 @@ p+3    the bubble is in L3, and no lookup uses any bank of any way
 p+4    earliest cycle of the way's next pulse
 =====  ==========================================================================
 
-A way raises no pulse in p+1 to p+3, whatever the need, so its pulses are at
-least four cycles apart. Pulses that arrive from several ways, or from the
+A way raises no pulse in p+1 to p+3, whatever the need, and the free cycle
+in p+3 raises none either, so its pulses are at least five cycles apart. Pulses that arrive from several ways, or from the
 direction-table buffer, in one cycle share one bubble, because the bubble
 frees all banks. Pulses in different cycles get one bubble each.
 
-The wait limit of 8 cycles is two round trips. It must be at least one round
-trip, or a way would ask again before its first bubble had reached it. The
-second round trip gives ordinary gaps in fetch a chance to serve the entry
-first, since any cycle without an accepted lookup frees all banks three cycles
-later.
+The wait limit of 32 cycles is eight round trips. It must be at least one
+round trip, or a way would ask again before its first bubble had reached it.
+The longer wait gives ordinary gaps in fetch and the other ways' bubbles a
+chance to serve the operation first, since any cycle without an accepted
+lookup frees all banks three cycles later. On a one-bank loop stream with 10%
+updates the hold-off rate was 1.24% with a limit of 8 and 0.18% with 32. The
+direction-table buffer asks after 31 cycles and keeps the same three-cycle
+gap.
 
 Visibility of updates
 ^^^^^^^^^^^^^^^^^^^^^
@@ -318,14 +340,13 @@ tight loop) and served only by bubbles.
      - 40
    * - transfer to the way's buffer
      - 3
-   * - buffer: 13 entries ahead and this one, a read and a write each, one
-       free cycle every 4 cycles after the 8-cycle limit, and the 3-cycle
-       round trip
-     - 123
+   * - buffer: the 32-cycle limit, then 13 entries ahead and this one, a read
+       and a write each, one free cycle every 5 cycles
+     - 172
    * - worst case from acceptance to the SRAM write
-     - 166
+     - 215
 
-The window of 256 cycles leaves about 90 cycles of margin. Between acceptance
+The window of 256 cycles leaves about 40 cycles of margin. Between acceptance
 and the end of the window either outcome is correct, and the testbench accepts
 both only there. A core reset loses updates in flight, and an invalidation
 erases them after they are applied. Both are outside this rule.
@@ -545,10 +566,10 @@ Floorplan
 Partition
 ^^^^^^^^^
 
-The partition is a rectangle of about 88 x 175 um (W x H). Its four SRAMs
+The partition is a rectangle of 93.3 x 175 um (W x H). Its four SRAMs
 stand upright (84 um tall) in two columns of two. The west column is mirrored
 (MY) and the east column is placed R0, so each SRAM's pin edge faces a central
-channel of about 55 um that holds all the logic. No wire has to cross an SRAM.
+channel of about 60 um that holds all the logic. No wire has to cross an SRAM.
 The bank mux, the tag compare and the output registers sit low in the channel,
 next to the read-data pins, which take the lower 37 um of each SRAM's edge,
 and next to the partition pins. The pins are on the south edge, across the
@@ -556,58 +577,56 @@ channel's width, on the vertical layers M3 and M5. The partition routes on M1
 to M6.
 
 We count utilization over all instances, SRAMs included, as the placer reports
-it. The average cell area is our estimate until the first synthesis replaces
-it. Without the smallest (xp) cells, most gates take 0.05 to 0.15 um2 and a
-scan flop 0.36 um2. With about one cell in nine a flop, we take 0.14 um2 a
-cell.
+it. The plan started from 19,000 cells at an estimated 0.14 um2 a cell, which
+gave 88 um. The floorplan script takes the synthesized cell area instead, and
+at a depth of 14 the partition has 19,209 cells in 3,161 um2.
 
 ====================  ===========  ============================================
 quantity              value        basis
 ====================  ===========  ============================================
-standard cells        2,660 um2    19,000 cells at 0.14 um2 (estimate)
+standard cells        3,161 um2    19,209 synthesized cells
 SRAMs                 5,618 um2    4 x 16.72 x 84 um
-core at 54%           15,330 um2   (2,660 + 5,618) / 0.54
+core at 54%           16,257 um2   (3,161 + 5,618) / 0.54
 height                175 um       two SRAMs (168 um) and about 7 um of margin,
                                    on the row grid (174.96 um)
-width                 88 um        15,330 / 175 = 87.6
-logic channel         54.6 um      88 - 2 x 16.72
-cell density          28%          standard cells over the channel
+width                 93.3 um      16,257 / 174.96 = 92.9, on a 0.432 um step
+logic channel         59.9 um      93.3 - 2 x 16.72
+cell density          30%          standard cells over the channel
 ====================  ===========  ============================================
 
 The low cell density in the channel is deliberate, because about 1,070 bank
-nets (268 signal pins on each SRAM) end there. The exact width follows from
-the first synthesis.
+nets (268 signal pins on each SRAM) end there.
 
 Top
 ^^^
 
-The top is about 420 x 210 um, twice as wide as it is tall. From west to east
+The top is 422.1 x 205.2 um, 2.06 times as wide as it is tall. From west to east
 along the north side stand ``u_way0``, ``u_way1``, the direction-table column,
 ``u_way2`` and ``u_way3``. The partitions are placed R0, so its pins face
 south. The plain channels between ``u_way0`` and ``u_way1`` and between
-``u_way2`` and ``u_way3`` are at most 12 um wide. The direction-table column
+``u_way2`` and ``u_way3`` are 4.32 um wide, the least that leaves room for
+the straps that join the partitions, so the outline is slightly wider than
+twice its height. The direction-table column
 holds the four 256x64 SRAMs (16.72 x 42 um) stacked, 168 um in all, with their
 pin edges facing the logic beside them.
 
 =========================  =========  ======================================
 quantity                   value      basis
 =========================  =========  ======================================
-partition widths           352 um     4 x 88
-direction-table column     40 um      16.72 um of SRAM and 23 um of logic
-plain channels             20 um      2 x 10 um, at most 12 um each
-gaps beside the column     8 um       2 x 4 um
-width                      420 um
+partition widths           373.2 um   4 x 93.3
+direction-table column     40.2 um    16.72 um of SRAM and 23.5 um of logic
+plain channels             8.6 um     2 x 4.32 um, at most 12 um each
+width                      422.1 um
 partition height           175 um
-south strip                30 um      routing of the east-west buses
-north margin               5 um
-height                     210 um     width / height = 2.0
+south strip                30.2 um    routing of the east-west buses, 14 rows
+height                     205.2 um   width / height = 2.06
 =========================  =========  ======================================
 
 A strip about 30 um tall along the south edge holds the rest of the top: the
 fetch stage, the L5 logic and way select, the update queue, the history,
 victim choice, the control registers and the clock root. They are gathered
 near the centre, so that no partition pin is more than about 170 um from them
-(the middle of ``u_way0``'s pins is 166 um from the centre). The partitions
+(the middle of ``u_way0``'s pins is about 165 um from the centre). The partitions
 route on M1 to M6, so all east-west top routes run in the strip. At the
 busiest cross-section, beside the column, about 600 nets of two ways and the
 fetch address pass. The strip's M4 and M6 tracks (625 and 469 in 30 um) carry
