@@ -388,6 +388,39 @@
         expect_hit(pc_of(second[w][k], 0), 1'b0);
       end
 
+    // a storm of updates to one row of the hammered bank, among updates to other rows of that bank
+    for (int w = 0; w < 4; w++) begin
+      logic [42:0] row_block[2];
+      row_block[0] = same_bank(hot[w][1], w, 3);
+      row_block[1] = colliding(row_block[0], w);
+      for (int i = 0; i < 700; i++)
+        void'(lookup(pc_of(hot[w][1], 0)));
+      wait_cycles(8);
+      for (int i = 0; i < 400; i++) begin
+        logic [42:0] block;
+        int roll;
+        roll = stim.below(100);
+        block = row_block[stim.below(2)];
+        if (roll < 40)
+          send_update(slot_update(pc_of(block, stim.below(8)), 2'(w), 2'(stim.below(4)), stim.next()[0],
+                                  pc_of(block + 43'(stim.below(64)), stim.below(8))), stim.below(2));
+        else if (roll < 50)
+          send_update(allocation(pc_of(block, stim.below(8)), 2'(w), TYPE_COND, stim.next()[0], pc_of(block + 43'd9, 0)),
+                      stim.below(2), 1'b1);
+        else
+          send_update(allocation(pc_of(same_bank(hot[w][1], w, 4 + stim.below(60)), stim.below(8)), 2'(w), TYPE_JUMP, 1'b1,
+                                 pc_of(43'h500, 0)), stim.below(2), 1'b1);
+      end
+      wait_updates();
+      wait_lookups();
+      wait_cycles(VISIBLE_WINDOW + 4);
+      void'(lookup(pc_of(row_block[0], 0)));
+      void'(lookup(pc_of(row_block[1], 0)));
+      void'(lookup(pc_of(row_block[0], 5)));
+      void'(lookup(pc_of(row_block[1], 5)));
+      wait_lookups();
+    end
+
     // updates to the other banks use the banks that the lookups leave free, without any hold-off
     quiesce(2 * VISIBLE_WINDOW);
     for (int w = 0; w < 4; w++) begin
