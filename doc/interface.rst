@@ -268,6 +268,35 @@ one, and ``fetch_ready`` is then low for exactly one cycle. The share of
 such cycles is the hold-off rate, counted in ``HOLDOFF_CYCLES``. In the
 sustained workload of the specification it must be at most 3% of cycles.
 
+A way asks only for a bank that lookups keep busy. Outside a sweep,
+``fetch_ready`` does not fall for hold-off once no lookup has been accepted
+for 16 cycles, nor while every waiting update is for a bank that the lookups
+do not read.
+
+Windows for checking
+--------------------
+
+Where an effect crosses from one domain or queue to another, the outcome is
+fixed only outside these windows:
+
+========================================  ================================================
+event                                     window
+========================================  ================================================
+a ``CTRL`` write and a lookup             the lookup sees the old or the new value when it
+                                          is accepted from 12 cycles before to 4 cycles
+                                          after the write's handshake
+epoch used by a lookup's victim choice    any value held from 2 cycles before the lookup's
+                                          acceptance to 4 cycles after
+recent-allocation record                  matches up to 63 cycles after its allocation,
+                                          never after 64
+counter read                              at most 8 ``clk`` cycles old at the read
+                                          handshake, also around ``clear_counters``
+ready outputs after ``rst_n`` rises       257 to 264 cycles after the first edge with
+                                          ``rst_n`` high
+invalidation                              256 to 656 cycles from ``busy`` rising to the
+                                          ready outputs returning
+========================================  ================================================
+
 Control and status registers
 ----------------------------
 

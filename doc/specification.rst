@@ -702,8 +702,37 @@ least 30% RVT among the standard cells.
 Sustained workload
 ------------------
 
-The sustained workload is the one that the testbench run ``+test=workload``
-drives, and its definition is given there.
+The sustained workload (testbench run ``+test=workload``) stands for a server
+core's instruction fetch: a main loop that calls into a set of functions with
+short inner loops, conditionals of mixed bias and correlation, and returns
+whose target depends on the caller. The program is generated from a seed
+(seed 1 below).
+
+* Main loop: 12 consecutive blocks. Each has a conditional at offset 1, taken
+  20% of the time, that skips a call at offset 3 to one of 12 mid functions,
+  and the last block jumps back at offset 7.
+* Functions: 12 mid functions of 6 to 11 blocks and 16 leaf functions of 3 to
+  7 blocks, placed one after another with 0 to 23 empty blocks between them.
+  Each has one loop of 1 to 3 blocks with a trip count of 2 to 6, a forward
+  conditional in half of its blocks, a jump that skips a block in 10% of
+  them, one call to a leaf (mid functions) and a return at offset 7.
+* Conditionals: 55% strongly biased (96% or 4% taken), 20% weakly biased
+  (75% or 25%), 15% that copy or invert the previous outcome and 10% that
+  alternate. Seed 1 gives 197 blocks with 129 conditionals, 12 jumps, 24
+  calls and 28 returns.
+* Fetch unit: sequential lookups with a one-cycle gap before 5% of them, and
+  a redirect to the target in the cycle in which a taken prediction of its
+  own path appears.
+* Branch unit: resolves each block 6 to 15 cycles after its prediction,
+  allocates taken branches of a missed block into ``pred_victim``, sends slot
+  updates for resolved conditionals and for taken branches not yet held, and
+  redirects on a misprediction, 3% of them about 110 cycles late.
+* Run: reset and sweep, 2,000 cycles of warm-up, an 8,000-cycle measured
+  window (``FIGURE window_start_ns`` and ``window_end_ns``), then drain.
+
+In the measured window the workload offers 0.96 lookups, 0.12 updates and
+0.17 redirects a cycle, and 20% of predictions are wrong. It measures a
+hold-off rate of 0.0% and a latency of 5 cycles.
 
 Changes after review
 --------------------
