@@ -59,8 +59,9 @@ named by their ``+test`` argument.
      - medium
      - Credit counters in the top fall on each send and rise on the way's
        release (completed by row 15).
-     - ``+test=pending``: an assertion that no buffer receives an update
-       without a free entry, under full-buffer stress
+     - ``+test=pending``: full-buffer stress in a one-block loop, where a lost
+       update would break visibility within 256 cycles. The credit count
+       itself is not visible at the ports and is checked only this way
    * - 6
      - ``holdoff_req`` was a registered level with a round trip of about four
        cycles. Holding ``fetch_ready`` low while it was high cost four bubbles
@@ -68,8 +69,8 @@ named by their ``+test`` argument.
        loop's bank for good.
      - high
      - A one-cycle pulse per free cycle needed, answered by one bubble, and no
-       new pulse until the bubble has reached L3. The wait limit is two round
-       trips (8 cycles).
+       new pulse until the bubble has reached L3. The wait limit is 32 cycles,
+       eight round trips.
      - ``+test=workload`` (hold-off figure) and ``+test=pending``: a one-block
        loop that must drain every entry
    * - 7
@@ -149,8 +150,9 @@ named by their ``+test`` argument.
      - Every update sent returns one credit, merged and dropped ones included,
        and ``wu_release`` counts all the releases of a cycle. The
        direction-table buffer follows the same rule.
-     - ``+test=pending``: merges and same-cycle frees under full-buffer stress,
-       with the credit assertion, and ``+test=random``
+     - ``+test=pending``: 14 pairs of merged updates to one row and
+       same-cycle frees under full-buffer stress, after which the port must
+       keep accepting updates, and ``+test=random``
    * - 16
      - The recent-allocation list could keep a block out for good. After an
        invalidation, or when block B evicted A from the row of the recorded
@@ -159,8 +161,9 @@ named by their ``+test`` argument.
      - medium
      - A repeat stays an allocation with only its way changed. Records expire
        after 64 cycles, and an invalidation clears the list.
-     - ``+test=races``: an invalidation followed by a recorded block's
-       allocation, and B evicting A in the recorded way before A returns
+     - ``+test=races``: B evicting A in the recorded way before A returns,
+       and record expiry after 8 younger allocations or 64 cycles. The
+       invalidation case has no directed test yet
    * - 17
      - Lookups behind a taken prediction put wrong-path bits into the history,
        because fall-through blocks accepted after the taken block reach L5
