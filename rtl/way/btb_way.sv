@@ -115,7 +115,15 @@ module btb_way
 
   assign lookup_block = lookup_addr_q[47:5];
   assign lookup_index = bank_first(way_index(lookup_block, way_q));
-  assign lookup_bank = {3'b000, lookup_valid_q} << lookup_index[INDEX_W-1:ROW_W];
+
+  // Decode each bank under the valid bit. The address flops have no reset and
+  // stay unknown until the first lookup, and a shift by an unknown amount would
+  // leave every bank bit unknown even with no lookup.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      lookup_bank[b] = lookup_valid_q & (lookup_index[INDEX_W-1:ROW_W] == 2'(b));
+    end
+  end
 
   // UPDATE HASH
   logic [BLOCK_W-1:0]  update_block;
