@@ -21,6 +21,9 @@ $(eval $(call block_flow,way,btb_way))
 .PHONY: kit
 include flow/btb_top/top.mk
 include tools/equiv.mk
+include tools/xcheck.mk
+include flow/btb_way/backend.mk
+include flow/btb_top/backend.mk
 
 # THRESHOLD VOLTAGES
 # No SLVT cell and at least 30% RVT, in the netlist and the latest layout of

@@ -27,6 +27,7 @@ TARGETS = {
         "pin_layers": None,
         "macro_orient": "north",
         "chains": 9,
+        "pin_order": {"west": "pins/west.order", "east": "pins/east.order"},
         "signal_layers": "M2-M7",
         "channel_um": 12.0,
         "halo_um": 1.0,
@@ -185,6 +186,17 @@ def check(design, sizes, targets, stage, flow_text, problems, notes):
             problems.append(f"pin {name} on the {edge} edge at {along:.2f}, not {side} {low}-{high}")
         if targets["pin_layers"] and layer not in targets["pin_layers"]:
             problems.append(f"pin {name} on {layer}")
+
+    # pin order of the west and east edges, south to north
+    for side, path in targets.get("pin_order", {}).items():
+        wanted = [line.strip() for line in open(path) if line.strip()]
+        placed = [pin[0] for pin in sorted((p for p in design["pins"] if edge_of(p, die) == side), key=lambda p: p[3])]
+        if placed != wanted:
+            first = next((i for i, (a, b) in enumerate(zip(placed, wanted)) if a != b), min(len(placed), len(wanted)))
+            problems.append(f"{side} pins differ from {path} at position {first}: "
+                            f"{placed[first] if first < len(placed) else 'none'} placed, {wanted[first] if first < len(wanted) else 'none'} wanted")
+        else:
+            notes.append(f"{side} pins follow {path} ({len(placed)} pins)")
 
     # routing layers
     if f"-signal {targets['signal_layers']}" not in flow_text:

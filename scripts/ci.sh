@@ -44,12 +44,15 @@ step equiv-way make equiv-way
 step targets-way make check-way
 step early-way signoff run signoff/btb_way.toml --early build/btb_way/3_2_global.def -j 8 --out build/signoff/ci_way_early
 
+# FOUR-STATE RESET CHECK
+step four-state make xcheck
+
 # PARTITION VIEWS FOR THE TOP
 step views-way make abstract-way
 
 # SIGN-OFF: LOCK, DESIGN, BENCH, MUTANTS
-step signoff-top-function signoff run signoff/btb_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_function
-step signoff-way-function signoff run signoff/btb_way.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_way_function
+step signoff-top-function signoff run signoff/btb_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function
+step signoff-way-function signoff run signoff/btb_way.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_way_function
 
 # TOP TO PLACEMENT AND EARLY CONSTRAINT CHECK
 step flow-top make place-top

@@ -4,7 +4,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/tb
+out=${BENCH_OUT:-build/tb}
+failed=0
 mkdir -p "$out"
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -29,6 +30,7 @@ if [ "${BENCH_SIM:-verilator}" = verilator ]; then
       echo "PASS $run"
     else
       echo "FAIL $run"
+      failed=$((failed + 1))
     fi
   done
 else
@@ -42,6 +44,8 @@ else
       echo "PASS $run"
     else
       echo "FAIL $run"
+      failed=$((failed + 1))
     fi
   done
 fi
+[ "$failed" -eq 0 ]
