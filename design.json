@@ -67,6 +67,7 @@
       "+test=redirects",
       "+test=pending",
       "+test=races",
+      "+test=buffer",
       "+test=registers",
       "+test=direction",
       "+test=victim",

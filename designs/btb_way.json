@@ -57,6 +57,7 @@
       "+test=redirects",
       "+test=pending",
       "+test=races",
+      "+test=buffer",
       "+test=registers",
       "+test=direction",
       "+test=victim",

@@ -1054,8 +1054,8 @@ module btb_tb;
       ring_lo[i][j] = 0;
       ring_hi[i][j] = 0;
     end
-    if (!(test_name inside {"workload", "core_reset", "axi_reset", "redirects", "pending", "races", "registers",
-                            "direction", "victim", "random"}))
+    if (!(test_name inside {"workload", "core_reset", "axi_reset", "redirects", "pending", "races", "buffer",
+                            "registers", "direction", "victim", "random"}))
       fail($sformatf("no test named %s", test_name));
     drive();
   end

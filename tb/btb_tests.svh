@@ -591,6 +591,270 @@
     check_counters();
   endtask
 
+  // BUFFER DEPTH
+  logic [42:0] deep_hot;
+  logic [42:0] deep_rows[PUB_ENTRIES];
+  logic [42:0] bad_rows[6];
+
+  function automatic void loop_lookups(int count);
+    for (int i = 0; i < count; i++)
+      void'(lookup(pc_of(deep_hot, 0)));
+  endfunction
+
+  // A loop block in one bank of the way, and rows of that bank that hold one jump each.
+  task automatic deep_setup(int way, int bank, int first_row);
+    deep_hot = bank_block(way, bank);
+    for (int k = 0; k < PUB_ENTRIES; k++) begin
+      deep_rows[k] = same_bank(deep_hot, way, first_row + k);
+      send_update(allocation(pc_of(deep_rows[k], 1), 2'(way), TYPE_JUMP, 1'b1, pc_of(deep_rows[k] + 43'd2, 0)), 0, 1'b1);
+    end
+    wait_updates();
+    wait_cycles(VISIBLE_WINDOW + 4);
+  endtask
+
+  // Every row is looked up after the window, when only its final state is legal.
+  task automatic deep_check(int count);
+    wait_updates();
+    wait_lookups();
+    wait_cycles(VISIBLE_WINDOW + 4);
+    for (int k = 0; k < count; k++)
+      void'(lookup(pc_of(deep_rows[k], 0)));
+    wait_lookups();
+  endtask
+
+  // Operations that wait behind the loop ask for bubbles once they have waited the limit.
+  // The second entry is left alone once the first has gone, and its row is looked up after the window.
+  task automatic wait_limit_case(int way, int bank);
+    logic [42:0] row[2];
+    int holdoffs;
+    int sent;
+    int tag;
+    deep_hot = bank_block(way, bank);
+    loop_lookups(300);
+    wait_cycles(30);
+    holdoffs = holdoff_total;
+    for (int k = 0; k < 2; k++) begin
+      row[k] = same_bank(deep_hot, way, 9 + k);
+      send_update(allocation(pc_of(row[k], 2 + k), 2'(way), TYPE_JUMP, 1'b1, pc_of(row[k] + 43'd1, 0)), 0, 1'b1);
+    end
+    wait_updates();
+    sent = last_update_edge;
+    while (holdoff_total == holdoffs && cycle - sent < 64)
+      @(cycle_done);
+    if (holdoff_total == holdoffs)
+      fail($sformatf("way %0d: no hold-off within 64 cycles for updates waiting behind a one-bank loop", way));
+    else if (cycle - sent < 32)
+      fail($sformatf("way %0d: hold-off %0d cycles after the updates, before the wait limit", way, cycle - sent));
+    tag = lookup(pc_of(row[0], 0));
+    void'(lookup(pc_of(row[1], 0)));
+    loop_lookups(10);
+    wait_lookups();
+    if (manual_accept[tag] < sent + VISIBLE_WINDOW)
+      fail("bench: the rows were looked up inside the window");
+    wait_cycles(4);
+  endtask
+
+  // Every entry takes its row from a lookup and forwards it to the next lookup of the row.
+  task automatic deep_forward(int way, int bank);
+    logic [42:0] extra[8];
+    deep_setup(way, bank, 1);
+    loop_lookups(30);
+    wait_cycles(8);
+    for (int k = 0; k < PUB_ENTRIES; k++)
+      send_update(slot_update(pc_of(deep_rows[k], 3 + k % 5), 2'(way), TYPE_COND, k[0], pc_of(deep_rows[k] + 43'd5, 0)));
+    // The buffer frees the oldest entries first, so every other bank looks up the deepest entries first.
+    for (int i = 0; i < PUB_ENTRIES; i++) begin
+      int k;
+      k = bank[0] ? i : PUB_ENTRIES - 1 - i;
+      void'(lookup(pc_of(deep_rows[k], 0)));
+      loop_lookups(3);
+      void'(lookup(pc_of(deep_rows[k], 0)));
+    end
+
+    // freed entries are taken again while older ones still wait
+    for (int i = 0; i < 8; i++) begin
+      extra[i] = same_bank(deep_hot, way, 20 + i);
+      send_update(allocation(pc_of(extra[i], 2), 2'(way), TYPE_JUMP, 1'b1, pc_of(extra[i] + 43'd1, 0)), 0, 1'b1);
+      send_update(slot_update(pc_of(deep_rows[(5 * i) % PUB_ENTRIES], 6), 2'(way), TYPE_JUMP, 1'b1, pc_of(extra[i], 0)));
+      void'(lookup(pc_of(extra[i], 0)));
+      loop_lookups(6);
+      void'(lookup(pc_of(deep_rows[(5 * i + 3) % PUB_ENTRIES], 0)));
+      loop_lookups(6);
+    end
+    deep_check(PUB_ENTRIES);
+    for (int i = 0; i < 8; i++)
+      void'(lookup(pc_of(extra[i], 0)));
+    wait_lookups();
+  endtask
+
+  // A chain of followers from entry `slot` on, behind the owner of their row in entry `leader`.
+  // With `tail` set the chain ends with another block's allocation and a slot update that must be dropped.
+  task automatic follower_case(int way, int bank, int slot, int leader, logic tail);
+    logic [42:0] other;
+    int owners;
+    owners = (slot > leader) ? slot : leader + 1;
+    deep_setup(way, bank, 30);
+    other = colliding(deep_rows[leader], way);
+    loop_lookups(40);
+    if (slot < leader)
+      void'(lookup(pc_of(deep_rows[slot], 0)));
+    loop_lookups(160);
+    wait_cycles(8);
+    for (int k = 0; k < owners; k++) begin
+      logic [42:0] block;
+      // The entry below the leader holds an update that is dropped, and the lookup above frees it early.
+      block = (k == slot) ? colliding(deep_rows[k], way) : deep_rows[k];
+      send_update(slot_update(pc_of(block, 3 + k % 5), 2'(way), TYPE_COND, 1'b1, pc_of(block + 43'd6, 0)));
+    end
+
+    // the followers retarget the resident jump and train the owner's conditional
+    send_update(slot_update(pc_of(deep_rows[leader], 1), 2'(way), TYPE_JUMP, 1'b1, pc_of(other, 0)), (slot < leader) ? 40 : 0);
+    send_update(slot_update(pc_of(deep_rows[leader], 3 + leader % 5), 2'(way), TYPE_COND, 1'b0, pc_of(other + 43'd1, 0)));
+    if (tail) begin
+      send_update(allocation(pc_of(other, 2), 2'(way), TYPE_CALL, 1'b1, pc_of(other + 43'd3, 0)), 0, 1'b1);
+      send_update(slot_update(pc_of(deep_rows[leader], 7), 2'(way), TYPE_JUMP, 1'b1, pc_of(other + 43'd4, 0)));
+    end
+    deep_check(owners);
+    void'(lookup(pc_of(other, 0)));
+    wait_lookups();
+  endtask
+
+  // An owner in entry `young` allocated after the one in entry `older`, both waiting for a read of the looped bank.
+  // The entries below `older` hold updates that are dropped and are freed early by lookups of their rows.
+  task automatic service_order_case(int way, int bank, int older, int young);
+    logic [42:0] quick;
+    deep_setup(way, bank, 50);
+    loop_lookups(20);
+    for (int k = 0; k < older; k++)
+      void'(lookup(pc_of(deep_rows[k], 0)));
+    loop_lookups(200);
+    wait_cycles(4);
+    for (int k = 0; k < older; k++) begin
+      logic [42:0] block;
+      block = colliding(deep_rows[k], way);
+      send_update(slot_update(pc_of(block, 4), 2'(way), TYPE_JUMP, 1'b1, pc_of(block, 0)));
+    end
+    send_update(slot_update(pc_of(deep_rows[older], 5), 2'(way), TYPE_COND, 1'b1, pc_of(deep_rows[older] + 43'd7, 0)));
+
+    // entries below `young` are taken again by updates to a free bank, which leave soon after
+    for (int k = 0; k < young; k++) begin
+      quick = same_bank(bank_block(way, (bank + 1) % 4), way, 10 + k);
+      send_update(allocation(pc_of(quick, 3), 2'(way), TYPE_JUMP, 1'b1, pc_of(quick + 43'd1, 0)), (k == 0) ? 22 : 0, 1'b1);
+    end
+    send_update(slot_update(pc_of(deep_rows[young], 6), 2'(way), TYPE_CALL, 1'b1, pc_of(deep_rows[young] + 43'd9, 0)),
+                (young == 0) ? 22 : 0);
+    deep_check(older + 1);
+  endtask
+
+  // Direction-table entries 0 and 7 both take their rows from lookups and then wait for writes behind the loop.
+  // Each block holds a weak conditional, so a redirect to it with a zero history shows counter 0 of its row.
+  task automatic dir_order_case();
+    logic [42:0] block[8];
+    deep_hot = random_block();
+    for (int k = 0; k < 8; k++) begin
+      // The way's row of each block lies outside the looped bank, so that the way asks for no bubble.
+      do begin
+        block[k] = unshared_block(2'd0);
+        block[k][9:0] = {deep_hot[9:2] ^ 8'(k + 1), deep_hot[1:0]};
+      end while (way_index(block[k], 2'd0)[1:0] == way_index(deep_hot, 2'd0)[1:0] ||
+                 model.ways[0][way_index(block[k], 2'd0)].valid);
+      send_update(allocation(pc_of(block[k], 2), 2'd0, TYPE_COND, 1'b0, pc_of(block[k] + 43'd4, 0)), 0, 1'b1);
+    end
+    wait_updates();
+    wait_cycles(VISIBLE_WINDOW + 4);
+
+    loop_lookups(16);
+    void'(lookup(pc_of(block[7], 0)));
+    void'(lookup(pc_of(block[0], 0)));
+    loop_lookups(200);
+    wait_cycles(4);
+    for (int k = 0; k < 8; k++)
+      send_update(slot_update(pc_of(block[k], 2), 2'd0, TYPE_COND, 1'b1, pc_of(block[k] + 43'd4, 0), 1'b0, 1'b1,
+                              {block[k][9:0], 4'h0}));
+    wait_updates();
+    wait_lookups();
+    wait_cycles(VISIBLE_WINDOW + 4);
+    for (int k = 0; k < 8; k++)
+      void'(redirect_to(pc_of(block[k], 0), 4'h0, 1'b0, 1'b0, 1'b0, 5));
+    wait_lookups();
+  endtask
+
+  // Slot updates to rows of bad parity in a free bank, taken by the entry after `blockers` waiting ones.
+  task automatic parity_case(int way, int bank, int blockers);
+    logic [42:0] base;
+    deep_setup(way, bank, 1);
+    base = bank_block(way, (bank + 1) % 4);
+    set_ctrl(CTRL_RESET | 32'h100);
+    for (int k = 0; k < 6; k++) begin
+      bad_rows[k] = same_bank(base, way, 40 + k);
+      send_update(allocation(pc_of(bad_rows[k], 1), 2'(way), TYPE_JUMP, 1'b1, pc_of(bad_rows[k] + 43'd2, 0)), 0, 1'b1);
+    end
+    wait_updates();
+    set_ctrl(CTRL_RESET);
+    wait_cycles(VISIBLE_WINDOW + 4);
+
+    loop_lookups(140);
+    wait_cycles(8);
+    for (int k = 0; k < blockers; k++)
+      send_update(slot_update(pc_of(deep_rows[k], 5), 2'(way), TYPE_JUMP, 1'b1, pc_of(deep_rows[k] + 43'd4, 0)));
+    for (int k = 0; k < 6; k++)
+      send_update(slot_update(pc_of(bad_rows[k], 4), 2'(way), TYPE_COND, 1'b1, pc_of(bad_rows[k] + 43'd3, 0)), 6);
+    send_update(allocation(pc_of(bad_rows[0], 6), 2'(way), TYPE_JUMP, 1'b1, pc_of(bad_rows[0] + 43'd5, 0)), 6);
+    deep_check(blockers);
+    for (int k = 0; k < 6; k++)
+      void'(lookup(pc_of(bad_rows[k], 0)));
+    wait_lookups();
+  endtask
+
+  task automatic test_buffer();
+    int started;
+
+    start_up();
+    fetch_mode = MODE_MANUAL;
+    update_mode = MODE_MANUAL;
+
+    for (int w = 0; w < 4; w++)
+      wait_limit_case(w, (w + 1) % 4);
+
+    // followers whose order decides the row, at deep entries of way 0
+    follower_case(0, 2, 12, 3, 1'b0);
+    follower_case(0, 1, 10, 8, 1'b0);
+    follower_case(0, 3, 8, 3, 1'b1);
+    follower_case(0, 0, 0, 9, 1'b0);
+
+    // an entry taken again competes for its bank with an older one
+    service_order_case(1, 2, 7, 1);
+    service_order_case(0, 1, 9, 2);
+
+    // writes of the direction table's buffer in age order
+    dir_order_case();
+
+    // drops of bad-parity rows at deep entries
+    parity_case(0, 0, 4);
+    parity_case(0, 2, 8);
+    parity_case(0, 3, 12);
+
+    // every entry of every bank of every way forwards
+    for (int w = 0; w < 4; w++)
+      for (int b = 0; b < 4; b++)
+        deep_forward(w, b);
+
+    quiesce(VISIBLE_WINDOW + 20);
+    check_counters();
+
+    // An entry that never leaves keeps its credit, so the invalidation would not start.
+    axi_write(12'h008, 32'h1);
+    started = cycle;
+    while (sweep_state != S_NORMAL && cycle - started < SWEEP_CYCLES + 400)
+      @(cycle_done);
+    if (sweep_state != S_NORMAL) begin
+      fail($sformatf("the invalidation did not finish in %0d cycles", cycle - started));
+      return;
+    end
+    for (int k = 0; k < PUB_ENTRIES; k++)
+      expect_hit(pc_of(deep_rows[k], 0), 1'b0);
+  endtask
+
   // REGISTERS
   task automatic axi_same_cycle(logic [11:0] waddr, logic [31:0] wdata, logic [11:0] raddr, output logic [31:0] data);
     axi_req_t req;
@@ -1072,6 +1336,14 @@
     @(cycle_done);
     if (test_name == "races") begin
       test_races();
+      finish();
+    end
+  end
+
+  initial begin : run_buffer
+    @(cycle_done);
+    if (test_name == "buffer") begin
+      test_buffer();
       finish();
     end
   end
