@@ -60,8 +60,9 @@ named by their ``+test`` argument.
      - Credit counters in the top fall on each send and rise on the way's
        release (completed by row 15).
      - ``+test=pending``: full-buffer stress in a one-block loop, where a lost
-       update would break visibility within 256 cycles. The credit count
-       itself is not visible at the ports and is checked only this way
+       update would break visibility within 256 cycles, and ``+test=buffer``:
+       every entry of every way filled and freed, then an invalidation that
+       waits for all credits and must end within 656 cycles
    * - 6
      - ``holdoff_req`` was a registered level with a round trip of about four
        cycles. Holding ``fetch_ready`` low while it was high cost four bubbles
@@ -71,8 +72,9 @@ named by their ``+test`` argument.
      - A one-cycle pulse per free cycle needed, answered by one bubble, and no
        new pulse until the bubble has reached L3. The wait limit is 32 cycles,
        eight round trips.
-     - ``+test=workload`` (hold-off figure) and ``+test=pending``: a one-block
-       loop that must drain every entry
+     - ``+test=workload`` (hold-off figure), ``+test=pending``: a one-block
+       loop that must drain every entry, and ``+test=buffer``: the hold-off
+       pulse between 32 and 64 cycles after a blocked update
    * - 7
      - The ready outputs came from synchronous-reset flops, so a transfer was
        accepted on the edge where reset took effect and then lost.
