@@ -34,9 +34,22 @@ foreach line [split $sdc_text \n] {
 }
 close $sdc_out
 set flow_scan_free 1
+
+# A routed source brings its tree and its extracted parasitics. The port
+# budgets then count from the tree's mean arrival, as in the layout's own
+# timing.
+set spef [file rootname $::env(VIEW_SOURCE)].spef
+if {[file exists $spef]} {
+    set ::clock_tree_built 1
+}
 read_sdc $view_sdc
 source $::env(KIT)/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $spef]} {
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -library_name btb_way_$corner -cell_name btb_way $views/btb_way_$corner.lib

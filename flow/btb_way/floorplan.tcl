@@ -43,12 +43,16 @@ source $kit/openRoad/make_tracks.tcl
 # SRAMS
 # Banks in name order: even banks in the west column, mirrored so that their
 # pins face east, odd banks in the east column facing west, lower pair first.
-# The pairs sit level, centred in height on the M4 grid.
-set bottom [expr {round(($height - 2 * $sram_height) / 2 / 0.048) * 0.048}]
+# The pairs sit level, centred in height on the M4 grid. The upper pair
+# stands two M4 pitches above the lower one. Abutted, the lowest M4 pin of an
+# upper SRAM lay 0.048 um from the blockage of the one below, where the wide
+# metal rule of M4 asks 0.072 um, and the router's check failed on it.
+set sram_gap 0.096
+set bottom [expr {round(($height - 2 * $sram_height - $sram_gap) / 2 / 0.048) * 0.048}]
 set bank 0
 foreach sram $srams {
     set level [expr {$bank / 2}]
-    set y [expr {$bottom + $level * $sram_height}]
+    set y [expr {$bottom + $level * ($sram_height + $sram_gap)}]
     if {$bank % 2 == 0} {
         place_macro -macro_name [$sram getName] -location [list 0 $y] -orientation MY
     } else {

@@ -6,8 +6,10 @@ source $kit/setRC.tcl
 
 # FIRST PLACEMENT
 # A first, wirelength-driven pass gives the flops the places by which the
-# scan chains are cut and ordered.
-set density 0.70
+# scan chains are cut and ordered. The channel is under 40% full, and at a
+# density of 0.70 the logic with its hold buffers reached 80 to 94% in 5 um
+# bins, where the global router ran over next to the M5 straps.
+set density 0.55
 global_placement -density $density
 stitch_scan_chains $scan_chain_count $scan_in_format $scan_out_format
 save_stage 3_1_scan
