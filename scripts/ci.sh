@@ -1,42 +1,8 @@
 #!/usr/bin/env bash
-# Each step runs even when an earlier one failed, and the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-mkdir -p build/ci
-
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -25 "$log" | sed 's/^/    /'
-  fi
-}
-
-# passes when the command fails and prints the phrase
-must_fail() {
-  local phrase=$1
-  shift
-  local output
-  if output=$("$@" 2>&1); then
-    echo "$output"
-    echo "expected a failure"
-    return 1
-  fi
-  echo "$output"
-  grep -q "$phrase" <<< "$output"
-}
+source scripts/steps.sh
 
 # PARTITION FLOW TO GLOBAL PLACEMENT
 step flow-way make place-way
@@ -68,9 +34,4 @@ step targets-bad-input must_fail "FLOORPLAN FAIL" python3 scripts/check_floorpla
   --def tests/cases/floorplan_bad.def --lef 'build/kit/asap7/lef/*.lef' --flow flow/btb_way/floorplan.tcl
 step vt-bad-input must_fail "VT FAIL" python3 scripts/vt_report.py --level case --netlist tests/cases/vt_slvt_netlist.v
 
-echo
-if [ $failed -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+summary
