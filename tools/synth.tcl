@@ -37,8 +37,9 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-# The instantiated clock gates stay, also where an enable is constant.
-set gates [get_cells -quiet -hierarchical *u_icg]
+# The instantiated clock gates stay, also where an enable is constant, and so
+# do the reset bypass cells, whose form keeps the raw reset off the logic.
+set gates [get_cells -quiet -hierarchical {*u_icg *u_bypass *u_test_mode_inv}]
 if {[llength $gates]} {
     set_dont_touch $gates
 }
