@@ -19,7 +19,24 @@ module btb_reset_sync (
     end
   end
 
-  // test_mode hands the pin straight through so that scan controls reset
-  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+  // BYPASS
+  // test_mode hands the pin straight through so that scan controls reset. The
+  // mux is built from kit cells, because a mapped mux may add the redundant
+  // term rst_in_n & stage2_n, which lets the raw reset reach the logic behind
+  // the synchronizer while test_mode is low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage2_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

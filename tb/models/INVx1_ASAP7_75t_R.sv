@@ -1,0 +1,9 @@
+// Inverter standing in for the kit cell in simulation.
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
