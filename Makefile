@@ -24,13 +24,39 @@ include tools/equiv.mk
 include tools/xcheck.mk
 include flow/btb_way/backend.mk
 include flow/btb_top/backend.mk
+include tests/scan/scan.mk
+include scripts/flat_timing.mk
 
 # THRESHOLD VOLTAGES
 # No SLVT cell and at least 30% RVT, in the netlist and the latest layout of
 # each level.
-vt-report: build/btb_way/3_place.odb build/btb_top/3_place.odb
+vt-report:
 	python3 scripts/vt_report.py --level btb_way --netlist build/btb_way/1_synth.v --def build/btb_way/3_place.def
 	python3 scripts/vt_report.py --level btb_top --netlist build/btb_top/1_synth.v --def build/btb_top/3_place.def
+
+vt-final:
+	python3 scripts/vt_report.py --level btb_way --netlist build/btb_way/final.v --def build/btb_way/final.def --gds build/btb_way/final.gds --top btb_way
+	python3 scripts/vt_report.py --level btb_top --netlist build/btb_top/final.v --def build/btb_top/final.def --gds build/btb_top/final.gds --top btb_top
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each and
+# the project's own checks.
+signoff:
+	bash scripts/signoff.sh
+
+# HAND-OFF VIEWS
+# What chip integration takes of each level, gathered in build/handoff.
+handoff:
+	mkdir -p build/handoff
+	for level in btb_way btb_top; do \
+	  cp build/$$level/final.gds build/handoff/$$level.gds; \
+	  cp build/$$level/final.v build/handoff/$$level.v; \
+	  cp build/$$level/final.spef build/handoff/$$level.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/handoff/; \
+	done
+	cp build/btb_way/views/btb_way.lef build/btb_way/views/btb_way_slow.lib build/btb_way/views/btb_way_typical.lib build/btb_way/views/btb_way_fast.lib build/handoff/
+	cp pins/west.order pins/east.order build/handoff/
+	$(MAKE) -s vt-final > build/handoff/vt_report.txt
 
 # PICTURES FOR THE RECORDS
 # runs/ keeps the placed layout of each level, drawn from its DEF.
@@ -51,4 +77,4 @@ pictures: runs/btb_way_place.png runs/btb_top_place.png
 ci: kit
 	bash scripts/ci.sh
 
-.PHONY: ci pictures vt-report
+.PHONY: ci pictures vt-report vt-final signoff handoff

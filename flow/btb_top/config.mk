@@ -4,3 +4,4 @@ btb_top_SDC := constraints/btb_top.func.sdc
 btb_top_SHIFT_SDC := constraints/btb_top.shift.sdc
 btb_top_PARAMETERS :=
 btb_top_DIR := build/btb_top
+btb_top_FLOORPLAN_INPUTS := pins/west.order pins/east.order

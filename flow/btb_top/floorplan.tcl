@@ -68,12 +68,15 @@ foreach way $ways x $way_x {
 # M4 grid.
 set column_west [expr {$margin + 2 * $way_width + $channel}]
 set sram_x [expr {$column_west + $column - $sram_width}]
-set sram_y [expr {$strip + round(($way_height - [llength $srams] * $sram_height) / 2 / 0.048) * 0.048}]
+# The stacked SRAMs stand apart, because abutted banks put the lowest read
+# pin of one within the M4 wide-metal spacing of the blockage below it.
+set sram_gap 0.48
+set sram_y [expr {$strip + round(($way_height - [llength $srams] * $sram_height - ([llength $srams] - 1) * $sram_gap) / 2 / 0.048) * 0.048}]
 foreach sram $srams {
     place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation R0 -exact
     $sram setPlacementStatus FIRM
     puts [format "floorplan: [$sram getName] at %.3f %.3f" $sram_x $sram_y]
-    set sram_y [expr {$sram_y + $sram_height}]
+    set sram_y [expr {$sram_y + $sram_height + $sram_gap}]
 }
 
 # KEEP-OUTS AND TAPS

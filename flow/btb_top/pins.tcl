@@ -28,6 +28,17 @@ if {[llength $strays]} {
     error "pins: no side for $strays"
 }
 
+# The west and east edges follow the pin orders in pins/, south to north.
+foreach side {west east} {
+    set handle [open pins/$side.order]
+    set order [split [string trim [read $handle]] "\n"]
+    close $handle
+    if {[lsort [dict get $sides $side]] ne [lsort $order]} {
+        error "pins: pins/$side.order does not list exactly the $side pins"
+    }
+    dict set sides $side $order
+}
+
 # PIN SLOTS
 # Pins alternate between two layers of one direction on their own tracks:
 # M3 and M5 on the south edge, M4 and M6 on the west and east edges. Slots
@@ -46,6 +57,34 @@ proc strap_ranges {layer axis} {
                     } else {
                         lappend ranges [list [expr {[$wire yMin] / double($units)}] [expr {[$wire yMax] / double($units)}]]
                     }
+                }
+            }
+        }
+    }
+    return $ranges
+}
+
+# Supply vias that reach a layer within reach of an edge, as ranges across it.
+proc edge_via_ranges {layer edge reach} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set ranges {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia]} {
+                    continue
+                }
+                set via [$wire getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$wire getTechVia]
+                }
+                if {$layer ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+                    continue
+                }
+                if {abs([$wire xMin] / double($units) - $edge) < $reach || abs([$wire xMax] / double($units) - $edge) < $reach} {
+                    # edge_slots keeps 0.1 um from each range, and a via needs 0.05
+                    lappend ranges [list [expr {[$wire yMin] / double($units) + 0.05}] [expr {[$wire yMax] / double($units) - 0.05}]]
                 }
             }
         }
@@ -102,9 +141,11 @@ proc place_edge_pins {side ports slots} {
 
 # The side edges keep 1 um clear at both ends of the strip. The south pins
 # take 120 um about the middle of the die, under the column.
-set strip_slots [edge_slots 1.0 [expr {$strip - 1.0}] 0.012 0.048 [strap_ranges M6 y]]
-place_edge_pins west [dict get $sides west] $strip_slots
-place_edge_pins east [dict get $sides east] $strip_slots
+set strip_straps [strap_ranges M6 y]
+set west_slots [edge_slots 1.0 [expr {$strip - 1.0}] 0.012 0.048 [concat $strip_straps [edge_via_ranges M4 0.0 0.3]]]
+set east_slots [edge_slots 1.0 [expr {$strip - 1.0}] 0.012 0.048 [concat $strip_straps [edge_via_ranges M4 $width 0.3]]]
+place_edge_pins west [dict get $sides west] $west_slots
+place_edge_pins east [dict get $sides east] $east_slots
 set middle [expr {$width / 2}]
 set south_slots [edge_slots [expr {$middle - 60.0}] [expr {$middle + 60.0}] 0.009 0.036 [strap_ranges M5 x]]
 place_edge_pins south [dict get $sides south] $south_slots

@@ -30,7 +30,7 @@ synth-$1: $$($2_DIR)/1_synth.v
 
 # floorplan, power grid, pins and scan flops
 $$($2_DIR)/stamps/floorplan: FORCE $$($2_DIR)/1_synth.v
-	$$(call content_stamp,$$@,$$($2_DIR)/1_synth.v $$($2_SDC) $$($2_common_tcl) $$(addprefix flow/$2/,setup.tcl floorplan.tcl pdn.tcl pins.tcl scan.tcl) $$(wildcard $$(PNR_HOOKS)/*.tcl),$$($2_MACROS))
+	$$(call content_stamp,$$@,$$($2_DIR)/1_synth.v $$($2_SDC) $$($2_common_tcl) $$(addprefix flow/$2/,setup.tcl floorplan.tcl pdn.tcl pins.tcl scan.tcl) $$($2_FLOORPLAN_INPUTS) $$(wildcard $$(PNR_HOOKS)/*.tcl),$$($2_MACROS))
 
 $$($2_DIR)/2_floorplan.odb: export NETLIST := $$($2_DIR)/1_synth.v
 $$($2_DIR)/2_floorplan.odb: $$($2_DIR)/stamps/floorplan

@@ -1,0 +1,27 @@
+# Session set-up of the top after placement. The partition's set-up loads
+# the kit and the SRAM at both corners, and each corner then takes the ways'
+# own timing view.
+source flow/btb_way/corners.tcl
+set design btb_top
+read_liberty -corner slow $::env(WAY_VIEWS)/btb_way_slow.lib
+read_liberty -corner fast $::env(WAY_VIEWS)/btb_way_fast.lib
+
+# The kit leaves M8 and M9 without resistance, which stops power analysis.
+proc read_top_constraints {} {
+    read_constraints
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # scan_en is held low in the functional mode and times at 10 ns in shift,
+    # so its setup at 1.25 ns is left out here. Its hold stays for shift.
+    set_false_path -setup -from [get_ports scan_en]
+
+    # The shift mode clocks both reset pins like other inputs and times
+    # removal at their synchronizers, which the functional mode leaves out.
+    # The flow gives the pins the shift mode's least input delay, so that
+    # hold repair covers removal too.
+    unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+    set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
+}
+
