@@ -1,0 +1,18 @@
+name,figure,value
+btb_way,bench_cycles,10628
+btb_way,bench_holdoff_pct,0
+btb_way,bench_lookup_latency_cycles,5
+btb_way,bench_window_end_ns,12835.2
+btb_way,bench_window_start_ns,2835.16
+btb_way,cell_area_um2,4030.47
+btb_way,core_area_um2,16250.3
+btb_way,die_area_um2,16250.3
+btb_way,excepted_endpoints,0
+btb_way,exceptions,2
+btb_way,hold_slack_ns,0.012357
+btb_way,period_ns,1.25
+btb_way,power_mw,19.8468
+btb_way,setup_slack_ns,0.045087
+btb_way,synth_cells,19174
+btb_way,timed_endpoints,18098
+btb_way,wire_length_um,298209
