@@ -59,16 +59,16 @@ handoff:
 	$(MAKE) -s vt-final > build/handoff/vt_report.txt
 
 # PICTURES FOR THE RECORDS
-# runs/ keeps the placed layout of each level, drawn from its DEF.
-runs/btb_way_place.png: build/btb_way/3_place.odb
-	DEF=build/btb_way/3_place.def PICTURE=$@ RESOLUTION=0.25 MACRO_LEFS="$(KIT)/lef/fakeram_256x128.lef" \
+# runs/ keeps the routed layout of each level, drawn from its final DEF.
+runs/btb_way_final.png: build/btb_way/final.def
+	DEF=build/btb_way/final.def PICTURE=$@ RESOLUTION=0.25 MACRO_LEFS="$(KIT)/lef/fakeram_256x128.lef" \
 	  $(PICTURE_RUN) flow/common/picture.tcl > build/btb_way/logs/picture_runs.log 2>&1
 
-runs/btb_top_place.png: build/btb_top/3_place.odb
-	DEF=build/btb_top/3_place.def PICTURE=$@ RESOLUTION=0.6 MACRO_LEFS="$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram_256x128.lef build/btb_way/views/btb_way.lef" \
+runs/btb_top_final.png: build/btb_top/final.def
+	DEF=build/btb_top/final.def PICTURE=$@ RESOLUTION=0.6 MACRO_LEFS="$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram_256x128.lef build/btb_way/views/btb_way.lef" \
 	  $(PICTURE_RUN) flow/common/picture.tcl > build/btb_top/logs/picture_runs.log 2>&1
 
-pictures: runs/btb_way_place.png runs/btb_top_place.png
+pictures: runs/btb_way_final.png runs/btb_top_final.png
 
 # CONTINUOUS INTEGRATION
 # The project's test command: sign-off's function checks of both levels, the
