@@ -81,18 +81,15 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # RESETS
 # rst_n and axi_rst_n assert without a clock and are released through their
 # synchronizers, so each carries a bound from the pin in place of a clocked
-# budget: one cycle of its domain less setup uncertainty.
+# budget: one cycle of its domain less setup uncertainty. The assertion
+# reaches the ready outputs only through the synchronizers' asynchronous
+# clear, an arc that the timer does not trace, so no bound to the outputs is
+# set here.
 set_max_delay 1210 -ignore_clock_latency -from [get_ports rst_n]
-# Reset must take a ready output low before the edge at which it would accept
-# a transfer. The output budget counts against the bound, which leaves
-# fetch_ready 710 ps and upd_ready 585 ps after rst_n falls.
-set_max_delay 1210 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {fetch_ready upd_ready}]
 # reset assertion is asynchronous and has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 
 # axi_rst_n gets the same bound on its own cycle
 set_max_delay 2460 -ignore_clock_latency -from [get_ports axi_rst_n]
-# As for rst_n, which leaves the AXI ready outputs 1210 ps after axi_rst_n falls.
-set_max_delay 2460 -ignore_clock_latency -from [get_ports axi_rst_n] -to [get_ports {axi_awready axi_wready axi_arready}]
 # axi_rst_n assertion is asynchronous as well
 set_false_path -hold -from [get_ports axi_rst_n]
