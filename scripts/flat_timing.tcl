@@ -72,6 +72,12 @@ foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
 }
 
+# RESET ARCS
+# The reset pins reach the ready outputs through the synchronizers'
+# asynchronous clear, an arc that the timer traces only when asked to. The
+# bounds from the reset pins in the constraints then cover those paths.
+set ::sta_preset_clear_arcs_enabled 1
+
 # NETLISTS
 # Every cell must have a timing view: an unknown cell stops the link here
 # instead of becoming a black box with its paths cut.
@@ -185,6 +191,21 @@ puts $out "gates    [llength $held] clock gate enables held at 1 set to don't-ca
 set verdict {}
 if {$missing > $::env(FLAT_UNANNOTATED_LIMIT)} {
     lappend verdict "$missing nets not fully annotated"
+}
+
+# Reset to the ready outputs, which the functional mode bounds.
+if {$mode eq "func"} {
+    set readies [get_ports {fetch_ready upd_ready axi_awready axi_wready axi_arready}]
+    set resets [get_ports {rst_n axi_rst_n}]
+    report_checks -path_delay max -from $resets -to $readies -group_path_count 5 {*}$digits > $reports/reset_ready.rpt
+    set reset_paths [find_timing_paths -path_delay max -from $resets -to $readies -group_path_count 5]
+    set reset_slack [expr {[llength $reset_paths] ? [ps [[lindex $reset_paths 0] slack]] : "none"}]
+    puts $out "reset    [llength $reset_paths] worst reset-to-ready paths, slack $reset_slack ps"
+    if {![llength $reset_paths]} {
+        lappend verdict "no path from a reset pin to a ready output"
+    } elseif {[[lindex $reset_paths 0] slack] < 0} {
+        lappend verdict "reset to ready slack $reset_slack ps"
+    }
 }
 foreach side {max min} check {setup hold} {
     set worst [worst_by_endpoint $side]

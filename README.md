@@ -11,39 +11,46 @@ checkpoint repair, the update queue, victim choice and AXI4-Lite control
 registers. It is built on ASAP7 without SLVT cells for 800 MHz at SS,
 0.63 V, 100 C.
 
-![Placed top level](runs/btb_top_place.png)
+![Routed top level](runs/btb_top_final.png)
 
-The design is **not signed off**. Both levels are placed at the real clock
-(the trial netlist); clock trees, routing, GDS and the full sign-off run
-are still to come.
+**Status.** Both levels are routed to GDS, and `signoff run` gives
+`SIGNOFF PASS` on each (`btb_way` and `btb_top`, runs/signoff.csv). The
+design is still **not signed off**, because the project's own flat timing
+check finds the reset-to-ready paths of the top 20.3 ps over their bound,
+which sign-off's timer does not trace (see What is open). RTL freeze is declared at commit `1d4c6d7`: later RTL
+changes need a reason from a report, a review or a failing test, recorded
+with the change.
 
 ## Targets and results
 
-Figures come from commit `3d0f95a`, rebuilt with `make place-top`,
-`make vt-report`, `scripts/size_buffer.sh` and the testbench runs named
-below. Placement figures use ideal clocks and the typical-only SRAM views
-with a 10% derate, so they are estimates.
+The layout figures come from commit `8801b06` (RTL `1d4c6d7`), built with
+`make gds-way gds-top` and judged by `signoff run` on each level
+(runs/signoff.csv). The SRAM views are typical only, so the timing, power
+and IR figures that involve them are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| placed WNS at SS, scan, OCV 5%, uncertainty 40 ps | at least -62 ps (trial netlist) | `btb_way` +71.7 ps, `btb_top` +81.5 ps, TNS 0 at both | `make place-way`, `make place-top` |
-| setup and hold at SS and FF after routing | no negative slack | not run | open |
+| setup at SS, func, 5% OCV, 40 ps uncertainty | no negative slack | `btb_way` +45.1 ps, `btb_top` +26.1 ps | sign-off `slack` |
+| hold at FF, func and shift | no negative slack | `btb_way` +12.4 ps, `btb_top` +16.0 ps | sign-off `slack` |
+| flat timing across the hierarchy, SS and FF, both modes | no negative slack | -20.3 ps on `rst_n` to `upd_ready` (func, SS); every other path meets | `make flat-timing` |
 | lookup latency | at most 6 cycles | 5 cycles | bench `+test=workload` |
 | hold-off rate in the sustained workload | at most 3% | 0.0% | bench `+test=workload` |
-| partition cells | about 19,000 | 19,209 synthesized, 21,655 placed | `scripts/size_buffer.sh`, `make place-way` |
-| top cells | about 14,000 | 11,776 synthesized, 14,234 placed | `make place-top` |
-| SLVT cells | none | none in either netlist or placed DEF | `make vt-report` |
-| RVT share of standard cells | at least 30% | `btb_way` 95.1%, `btb_top` 89.3% (placed) | `make vt-report` |
-| partition outline | rectangle, 54% starting utilization | 93.3 x 175.0 um, 54.0% | `make check-way` |
-| top outline | about 2:1 | 422.1 x 205.2 um, 2.06:1 | `make check-top` |
+| partition cells | about 19,000 | 19,174 synthesized, 24,807 placed | sign-off `size`, `placement` |
+| top cells | about 14,000 | 11,405 synthesized, 17,312 placed; 88,054 over all levels | sign-off `size`, `placement`, `levels` |
+| SLVT cells | none | none in either level's netlist, DEF or GDS | `make vt-final` |
+| RVT share of standard cells | at least 30% | `btb_way` 98.9%, `btb_top` 99.1% | `make vt-final` |
+| partition outline | rectangle, 54% starting utilization | 92.9 x 175.0 um, 54% | `make check-way` |
+| top outline | about 2:1 | 420.3 x 205.2 um, 2.05:1 | `make check-top` |
 | plain channels between partitions | at most 12 um | 4.32 um | `make check-top` |
-| routing layers | M1-M6 partition, M1-M7 top, supplies to M9 | set in the flow; nothing routed yet | open |
-| static IR drop | 1% partition, 2% top | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
-| sign-off | SIGNOFF PASS at both levels | function checks only (see below) | open |
+| routing layers | M1-M6 partition, M1-M7 top, supplies to M9 | as set, no wire above | sign-off `routing` |
+| static IR drop | 1% partition, 2% top | 0.26%, 1.13% with the partitions' power | sign-off `ir` |
+| power in the workload | reported | 97.2 mW for the block, of which 19.85 mW in each partition (estimates) | sign-off `power` |
+| DRC, LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+| scan chains | 8 in the partition, 8 + 1 at the top | all flush in simulation | `make scan-sim` |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 and 30 of 30, 20 and 17 of 20 | sign-off `coverage`, `mutants` |
 
 The buffer depth is the one nearest 19,000 partition cells among the depths
-whose workload hold-off rate is at most 3%:
+whose workload hold-off rate is at most 3% (`scripts/size_buffer.sh`):
 
 | depth | cells | hold-off |
 |---|---|---|
@@ -55,33 +62,39 @@ whose workload hold-off rate is at most 3%:
 
 ## What is open
 
-- Mutants: the top's draw catches 25 of 30 (85% needed) and passes the
-  control draw. The survivors are listed in `signoff/pending`.
-- Clock trees, hold repair, routing, GDS, the partition's routed views,
-  power and IR drop, DRC and LVS, and the full `signoff run` of both levels.
-- Coverage, gate-level simulation, scan shift simulation, the four-state
-  reset check and flat timing across the hierarchy.
-
-Every miss that sign-off reports stands in `signoff/pending` with its
-figure.
+- Flat timing: `rst_n` reaches `upd_ready` 20.3 ps and `fetch_ready`
+  12.1 ps after their bounds at SS. The reset pins reach the ready outputs
+  only through the synchronizers' asynchronous clear, which sign-off's timer
+  does not trace, and hold repair put seven buffers on `rst_n` to meet
+  removal at the synchronizers in shift mode. The row stands in
+  `signoff/pending`; the fix is a timing ECO on the routed top.
+- The partition's global route leaves one gcell edge one track over the
+  reserved capacity, with free tracks left; detailed routing is clean.
+- Not yet built: the top's own abstract and timing views for hand-off.
 
 ## Using it
 
 | command | what it does |
 |---|---|
 | `make place-way`, `make place-top` | synthesis, floorplan, grid, scan and placement of a level |
+| `make gds-way`, `make gds-top` | clock tree, routing, fill, Vt recovery and GDS of a level |
 | `make abstract-way` | the partition's abstract and its slow, typical and fast timing views |
-| `make check-way`, `make check-top` | gate checks and the floorplan and scan targets of a placed level |
+| `make check-way`, `make check-top` | gate checks and the floorplan, pin and scan targets of a placed level |
 | `make equiv-way` | equivalence of the placed partition netlist against its RTL |
-| `make vt-report` | cells by threshold voltage at both levels |
-| `bash tests/run_bench.sh` | the testbench runs of `design.json` |
+| `make vt-report`, `make vt-final` | cells by threshold voltage, placed or final |
+| `make flat-timing` | the top and its four partitions timed flat, both modes, SS and FF |
+| `make scan-sim` | a pattern flushed through every scan chain of the routed netlists |
+| `make xcheck` | the reset runs in four-state simulation |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command and the own checks |
+| `make handoff` | GDS, netlists, parasitics, constraints, partition views and pin orders in build/handoff |
+| `bash tests/run_bench.sh` | the twelve testbench runs of `design.json` |
 | `make ci` | the test command that `.ci/run` calls |
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in [tools/README.rst](tools/README.rst),
-OpenROAD and KLayout for pictures and checks, Verilator, Python 3, the
-ASAP7 platform of OpenROAD-flow-scripts and the `signoff` command, which is
-the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
+OpenROAD, OpenSTA, Yosys and KLayout, Verilator, Python 3, the ASAP7
+platform of OpenROAD-flow-scripts and the `signoff` command, which is the
+project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 
 ## Documents
 
@@ -89,4 +102,5 @@ the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
   clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, registers and visible behaviour
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers each
+- [pins/](pins/): the pin orders of the west and east edges
 - [runs/](runs/): the table of runs and a record of each run that decided something
