@@ -2,10 +2,12 @@ Runs
 ====
 
 One row for each run that decided something. Stage is the last stage
-reached. Slack is at the slow corner with 5% OCV and 40 ps setup
-uncertainty, ideal clocks and the typical-only SRAM views derated by 10%,
-so placement figures are estimates. Hold, overflow and DRC stay empty until
-the clock tree and routing exist.
+reached. WNS is setup at the slow corner with 5% OCV and 40 ps setup
+uncertainty, hold is at the fast corner, both with the typical-only SRAM
+views derated by 10%, so they are estimates. Placement rows have ideal
+clocks; sign-off rows come from ``signoff run`` on the routed layout.
+Overflow is the global route's edges over the reserved capacity, DRC the
+router's markers in sign-off.
 
 ====  ==========  =======  =========  ========  ======  ====  ========  ===  ===========  ==========================
 run   commit      level    stage      WNS (ps)  TNS     hold  overflow  DRC  area (um2)   record
@@ -16,6 +18,10 @@ run   commit      level    stage      WNS (ps)  TNS     hold  overflow  DRC  are
 4     a790e0f     btb_top  placement  +121.0    0       --    --        --   2,117        `002_top_first_place.rst`
 5     3d0f95a     btb_way  placement  +71.7     0       --    --        --   3,734        `003_buffer_depth.rst`
 6     3d0f95a     btb_top  placement  +81.5     0       --    --        --   2,098        `003_buffer_depth.rst`
+7     ea5ab14     btb_way  sign-off   +45.1     0       +12.4 1 edge    0    4,030        `004_way_first_signoff.rst`
+8     d74ddff     btb_top  sign-off   +29.9     0       +15.4 1 edge    3    2,386        `005_top_first_signoff.rst`
+9     8801b06     btb_way  sign-off   +45.1     0       +12.4 1 edge    0    4,030        `006_both_levels_pass.rst`
+10    8801b06     btb_top  sign-off   +26.1     0       +16.0 2 edges   0    2,400        `006_both_levels_pass.rst`
 ====  ==========  =======  =========  ========  ======  ====  ========  ===  ===========  ==========================
 
 Area is the standard-cell area after placement. The core areas are
@@ -24,6 +30,7 @@ Area is the standard-cell area after placement. The core areas are
 included. Run 1 was made from the working tree before its first commit, at
 a 60.5 um wide outline.
 
-Layout pictures of the latest placement of each level are kept here
-(``btb_way_place.png``, ``btb_top_place.png``), drawn from the placed DEF by
-``make pictures``.
+Pictures of the routed layout of each level are kept here
+(``btb_way_final.png``, ``btb_top_final.png``), drawn from the final DEF by
+``make pictures``, with excerpts of each level's last sign-off run
+(``signoff_btb_way.txt``, ``signoff_btb_top.txt``).
