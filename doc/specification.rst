@@ -510,7 +510,9 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
 Each passes through a two-flop synchronizer at the top that asserts
 asynchronously and releases on the second edge, and ``test_mode`` bypasses
-both. All other flops have a synchronous reset or none, because ASAP7's scan
+both. The bypass is an inverter and an AO22 instantiated in the wrapper,
+because a mapped mux may add the redundant term that carries the raw reset
+past the synchronizer while ``test_mode`` is low. All other flops have a synchronous reset or none, because ASAP7's scan
 flops have no reset pin. The top registers its synchronized core reset once
 more before it drives each partition's ``rst_n``, which is a synchronous
 input.
@@ -566,8 +568,10 @@ Floorplan
 Partition
 ^^^^^^^^^
 
-The partition is a rectangle of 93.3 x 175 um (W x H). Its four SRAMs
-stand upright (84 um tall) in two columns of two. The west column is mirrored
+The partition is a rectangle of 92.9 x 175 um (W x H). Its four SRAMs
+stand upright (84 um tall) in two columns of two, each pair 0.096 um apart
+so that the upper SRAM's lowest pin keeps the M4 wide-metal spacing to the
+lower one's blockage. The west column is mirrored
 (MY) and the east column is placed R0, so each SRAM's pin edge faces a central
 channel of about 60 um that holds all the logic. No wire has to cross an SRAM.
 The bank mux, the tag compare and the output registers sit low in the channel,
@@ -579,7 +583,7 @@ to M6.
 We count utilization over all instances, SRAMs included, as the placer reports
 it. The plan started from 19,000 cells at an estimated 0.14 um2 a cell, which
 gave 88 um. The floorplan script takes the synthesized cell area instead, and
-at a depth of 14 the partition has 19,209 cells in 3,161 um2.
+at a depth of 14 the partition has 19,174 cells.
 
 ====================  ===========  ============================================
 quantity              value        basis
@@ -607,7 +611,8 @@ south. The plain channels between ``u_way0`` and ``u_way1`` and between
 ``u_way2`` and ``u_way3`` are 4.32 um wide, the least that leaves room for
 the straps that join the partitions, so the outline is slightly wider than
 twice its height. The direction-table column
-holds the four 256x64 SRAMs (16.72 x 42 um) stacked, 168 um in all, with their
+holds the four 256x64 SRAMs (16.72 x 42 um) stacked 0.48 um apart, about
+170 um in all, with their
 pin edges facing the logic beside them.
 
 =========================  =========  ======================================
