@@ -583,7 +583,7 @@ to M6.
 We count utilization over all instances, SRAMs included, as the placer reports
 it. The plan started from 19,000 cells at an estimated 0.14 um2 a cell, which
 gave 88 um. The floorplan script takes the synthesized cell area instead, and
-at a depth of 14 the partition has 19,174 cells.
+the table below is that of the sizing synthesis at a depth of 14 (19,209 cells). After the last RTL change the partition has 19,174 cells and is 92.9 um wide.
 
 ====================  ===========  ============================================
 quantity              value        basis
