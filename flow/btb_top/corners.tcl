@@ -3,6 +3,12 @@
 # own timing view.
 source flow/btb_way/corners.tcl
 set design btb_top
+
+# The reset pins reach the ready outputs through the synchronizers'
+# asynchronous clear. The timer traces that arc only when asked, and without
+# it hold repair delays rst_n for removal without seeing the bound to the
+# ready outputs.
+set ::sta_preset_clear_arcs_enabled 1
 read_liberty -corner slow $::env(WAY_VIEWS)/btb_way_slow.lib
 read_liberty -corner fast $::env(WAY_VIEWS)/btb_way_fast.lib
 
