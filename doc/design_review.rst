@@ -85,7 +85,7 @@ named by their ``+test`` argument.
      - ``+test=core_reset`` and ``+test=axi_reset``: each reset alone in
        mid-traffic, and an access in the first cycle after it ends. The
        delay from the reset pins to the ready outputs is timed by the flat
-       timing check, which still finds it 20.3 ps over at SS
+       timing check (+40.5 ps at SS)
    * - 8
      - The squash window of a redirect was undefined. Read one way it squashed
        its own lookup, read the other it needed a 150 ps path from the west

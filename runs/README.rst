@@ -22,6 +22,7 @@ run   commit      level    stage      WNS (ps)  TNS     hold  overflow  DRC  are
 8     d74ddff     btb_top  sign-off   +29.9     0       +15.4 1 edge    3    2,386        `005_top_first_signoff.rst`
 9     8801b06     btb_way  sign-off   +45.1     0       +12.4 1 edge    0    4,030        `006_both_levels_pass.rst`
 10    8801b06     btb_top  sign-off   +26.1     0       +16.0 2 edges   0    2,400        `006_both_levels_pass.rst`
+11    88ff0d9     btb_top  sign-off   +33.1     0       +14.9 2 edges   0    2,379        `007_reset_clear_arcs.rst`
 ====  ==========  =======  =========  ========  ======  ====  ========  ===  ===========  ==========================
 
 Area is the standard-cell area after placement. The core areas are

@@ -4,19 +4,19 @@ btb_top,bench_holdoff_pct,0
 btb_top,bench_lookup_latency_cycles,5
 btb_top,bench_window_end_ns,12835.2
 btb_top,bench_window_start_ns,2835.16
-btb_top,cell_area_um2,2400.38
+btb_top,cell_area_um2,2378.99
 btb_top,core_area_um2,86252.9
 btb_top,die_area_um2,86252.9
 btb_top,excepted_endpoints,12
 btb_top,exceptions,8
-btb_top,hold_slack_ns,0.015958
+btb_top,hold_slack_ns,0.014854
 btb_top,max_delays_ns,3.67
 btb_top,period_ns,1.25
-btb_top,power_mw,97.2478
-btb_top,setup_slack_ns,0.026057
+btb_top,power_mw,97.2291
+btb_top,setup_slack_ns,0.033059
 btb_top,synth_cells,11405
 btb_top,timed_endpoints,12554
-btb_top,wire_length_um,248439
+btb_top,wire_length_um,247914
 btb_way,bench_cycles,10628
 btb_way,bench_holdoff_pct,0
 btb_way,bench_lookup_latency_cycles,5

@@ -13,32 +13,34 @@ registers. It is built on ASAP7 without SLVT cells for 800 MHz at SS,
 
 ![Routed top level](runs/btb_top_final.png)
 
-**Status.** Both levels are routed to GDS, and `signoff run` gives
-`SIGNOFF PASS` on each (`btb_way` and `btb_top`, runs/signoff.csv). The
-design is still **not signed off**, because the project's own flat timing
-check finds the reset-to-ready paths of the top 20.3 ps over their bound,
-which sign-off's timer does not trace (see What is open). RTL freeze is declared at commit `1d4c6d7`: later RTL
+**Status.** Both levels are routed to GDS, `signoff run` gives
+`SIGNOFF PASS` on each (`btb_way` and `btb_top`, runs/signoff.csv), and the
+project's own checks (flat timing, scan shift, four-state reset, Vt,
+floorplan targets) pass on the same layouts. Each step of `make signoff`
+was run on its own at commit `88ff0d9`; one end-to-end run of `make signoff`
+from a clean checkout is still to be made before the design is declared
+signed off. RTL freeze is declared at commit `1d4c6d7`: later RTL
 changes need a reason from a report, a review or a failing test, recorded
 with the change.
 
 ## Targets and results
 
-The layout figures come from commit `8801b06` (RTL `1d4c6d7`), built with
+The layout figures come from commit `88ff0d9` (RTL `1d4c6d7`), built with
 `make gds-way gds-top` and judged by `signoff run` on each level
 (runs/signoff.csv). The SRAM views are typical only, so the timing, power
 and IR figures that involve them are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, func, 5% OCV, 40 ps uncertainty | no negative slack | `btb_way` +45.1 ps, `btb_top` +26.1 ps | sign-off `slack` |
-| hold at FF, func and shift | no negative slack | `btb_way` +12.4 ps, `btb_top` +16.0 ps | sign-off `slack` |
-| flat timing across the hierarchy, SS and FF, both modes | no negative slack | -20.3 ps on `rst_n` to `upd_ready` (func, SS); every other path meets | `make flat-timing` |
+| setup at SS, func, 5% OCV, 40 ps uncertainty | no negative slack | `btb_way` +45.1 ps, `btb_top` +33.1 ps | sign-off `slack` |
+| hold at FF, func and shift | no negative slack | `btb_way` +12.4 ps, `btb_top` +14.9 ps | sign-off `slack` |
+| flat timing across the hierarchy, SS and FF, both modes | no negative slack | setup +32.2 ps (func, SS), hold +14.2 ps (func, FF), reset to ready +40.5 ps | `make flat-timing` |
 | lookup latency | at most 6 cycles | 5 cycles | bench `+test=workload` |
 | hold-off rate in the sustained workload | at most 3% | 0.0% | bench `+test=workload` |
 | partition cells | about 19,000 | 19,174 synthesized, 24,807 placed | sign-off `size`, `placement` |
-| top cells | about 14,000 | 11,405 synthesized, 17,312 placed; 88,054 over all levels | sign-off `size`, `placement`, `levels` |
+| top cells | about 14,000 | 11,405 synthesized, 17,065 placed; 88,054 over all levels | sign-off `size`, `placement`, `levels` |
 | SLVT cells | none | none in either level's netlist, DEF or GDS | `make vt-final` |
-| RVT share of standard cells | at least 30% | `btb_way` 98.9%, `btb_top` 99.1% | `make vt-final` |
+| RVT share of standard cells | at least 30% | `btb_way` 98.9%, `btb_top` 98.6% | `make vt-final` |
 | partition outline | rectangle, 54% starting utilization | 92.9 x 175.0 um, 54% | `make check-way` |
 | top outline | about 2:1 | 420.3 x 205.2 um, 2.05:1 | `make check-top` |
 | plain channels between partitions | at most 12 um | 4.32 um | `make check-top` |
@@ -62,12 +64,10 @@ whose workload hold-off rate is at most 3% (`scripts/size_buffer.sh`):
 
 ## What is open
 
-- Flat timing: `rst_n` reaches `upd_ready` 20.3 ps and `fetch_ready`
-  12.1 ps after their bounds at SS. The reset pins reach the ready outputs
-  only through the synchronizers' asynchronous clear, which sign-off's timer
-  does not trace, and hold repair put seven buffers on `rst_n` to meet
-  removal at the synchronizers in shift mode. The row stands in
-  `signoff/pending`; the fix is a timing ECO on the routed top.
+- One end-to-end run of `make signoff` from a clean checkout.
+- The reset pins reach the ready outputs only through the synchronizers'
+  asynchronous clear, which sign-off's timer does not trace. Those paths
+  are timed by the flat timing check alone (+40.5 ps at SS).
 - The partition's global route leaves one gcell edge one track over the
   reserved capacity, with free tracks left; detailed routing is clean.
 - Not yet built: the top's own abstract and timing views for hand-off.
