@@ -71,3 +71,9 @@ max = 3.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: four partitions, the direction-table column, two
+# plain channels and the south strip, 420.3 x 205.2 um.
+[[goal]]
+figure = "die_area_um2"
+max = 86300
