@@ -8,8 +8,9 @@ source $kit/setRC.tcl
 # A first, wirelength-driven pass gives the flops the places by which the
 # scan chains are cut and ordered. The channel is under 40% full, and at a
 # density of 0.70 the logic with its hold buffers reached 80 to 94% in 5 um
-# bins, where the global router ran over next to the M5 straps.
-set density 0.55
+# bins, where the global router ran over next to the M5 straps. At 0.55 the
+# repaired netlist still left single gcell edges over after global routing.
+set density 0.50
 global_placement -density $density
 stitch_scan_chains $scan_chain_count $scan_in_format $scan_out_format
 save_stage 3_1_scan
