@@ -44,19 +44,7 @@ vt-final:
 signoff:
 	bash scripts/signoff.sh
 
-# HAND-OFF VIEWS
-# What chip integration takes of each level, gathered in build/handoff.
-handoff:
-	mkdir -p build/handoff
-	for level in btb_way btb_top; do \
-	  cp build/$$level/final.gds build/handoff/$$level.gds; \
-	  cp build/$$level/final.v build/handoff/$$level.v; \
-	  cp build/$$level/final.spef build/handoff/$$level.spef; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/handoff/; \
-	done
-	cp build/btb_way/views/btb_way.lef build/btb_way/views/btb_way_slow.lib build/btb_way/views/btb_way_typical.lib build/btb_way/views/btb_way_fast.lib build/handoff/
-	cp pins/west.order pins/east.order build/handoff/
-	$(MAKE) -s vt-final > build/handoff/vt_report.txt
+include flow/handoff.mk
 
 # PICTURES FOR THE RECORDS
 # runs/ keeps the routed layout of each level, drawn from its final DEF.
