@@ -166,8 +166,12 @@ named by their ``+test`` argument.
      - A repeat stays an allocation with only its way changed. Records expire
        after 64 cycles, and an invalidation clears the list.
      - ``+test=races``: B evicting A in the recorded way before A returns,
-       and record expiry after 8 younger allocations or 64 cycles. The
-       invalidation case has no directed test yet
+       record expiry after 8 younger allocations or 64 cycles, and an
+       invalidation while A's record is live, after which A misses and its
+       next allocation goes to its own victim. The clear itself cannot be
+       seen at the pins, because a record expires after 64 cycles and an
+       invalidation holds ``upd_ready`` low for at least 256
+       (doc/verification.rst)
    * - 17
      - Lookups behind a taken prediction put wrong-path bits into the history,
        because fall-through blocks accepted after the taken block reach L5

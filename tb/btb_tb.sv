@@ -187,6 +187,8 @@ module btb_tb;
 
   int          fetch_mode;
   int          update_mode;
+  int          update_copies;  // times the engine sends each update
+  int          copies_sent;
   logic        want_rst_n;
   logic        want_axi_rst_n;
 
@@ -243,6 +245,8 @@ module btb_tb;
   int          window_lookups;
   int          window_updates;
   int          window_redirects;
+  int          window_allocations;
+  int          window_update_stalls;
 
   // rings of per-edge values that AXI reads may see
   logic [31:0] ring_ctrl[RING];
@@ -707,15 +711,21 @@ module btb_tb;
       fail("bench: an update was sent while CTRL was changing");
     model.accept_update(cycle, drive_upd, ctrl_now);
     last_update_edge = cycle;
-    if (update_mode == MODE_ENGINE)
-      frontend.update_sent();
-    else begin
+    if (update_mode == MODE_ENGINE) begin
+      copies_sent++;
+      if (copies_sent >= update_copies) begin
+        frontend.update_sent();
+        copies_sent = 0;
+      end
+    end else begin
       void'(manual_update.pop_front());
       void'(manual_update_gap.pop_front());
       void'(manual_update_raw.pop_front());
     end
     if (measuring)
       window_updates++;
+    if (measuring && drive_upd.alloc)
+      window_allocations++;
   endfunction
 
   function automatic void record_ring();
@@ -808,6 +818,8 @@ module btb_tb;
     end else begin
       upd_stall_run = 0;
     end
+    if (measuring && drive_upd_valid && !upd_ready)
+      window_update_stalls++;
     if (measuring)
       window_cycles++;
   endfunction
@@ -1027,6 +1039,7 @@ module btb_tb;
     start_engine(seed);
     fetch_mode = MODE_IDLE;
     update_mode = MODE_IDLE;
+    update_copies = 1;
     want_rst_n = 1'b0;
     want_axi_rst_n = 1'b0;
     rst_n = 1'b0;

@@ -6,6 +6,7 @@
     real holdoff_pct;
     logic [31:0] holdoff_read;
 
+    void'($value$plusargs("update_copies=%d", update_copies));
     start_up();
     start_engine(seed);
     axi_background = 1'b1;
@@ -37,13 +38,47 @@
              frontend.most_predictions_late);
     $display("BENCH NOTE %0d branches executed, %0d taken; %0d updates made, %0d allocations; HOLDOFF_CYCLES %0d",
              branch_program.executed, branch_program.executed_taken, frontend.updates_made, frontend.allocations_made, holdoff_read);
-    if (holdoff_pct > 3.0)
+    // The 3% limit belongs to the workload as specified, so copied updates only measure.
+    if (holdoff_pct > 3.0 && update_copies == 1)
       fail($sformatf("the hold-off rate of the workload is %0.3f%%, above 3%%", holdoff_pct));
     $display("FIGURE holdoff_pct %0.3f", holdoff_pct);
     $display("FIGURE lookup_latency_cycles %0d", longest_latency);
+    $display("FIGURE updates_per_cycle %0.3f", rate_updates);
+    $display("FIGURE allocations_per_cycle %0.3f", real'(window_allocations) / real'(window_cycles));
+    $display("FIGURE update_stall_pct %0.3f", 100.0 * real'(window_update_stalls) / real'(window_cycles));
   endtask
 
   // CORE RESET
+  // A core reset while each way holds a merged row that waits to be written into one bank.
+  // The sweep writes whatever the buffer drives on the write port, so row 0 of that bank must still come out empty.
+  task automatic reset_during_write(int bank);
+    logic [42:0] block[4];
+
+    // with address bits 29:10 zero, every way indexes row 0 of the bank, and bits 39:30 keep the tags apart
+    for (int w = 0; w < 4; w++)
+      block[w] = {3'b000, 10'(64 * w + 8 * bank + 5), 20'd0, 10'(bank)};
+    fetch_mode = MODE_MANUAL;
+    update_mode = MODE_MANUAL;
+    for (int i = 0; i < 40; i++)
+      void'(lookup(pc_of(block[i % 4], 0)));
+    for (int w = 0; w < 4; w++)
+      send_update(allocation(pc_of(block[w], 3), 2'(w), TYPE_JUMP, 1'b1, pc_of(block[w] + 43'd7, 0)), (w == 0) ? 4 : 0);
+    wait_updates();
+    wait_cycles(10);
+
+    // the lookups keep the bank busy until the reset, so the writes are still waiting
+    want_rst_n = 1'b0;
+    wait_cycles(3);
+    manual_fetch.delete();
+    manual_fetch_gap.delete();
+    manual_fetch_id.delete();
+    wait_cycles(4);
+    want_rst_n = 1'b1;
+    wait_sweep();
+    for (int w = 0; w < 4; w++)
+      expect_hit(pc_of(block[w], 0), 1'b0);
+  endtask
+
   task automatic test_core_reset();
     logic [42:0] block;
     logic [31:0] data;
@@ -103,6 +138,12 @@
     run_engine(800);
     quiesce(VISIBLE_WINDOW + 20);
     axi_background = 1'b0;
+    check_counters();
+
+    // a reset with a write waiting in each bank in turn
+    for (int b = 0; b < 4; b++)
+      reset_during_write(b);
+    quiesce(10);
     check_counters();
   endtask
 
@@ -589,6 +630,37 @@
     end
     quiesce(VISIBLE_WINDOW + 20);
     check_counters();
+
+    // an invalidation while an allocation record is live
+    invalidate_with_record();
+    quiesce(10);
+    check_counters();
+  endtask
+
+  // After the invalidation the block misses, and its next allocation goes to its own victim, not to the recorded way.
+  // A repeat inside the new record's life then joins the new entry.
+  task automatic invalidate_with_record();
+    logic [42:0] block;
+    pred_t pred;
+
+    block = random_block();
+    send_update(allocation(pc_of(block, 2), 2'd1, TYPE_JUMP, 1'b1, pc_of(block + 43'd5, 0)));
+    wait_updates();
+    axi_write(12'h008, 32'h1);
+    if (inv_command - last_update_edge >= RECENT_LIFE)
+      fail("bench: the invalidation was written after the allocation record had expired");
+    wait_sweep();
+    expect_hit(pc_of(block, 0), 1'b0);
+
+    send_update(allocation(pc_of(block, 4), 2'd3, TYPE_JUMP, 1'b1, pc_of(block + 43'd6, 0)));
+    send_update(allocation(pc_of(block, 6), 2'd0, TYPE_CALL, 1'b1, pc_of(block + 43'd7, 0)), 8);
+    wait_updates();
+    wait_cycles(VISIBLE_WINDOW + 4);
+    look(pc_of(block, 0), pred);
+    check_hit(pc_of(block, 0), pred, 1'b1, 3);
+    if (pred.slot_valid != 2'b11 || pred.offset != 3'd4)
+      fail($sformatf("lookup %h after the repeat allocation: slot_valid %b offset %0d, the test expects both slots and offset 4",
+                     pc_of(block, 0), pred.slot_valid, pred.offset));
   endtask
 
   // BUFFER DEPTH
@@ -806,6 +878,63 @@
     wait_lookups();
   endtask
 
+  // Followers of one row merge one a cycle, so back-to-back lookups of the row see the state between two followers once.
+  // Eight waiting owners take entries 0 to 7 and the row's owner entry 8. An update to a free bank passes through
+  // entry 9 while the first follower takes entry 10, and the second follower then takes entry 9 and waits on both.
+  task automatic follower_rate_case(int way, int bank);
+    logic [42:0] row_block;
+    logic [42:0] quick;
+    logic [47:0] target[3];
+    int tag[8];
+    int between;
+    int final_seen;
+
+    deep_hot = bank_block(way, bank);
+    row_block = same_bank(deep_hot, way, 60);
+    quick = same_bank(bank_block(way, (bank + 1) % 4), way, 61);
+    for (int k = 0; k < 3; k++)
+      target[k] = pc_of(row_block + 43'(5 * k + 3), 0);
+    for (int k = 0; k < 8; k++)
+      deep_rows[k] = same_bank(deep_hot, way, 40 + k);
+
+    // the owners wait behind the loop until about 40 cycles in, and the row's lookups start 30 cycles in
+    loop_lookups(30);
+    for (int k = 0; k < 8; k++)
+      tag[k] = lookup(pc_of(row_block, 0));
+    loop_lookups(60);
+    for (int k = 0; k < 8; k++)
+      send_update(allocation(pc_of(deep_rows[k], 2), 2'(way), TYPE_JUMP, 1'b1, pc_of(deep_rows[k] + 43'd1, 0)),
+                  (k == 0) ? 4 : 0, 1'b1);
+    send_update(allocation(pc_of(row_block, 1), 2'(way), TYPE_JUMP, 1'b1, target[0]), 0, 1'b1);
+    send_update(allocation(pc_of(quick, 1), 2'(way), TYPE_JUMP, 1'b1, pc_of(quick + 43'd1, 0)), 0, 1'b1);
+    send_update(slot_update(pc_of(row_block, 1), 2'(way), TYPE_JUMP, 1'b1, target[1]));
+    send_update(slot_update(pc_of(row_block, 1), 2'(way), TYPE_JUMP, 1'b1, target[2]), 11);
+    wait_updates();
+    wait_lookups();
+
+    if (manual_accept[tag[7]] != manual_accept[tag[0]] + 7)
+      fail("bench: the lookups of the followers' row were not accepted back to back");
+    between = 0;
+    final_seen = 0;
+    for (int k = 0; k < 8; k++) begin
+      pred_t pred;
+      pred = lookup_result(tag[k], pc_of(row_block, 0));
+      if (pred.hit && pred.target == target[1])
+        between++;
+      if (pred.hit && pred.target == target[2])
+        final_seen++;
+    end
+    if (final_seen == 0)
+      fail($sformatf("way %0d: the second follower had not merged by the last of eight back-to-back lookups", way));
+    else if (between != 1)
+      fail($sformatf("way %0d: %0d back-to-back lookups saw the row between its two followers, one expected", way, between));
+
+    deep_check(8);
+    void'(lookup(pc_of(row_block, 0)));
+    void'(lookup(pc_of(quick, 0)));
+    wait_lookups();
+  endtask
+
   task automatic test_buffer();
     int started;
 
@@ -853,6 +982,10 @@
     end
     for (int k = 0; k < PUB_ENTRIES; k++)
       expect_hit(pc_of(deep_rows[k], 0), 1'b0);
+
+    // two followers of one row, the second in a lower entry than the first
+    for (int w = 0; w < 4; w++)
+      follower_rate_case(w, (w + 2) % 4);
   endtask
 
   // REGISTERS

@@ -1,0 +1,265 @@
+Prespa-BTB verification
+=======================
+
+The testbench ``btb_tb`` drives ``btb_top`` at its pins and checks it against
+the reference model in ``tb/btb_model.sv``, which follows the interface note.
+Lookups and updates come either from a fetch-unit and branch-unit model that
+runs a generated branch program (``tb/btb_frontend.sv``,
+``tb/btb_program.sv``) or from directed sequences written in each test. The
+partition's sign-off runs the same bench, with ``btb_way`` standing as the
+four ways of the top.
+
+Every run makes these checks in every cycle:
+
+- A prediction must be one that the model gives for some legal state of the
+  rows it read. Inside the visibility window a row may stand after any prefix
+  of its updates, and ``CTRL`` and the epoch may take any value from their
+  windows in the interface note.
+- ``pred_valid`` comes exactly five cycles after an accepted lookup, unless a
+  redirect or a reset removed it.
+- The ready outputs follow the sweep, invalidation and hold-off rules, and
+  ``fetch_ready`` never depends on the inputs of its own cycle.
+- Every counter read over AXI lies within the bounds that the model keeps for
+  the last 8 cycles, and ``STATUS`` matches the busy state, the selector and
+  the epoch.
+- The AXI responses hold until taken, and no control output is unknown after
+  the first reset.
+
+Runs
+----
+
+Sign-off takes twelve bench runs at most, and the project has twelve. New
+cases are therefore added at the end of an existing run, where they leave
+that run's earlier stimulus unchanged. ``bash tests/run_bench.sh`` builds the
+bench with Verilator and runs all twelve. ``BENCH_SIM=other`` runs them in
+the simulator named in ``tools/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 30 20
+
+   * - run
+     - stimulus
+     - checks beyond the common ones
+     - covers
+   * - ``+test=workload``
+     - The sustained workload of seed 1, with AXI reads in 3% of cycles.
+       2,000 cycles of warm-up, then an 8,000-cycle measured window.
+     - ``HOLDOFF_CYCLES`` equals the bench's own count, and the hold-off rate
+       is at most 3%. The rates and the latency are printed as figures.
+     - Sustained workload, Hold-off. Rows 6, 10, 11
+   * - ``+test=core_reset``
+     - A core reset in mid-traffic with AXI reads and commands during it. A
+       lookup and an update wait for the first cycle after the sweep. Then one
+       reset for each bank while every way holds a merged row that waits to
+       be written into that bank, with lookups keeping the bank busy.
+     - Counters read zero during the reset, the readies return after the
+       sweep, and the waiting lookup misses and the waiting update is
+       applied. After each of the four later resets the blocks whose writes
+       were waiting miss.
+     - Resets. Row 7
+   * - ``+test=axi_reset``
+     - An AXI reset between a write's address and its data, and another with
+       a read in flight while ``CTRL.dir_en`` is clear, under traffic.
+     - The AXI readies are low until two edges after the reset, ``bvalid`` and
+       ``rvalid`` fall, the first transaction completes and ``CTRL`` is back
+       at its reset value on both sides.
+     - Resets. Row 7
+   * - ``+test=redirects``
+     - Back-to-back redirects with lookups in every stage, all combinations
+       of prior, cond and taken, slot 1 taken after a not-taken slot 0,
+       wrong-path lookups behind a taken block, and traffic whose redirects
+       all come about 100 cycles late.
+     - The four lookups before a redirect are squashed and the history is
+       repaired. At least one redirect is more than 64 predictions late.
+     - Redirects, Global history. Rows 4, 8, 17, 18
+   * - ``+test=pending``
+     - A one-block loop on the bank that 64 allocations and 64 slot updates
+       need, 14 pairs of merging updates to one row, each bank of each way
+       under a loop, a storm of 400 updates to one row, and updates to the
+       free banks.
+     - Every row after the window, no hold-off where no bank conflict calls
+       for one, and the update port still accepting.
+     - Pending-update buffer, Credits, Hold-off. Rows 5, 6, 15
+   * - ``+test=races``
+     - A lookup and an update of one row from three cycles apart either way,
+       another block's allocation before a slot update, two allocations of
+       one block, eviction and re-allocation, high address bits, record
+       expiry, random traffic on shared rows. At the end, an invalidation
+       while an allocation record is live and two allocations of the same
+       block after it.
+     - The way of each allocation and the dropped slot update. After the
+       invalidation the block misses, its next allocation goes to its own
+       ``upd_victim`` and not to the recorded way, and a repeat inside the new
+       record's life joins the new entry.
+     - Recent-allocation table, Invalidation. Rows 2, 3, 16
+   * - ``+test=buffer``
+     - Updates that wait behind a one-bank loop in each way, chains of
+       followers at deep entries, the service order of re-taken entries, the
+       direction-table buffer's write order, slot updates to rows of bad
+       parity, forwarding from every entry of every bank, then an
+       invalidation. At the end, in each way, an owner in entry 8 with two
+       followers in entries 10 and 9, read by eight back-to-back lookups.
+     - A hold-off between 32 and 64 cycles after a blocked update, every row
+       after the window, the invalidation done within 656 cycles. The state
+       between the two followers is seen by exactly one of the back-to-back
+       lookups, because followers merge one a cycle.
+     - Pending-update buffer, Hold-off. Rows 5, 6
+   * - ``+test=registers``
+     - Every register with byte strobes, address and data in either order, a
+       read offered with a write, unmapped offsets, writes to read-only
+       registers, ``clear_counters``, phases with lookups off, updates off and
+       parity inject, and an invalidation under traffic with a second command
+       during it.
+     - Reset values, read data and responses, masked fields, injected entries
+       that miss and are counted in ``PARITY_ERRORS``.
+     - Control and status registers, Invalidation
+   * - ``+test=direction``
+     - A correlated program without fetch gaps, then with 40% gaps, and a
+       phase with ``CTRL.dir_en`` clear.
+     - At least 50 predictions with a weak conditional while the table is on.
+     - Direction table. Rows 1, 11, 17, 18
+   * - ``+test=victim``
+     - Rows of four ages across epoch steps, a second working set, sampled
+       sets that drive the selector to both ends, each ``CTRL.policy``, and an
+       allocation that finds its own block.
+     - Selector saturation at 0 and 1023, victims and stamps through the
+       model.
+     - Victim choice and insertion policy. Rows 12, 13
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Program traffic mixed with random lookups, redirects and updates,
+       ``CTRL`` changes, counter clears and invalidations, in 12 random
+       phases.
+     - The common checks only.
+     - Row 15 and the model as a whole
+
+Mutants
+-------
+
+We ran ``signoff run signoff/btb_way.toml --only bench,mutants`` and the same
+for ``signoff/btb_top.toml`` with this bench on the frozen RTL (commit
+``1d4c6d7``), into ``build/signoff/tb_mut_way`` and ``build/signoff/tb_mut_top``.
+The draw follows the RTL, and both runs drew the same mutants as the sign-off
+runs before the bench change.
+
+=========  =======  ===================  ==========  ===========
+level      draw     bar                  before      after
+=========  =======  ===================  ==========  ===========
+btb_way    all      26 of 30             28 of 30    30 of 30
+btb_way    control  14 of 20             20 of 20    20 of 20
+btb_top    all      26 of 30             30 of 30    30 of 30
+btb_top    control  14 of 20             17 of 20    17 of 20
+=========  =======  ===================  ==========  ===========
+
+The partition's control draw replaced two mutants that its proof found
+equivalent (93 and 102), and the top's replaced two that were set aside by
+rule (92 and 98). Five mutants survived the runs before the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - mutant
+     - change
+     - effect
+     - outcome
+   * - way 18
+     - ``btb_way_pub.sv:260``, bit 10 of ``~apply_q`` stuck at 1 in
+       ``still_blocked`` of entry 9
+     - A follower in entry 9 whose last blocker is entry 10 merges one cycle
+       late
+     - caught by ``+test=buffer``
+   * - way 25
+     - ``btb_way_pub.sv:437``, reset of ``candidate_q`` of bank 0 lost
+     - The sweep after a core reset leaves row 0 of bank 0 holding a waiting
+       row
+     - caught by ``+test=core_reset``
+   * - top 91
+     - ``btb_way.sv:247``, bank 2 term of ``lookup_row[50]`` stuck at 1 in
+       ``u_way1``
+     - Slot 0 of every entry that ``u_way1`` reads looks valid
+     - equivalent in every reachable state
+   * - top 99
+     - ``btb_way_pub.sv:404``, reset of ``timer_q`` of entry 2 lost in
+       ``u_way3``
+     - The timer keeps its value through a reset
+     - equivalent, proved at the partition as its mutant 93
+   * - top 108
+     - ``btb_stats.sv:37``, bit 28 of the next value of ``allocs`` stuck at 0
+     - ``ALLOCS`` never reaches 2^28
+     - survives, out of reach of a short run
+
+Way 18. A follower may merge in the cycle after its last blocker is applied,
+because ``still_blocked`` leaves out the entry being applied. With the
+mutant, entry 9 waits one more cycle for entry 10. Rows still end up right,
+so only the timing of the merge shows it. The new case in ``+test=buffer``
+fills entries 0 to 7 with owners that wait behind a one-bank loop, puts the
+row's owner in entry 8, a short update to a free bank in entry 9 and the
+first follower in entry 10, and sends the second follower once entry 9 has
+left, so that it takes entry 9 and waits on entries 8 and 10. Eight
+back-to-back lookups of the row then take its row from the buffer as the
+owner's update and the two followers are applied. Since followers merge one a
+cycle, the state between the two followers must be seen by exactly one of
+them. The mutant makes it two.
+
+Way 25. The sweep writes the buffer's write data, which is zero only while no
+entry is a candidate for the bank. Without its reset, ``candidate_q`` keeps
+the entry that waited for bank 0 when the reset came, and the sweep writes that
+entry's row into row 0 of bank 0 in every reset cycle and once after. The new
+case in ``+test=core_reset`` picks four blocks whose index in every way is
+row 0 of one bank, allocates one into each way while lookups of those blocks
+keep the bank busy, and resets the core while the merged rows wait to be
+written. After the sweep all four blocks must miss. It does this for each of
+the four banks.
+
+Top 91. Bit 50 of a row is slot 0's valid bit. Every write puts a valid slot 0
+in a valid entry. A new entry takes the branch in slot 0, and a merge into an
+entry of the same tag trains, replaces or keeps slot 0 but never clears it.
+The sweeps write zero rows, and an entry written with injected parity never
+hits. A lookup uses slot 0's valid bit only through ``active0``, which also
+needs a hit, and the parity check works on the SRAM's read data, not on
+``lookup_row``. No input sequence can therefore make the mutant differ at the
+pins. The sign-off proof cannot show this because it cuts out the SRAMs, whose
+outputs then take any value.
+
+Top 99. ``timer_q`` feeds only ``timer_next``, which is zero whenever its
+entry needs no bank. An entry needs a bank only while it is active, and the
+reset clears ``active_q`` and ``update_valid_q``, so in the first cycle after
+the reset the timer is rewritten with zero before any entry can use it. The
+partition's proof found the same change equivalent (partition mutant 93); at
+the top it did not finish in its time.
+
+Top 108. ``ALLOCS`` reaches bit 28 after 2^28 accepted allocations since the
+last reset or ``clear_counters``, which at one allocation a cycle takes 0.34 s
+of the block's time and several hours of simulation. The counters have no
+preset or load register, and sign-off does not allow the bench to reach into
+the design, so no legal run shows it. It stays a survivor within the bar.
+
+Invalidation and the recent-allocation table
+--------------------------------------------
+
+Row 16 of the design review asks that a record made before an invalidation
+steers no allocation after it. The new case at the end of ``+test=races``
+allocates a block into way 1, writes ``CMD.invalidate`` while the record is
+live (the bench fails if the write comes 64 cycles or more after the
+allocation), and after the sweep sends the block again with ``upd_victim`` 3
+and then with ``upd_victim`` 0 eight cycles later. The block must miss after
+the sweep, hit in way 3 after the window, and show both slots. It passes on
+the RTL.
+
+Note that the clear of the table on an invalidation cannot be seen at the
+pins. A record lives 64 cycles, while ``upd_ready`` stays low for at least the
+256 cycles of the sweep, so every record made before the command has expired
+when the next update is accepted. We ran the case alone on two patched copies
+of ``btb_recent_table.sv`` in the build folder:
+
+==============================================  ========================================
+copy                                            result
+==============================================  ========================================
+RTL as it is                                    ``BENCH PASS``
+clear on invalidation removed                   ``BENCH PASS``
+clear removed and records never expire          fails, the block hits in way 1, not 3
+==============================================  ========================================
+
+In the full ``+test=races`` run the last copy already fails at the older
+expiry case, before the invalidation.
