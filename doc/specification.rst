@@ -568,7 +568,7 @@ Floorplan
 Partition
 ^^^^^^^^^
 
-The partition is a rectangle of 92.9 x 175 um (W x H). Its four SRAMs
+The partition is a rectangle of 92.88 x 174.96 um (W x H). Its four SRAMs
 stand upright (84 um tall) in two columns of two, each pair 0.096 um apart
 so that the upper SRAM's lowest pin keeps the M4 wide-metal spacing to the
 lower one's blockage. The west column is mirrored
@@ -582,19 +582,21 @@ to M6.
 
 We count utilization over all instances, SRAMs included, as the placer reports
 it. The plan started from 19,000 cells at an estimated 0.14 um2 a cell, which
-gave 88 um. The floorplan script takes the synthesized cell area instead, and
-the table below is that of the sizing synthesis at a depth of 14 (19,209 cells). After the last RTL change the partition has 19,174 cells and is 92.9 um wide.
+gave 88 um. The floorplan script takes the synthesized cell area instead. The
+table below is that of the frozen RTL's synthesis (19,174 cells), as the
+floorplan log of run 12 prints it (``runs/README.rst``).
 
 ====================  ===========  ============================================
 quantity              value        basis
 ====================  ===========  ============================================
-standard cells        3,161 um2    19,209 synthesized cells
+standard cells        3,157 um2    19,174 synthesized cells
 SRAMs                 5,618 um2    4 x 16.72 x 84 um
-core at 54%           16,257 um2   (3,161 + 5,618) / 0.54
-height                175 um       two SRAMs (168 um) and about 7 um of margin,
-                                   on the row grid (174.96 um)
-width                 93.3 um      16,257 / 174.96 = 92.9, on a 0.432 um step
-logic channel         59.9 um      93.3 - 2 x 16.72
+core at 54%           16,249 um2   (3,157 + 5,618) / 0.54
+height                174.96 um    two SRAMs (168 um) and about 7 um of margin,
+                                   on the row grid
+width                 92.88 um     16,249 / 174.96 = 92.87, on a 0.432 um step
+die area              16,250 um2   92.88 x 174.96 um, 54.0% starting utilization
+logic channel         59.44 um     92.88 - 2 x 16.72
 cell density          30%          standard cells over the channel
 ====================  ===========  ============================================
 
@@ -604,7 +606,8 @@ nets (268 signal pins on each SRAM) end there.
 Top
 ^^^
 
-The top is 422.1 x 205.2 um, 2.06 times as wide as it is tall. From west to east
+The top is 420.3 x 205.2 um (86,253 um2), 2.05 times as wide as it is tall
+(run 13). From west to east
 along the north side stand ``u_way0``, ``u_way1``, the direction-table column,
 ``u_way2`` and ``u_way3``. The partitions are placed R0, so its pins face
 south. The plain channels between ``u_way0`` and ``u_way1`` and between
@@ -618,13 +621,13 @@ pin edges facing the logic beside them.
 =========================  =========  ======================================
 quantity                   value      basis
 =========================  =========  ======================================
-partition widths           373.2 um   4 x 93.3
-direction-table column     40.2 um    16.72 um of SRAM and 23.5 um of logic
-plain channels             8.6 um     2 x 4.32 um, at most 12 um each
-width                      422.1 um
-partition height           175 um
-south strip                30.2 um    routing of the east-west buses, 14 rows
-height                     205.2 um   width / height = 2.06
+partition widths           371.52 um  4 x 92.88
+direction-table column     40.18 um   16.72 um of SRAM and 23.46 um of logic
+plain channels             8.64 um    2 x 4.32 um, at most 12 um each
+width                      420.34 um
+partition height           174.96 um
+south strip                30.24 um   routing of the east-west buses, 14 rows
+height                     205.20 um  width / height = 2.05
 =========================  =========  ======================================
 
 A strip about 30 um tall along the south edge holds the rest of the top: the
@@ -735,9 +738,121 @@ whose target depends on the caller. The program is generated from a seed
 * Run: reset and sweep, 2,000 cycles of warm-up, an 8,000-cycle measured
   window (``FIGURE window_start_ns`` and ``window_end_ns``), then drain.
 
-In the measured window the workload offers 0.96 lookups, 0.12 updates and
-0.17 redirects a cycle, and 20% of predictions are wrong. It measures a
-hold-off rate of 0.0% and a latency of 5 cycles.
+In the measured window the workload offers 0.96 lookups, 0.12 updates (0.004
+of them allocations) and 0.17 redirects a cycle, and 20% of predictions are
+wrong. It measures a hold-off rate of 0.0% and a latency of 5 cycles.
+
+Update stalls
+^^^^^^^^^^^^^
+
+An update sent to a way holds one of its credits until the way releases it.
+When a way has none left, the head of the update queue waits, the queue fills
+and ``upd_ready`` falls. A shallow buffer therefore shows first as stalls of
+the update port. Of the two hold-off rules, only the one for a full buffer
+depends on the depth.
+
+We measured both with ``scripts/size_buffer.sh``, which synthesizes the
+partition from the frozen RTL (``1d4c6d7``) at every depth from 8 to 14 and
+runs two testbench runs at each. One is the sustained workload
+(``+test=workload``). The other is an update-heavy form of it
+(``+test=workload +update_copies=10``), in which the branch unit sends each of
+its updates ten times in a row. All rates are taken over the measured window
+of 8,000 cycles. Updates include allocations, and the stall share counts the
+cycles in which an update was offered while ``upd_ready`` was low.
+
+The workload accepts 0.119 updates a cycle, of which 0.004 are allocations.
+At every depth its hold-off rate is 0.000%, it has no update stalls, and the
+latency is 5 cycles. The update-heavy run brings the port close to its limit
+of one update a cycle, with the following results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - partition cells
+     - workload hold-off
+     - workload latency
+     - update-heavy hold-off
+     - update-heavy latency
+     - update-heavy updates a cycle
+     - update-heavy allocations a cycle
+     - update-heavy update stalls
+   * - 8
+     - 11,804
+     - 0.000%
+     - 5
+     - 0.025%
+     - 5
+     - 0.879
+     - 0.031
+     - 10.412%
+   * - 9
+     - 12,942
+     - 0.000%
+     - 5
+     - 0.013%
+     - 5
+     - 0.920
+     - 0.036
+     - 3.288%
+   * - 10
+     - 14,834
+     - 0.000%
+     - 5
+     - 0.000%
+     - 5
+     - 0.958
+     - 0.029
+     - 0.438%
+   * - 11
+     - 15,706
+     - 0.000%
+     - 5
+     - 0.000%
+     - 5
+     - 0.961
+     - 0.029
+     - 0.125%
+   * - 12
+     - 16,339
+     - 0.000%
+     - 5
+     - 0.000%
+     - 5
+     - 0.962
+     - 0.029
+     - 0.050%
+   * - 13
+     - 18,257
+     - 0.000%
+     - 5
+     - 0.000%
+     - 5
+     - 0.962
+     - 0.029
+     - 0.013%
+   * - 14
+     - 19,174
+     - 0.000%
+     - 5
+     - 0.000%
+     - 5
+     - 0.962
+     - 0.029
+     - 0.000%
+
+Even the update-heavy run is held off for at most two cycles of the window,
+because straight-line fetch leaves three banks of each way free in every
+cycle and the buffers drain there. The depth shows in the update stalls
+instead. From 10 entries up they stay below 0.5% of cycles, and at 14 there
+are none. Below 10 they rise steeply, to 3.288% at 9 and 10.412% at 8, where
+the port also takes fewer updates (0.879 a cycle against 0.962 at 14). The
+workload keeps its hold-off limit at every depth, so the depth stays 14.
+
+The figures come from one program seed, and the path the program takes moves
+with the timing of the updates. A run of the same bench with nine copies
+(``+update_copies=9``) gave stalls of 0.450% at depths 12 to 14 and 0.062% at
+11, so differences below about half a percent do not rank the depths.
 
 Changes after review
 --------------------
