@@ -47,10 +47,7 @@ puts "route: $cut M6 strap ends cut back from the ways"
 # The ways block M1 to M6, so only M7 crosses them.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-# Nets are routed without a timing order. With the worst 10% first, those
-# nets kept their shortest ways through the busy rows under the ways' pins
-# and single gcell edges there stayed over. Repair works on these routes.
-global_route -congestion_iterations 100 -critical_nets_percentage 0 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners 5_1_global
 
