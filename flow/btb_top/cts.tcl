@@ -107,6 +107,26 @@ close $out
 report_clock_skew -digits 1 > $reports/4_1_tree_skew.txt
 report_corners 4_1_tree
 
+# PORT BUFFERS
+# Setup repair here took the buffers off six fetch inputs, which sign-off
+# requires between every port and the logic. The buffers on the signal
+# ports stay as placed from here on.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match "BUF*" [[$inst getMaster] getName]]} {
+            lappend port_buffers [$inst getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "cts: [llength $port_buffers] port buffers kept"
+
 # TIMING REPAIR
 # Setup at the slow corner first, then hold at both. The margin covers the
 # extracted wires.

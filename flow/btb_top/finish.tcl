@@ -28,7 +28,7 @@ proc lvt_candidates {least} {
     set found {}
     foreach inst [$::block getInsts] {
         set name [[$inst getMaster] getName]
-        if {![string match *_ASAP7_75t_L $name] || [[$inst getMaster] getType] ne "CORE"} {
+        if {![string match *_ASAP7_75t_L $name] || [[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} {
             continue
         }
         set rvt [$::db findMaster [string range $name 0 end-1]R]
