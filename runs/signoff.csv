@@ -1,36 +1,42 @@
 name,figure,value
+btb_top,bench_allocations_per_cycle,0.004
 btb_top,bench_cycles,10628
 btb_top,bench_holdoff_pct,0
 btb_top,bench_lookup_latency_cycles,5
+btb_top,bench_update_stall_pct,0
+btb_top,bench_updates_per_cycle,0.119
 btb_top,bench_window_end_ns,12835.2
 btb_top,bench_window_start_ns,2835.16
-btb_top,cell_area_um2,2378.99
+btb_top,cell_area_um2,2461.03
 btb_top,core_area_um2,86252.9
 btb_top,die_area_um2,86252.9
 btb_top,excepted_endpoints,12
 btb_top,exceptions,8
-btb_top,hold_slack_ns,0.014854
+btb_top,hold_slack_ns,0.013163
 btb_top,max_delays_ns,3.67
 btb_top,period_ns,1.25
-btb_top,power_mw,97.2291
-btb_top,setup_slack_ns,0.033059
-btb_top,synth_cells,11405
+btb_top,power_mw,97.7588
+btb_top,setup_slack_ns,0.026304
+btb_top,synth_cells,11902
 btb_top,timed_endpoints,12554
-btb_top,wire_length_um,247914
+btb_top,wire_length_um,255017
+btb_way,bench_allocations_per_cycle,0.004
 btb_way,bench_cycles,10628
 btb_way,bench_holdoff_pct,0
 btb_way,bench_lookup_latency_cycles,5
+btb_way,bench_update_stall_pct,0
+btb_way,bench_updates_per_cycle,0.119
 btb_way,bench_window_end_ns,12835.2
 btb_way,bench_window_start_ns,2835.16
-btb_way,cell_area_um2,4030.47
+btb_way,cell_area_um2,4066.61
 btb_way,core_area_um2,16250.3
 btb_way,die_area_um2,16250.3
 btb_way,excepted_endpoints,0
 btb_way,exceptions,2
-btb_way,hold_slack_ns,0.012357
+btb_way,hold_slack_ns,0.013246
 btb_way,period_ns,1.25
-btb_way,power_mw,19.8468
-btb_way,setup_slack_ns,0.045087
+btb_way,power_mw,19.9377
+btb_way,setup_slack_ns,0.04308
 btb_way,synth_cells,19174
 btb_way,timed_endpoints,18098
-btb_way,wire_length_um,298209
+btb_way,wire_length_um,316467
