@@ -22,16 +22,53 @@ one netlist and one layout. The top, ``btb_top``, holds the fetch stage, the
 way select, the direction table, the global history and its repair, the update
 queue, victim choice and the control registers.
 
-=========  ===========  ======  ========================  ================
-level      module       copies  SRAMs                     cells (estimate)
-=========  ===========  ======  ========================  ================
+=========  ===========  ======  ========================  ==============
+level      module       copies  SRAMs                     planned cells
+=========  ===========  ======  ========================  ==============
 partition  ``btb_way``  4       4 x ``fakeram_256x128``   19,000 each
-top        ``btb_top``  1       4 x ``fakeram_256x64``    14,000
-block                           20 (16 + 4)               90,000
-=========  ===========  ======  ========================  ================
+top        ``btb_top``  1       4 x ``fakeram_256x64``    11,900
+block                           20 (16 + 4)               88,600
+=========  ===========  ======  ========================  ==============
 
-The cell counts are planning estimates until the first synthesis. The tables
-and buffers are sized as follows.
+Planned cells are synthesized standard cells, before scan, clock trees and
+repair. The partition's 19,000 is the sizing aim of the pending-update
+buffer, and it synthesizes to 19,174 cells. The top was first estimated at
+14,000 cells, before any RTL was written. The reviewed function synthesizes
+to 11,902 cells, 2,605 of them registers (sign-off's ``size`` figure, run
+13), because the direction table keeps its counters in SRAM and the update
+queue, the direction-table buffer and the recent-allocation table hold 4, 8
+and 8 entries. Synthesis maps the top against the partition's timing view,
+so the count moves with it (11,405 cells with the view of run 9). We set the
+planned size to what that function needs and added or removed nothing to
+meet the old figure. The block then plans about 88,600 synthesized cells.
+
+The placed count is larger, because the flow adds cells at every step.
+``scripts/cell_breakdown.py`` sorts the cells of a final DEF by the step that
+put them in, from their instance names. Scan flops replace the flops one for
+one, so scan adds no cell of its own, and the scan-enable buffer tree is
+part of the electrical repair. Timing-driven placement removes some of the
+synthesized buffers and repair remaps some gates, so fewer cells remain of
+synthesis than it wrote. The figures are those of the layouts of runs 12
+and 13 (``runs/README.rst``).
+
+===============================  ==========  ==========  ================
+cells                            btb_way     btb_top     all levels
+===============================  ==========  ==========  ================
+kept from synthesis              18,758      11,709      86,741
+port buffers                     280         346         1,466
+clock tree                       354         227         1,643
+electrical repair, scan enable   35          1,392       1,532
+setup repair                     2,955       1,707       13,527
+hold repair                      2,952       2,870       14,678
+placed logic                     25,334      18,251      119,587
+taps and end caps                1,958       2,410       10,242
+===============================  ==========  ==========  ================
+
+All levels count the partition four times. Setup and hold repair make up
+about a quarter of the placed cells at both levels, so the block places
+about 120,000 logic cells for its 88,600 synthesized ones.
+
+The tables and buffers are sized as follows.
 
 ===========================  ===========================================  ==========
 store                        organization                                 size

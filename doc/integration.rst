@@ -1,0 +1,445 @@
+Prespa-BTB integration
+======================
+
+Prespa-BTB reaches the chip as one hard block, ``btb_top``. It holds four
+copies of the hardened partition ``btb_way``, the four direction-table SRAMs
+and the top logic, so the chip places and connects ``btb_top`` alone. The
+fetch unit drives the west edge, predictions leave on the east edge, and the
+update port, AXI4-Lite, clocks, resets and scan enter on the south edge. The
+block is built on ASAP7 for 800 MHz at SS, 0.63 V and 100 C.
+
+Layout figures come from the last sign-off run of each level in
+runs/README.rst, run 9 for ``btb_way`` (commit ``8801b06``) and run 11 for
+``btb_top`` (commit ``88ff0d9``), and from the project's own checks on the
+same layouts. Every figure names its run as "(run 9)" or "(run 11)", or names
+the file it comes from.
+
+Outline and pins
+----------------
+
+=========  =====================  ============  ===========================  ====
+level      outline (W x H)        area          pins                         run
+=========  =====================  ============  ===========================  ====
+btb_top    420.336 x 205.200 um   86,253 um2    west, east and south edges   11
+btb_way    92.880 x 174.960 um    16,250 um2    south edge                   9
+=========  =====================  ============  ===========================  ====
+
+Both outlines are rectangles whose core is the whole die. Widths are
+multiples of 0.432 um and heights of 2.16 um, so a level placed on those
+steps keeps its rows and its M3 to M5 tracks on those of its parent, as the
+ways do in the top.
+
+Pins of btb_top
+^^^^^^^^^^^^^^^
+
+The positions below are pin centres in the final DEF of run 11. Each pin is
+0.216 um deep from the edge and sits on its own track, alternating between the
+two layers of its edge (0.018 um wide on M3, 0.024 um on M4 and M5, 0.032 um
+on M6).
+
+=====  ================================================  =====  ======  ==================
+edge   ports                                             pins   layers  span (um)
+=====  ================================================  =====  ======  ==================
+west   ``fetch_*``, in the order of ``pins/west.order``  58     M4, M6  y 1.164 to 29.072
+east   ``pred_*``, in the order of ``pins/east.order``   91     M4, M6  y 1.164 to 29.196
+south  ``upd_*``                                         122    M3, M5  x 150.201 to 208.188
+south  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``    4      M3, M5  x 208.629 to 209.916
+south  ``scan_in[8:0]``, ``scan_out[8:0]``               18     M3, M5  x 210.393 to 218.748
+south  ``axi_rst_n``, ``axi_clk``                        2      M3, M5  x 219.177 to 219.612
+south  the AXI4-Lite channels                            106    M3, M5  x 220.041 to 270.108
+=====  ================================================  =====  ======  ==================
+
+The order files list the pins south to north and are read by the floorplan,
+so a change of the fetch or prediction order is made there and the top is
+rebuilt. The west and east pins sit level with the 30.24 um strip of top
+logic along the south edge, and the rest of those edges carries no signal
+pin.
+
+Pins of btb_way
+^^^^^^^^^^^^^^^
+
+The partition is placed four times inside the top and never by the chip. Its
+copies stand R0 along the north side of the top at y = 30.240 um, with
+``u_way0`` to ``u_way3`` at x = 0, 97.200, 230.256 and 327.456 um (run 11).
+The direction-table column stands between ``u_way1`` and ``u_way2``, and the
+plain channels between ``u_way0`` and ``u_way1`` and between ``u_way2`` and
+``u_way3`` are 4.32 um wide. All 281 signal pins are on the south edge,
+facing the strip, alternating between M3 and M5 (run 9, final DEF).
+
+==================================================================  =====  ================
+ports, west to east                                                 pins   span (um)
+==================================================================  =====  ================
+``lkp_*``                                                           47     x 17.721 to 26.829
+``ret_*``                                                           109    x 26.988 to 49.740
+``wu_*`` inputs and ``inv_req``                                     98     x 49.941 to 69.612
+``wu_release``, ``wu_dropped``, ``holdoff_req``, ``busy``           6      x 69.777 to 71.196
+``scan_*``, ``clk``, ``rst_n``, ``way_id``                          21     x 71.397 to 75.141
+==================================================================  =====  ================
+
+Layers and orientation
+^^^^^^^^^^^^^^^^^^^^^^
+
+=========  ===========  ===========  ====================  ==================================
+level      signals      clocks       supply                blocked to the level above
+=========  ===========  ===========  ====================  ==================================
+btb_way    M2 to M6     M4 to M6     M1, M2, M5, M6        M1 to M6 over the whole outline
+btb_top    M2 to M7     M4 to M7     M1, M2, M5 to M9      M1 to M9 over the whole outline
+=========  ===========  ===========  ====================  ==================================
+
+M1 carries only pins and rails. The sign-off routing check held each level to
+its top signal layer (runs 12 and 13), and the top has no signal wire on M8
+or M9. The partition's abstract blocks M1 to M6 over its outline, so the top
+routes over the ways on M7 and lays its M7 to M9 straps there. The top's own
+abstract (``build/handoff/btb_top.lef``) blocks M1 to M7 over the whole
+outline and gives the M8 and M9 straps as its VDD and VSS pins. The parent
+routes no signal across the block, and joins its own M8 and M9 grid to
+those straps.
+
+Both levels were built and signed off in R0 only. ``btb_top`` is placed R0,
+with the west edge towards the fetch unit.
+
+Supply
+------
+
+The partition has rails on M1 and M2, straps on M5 that cross its SRAMs and
+drop onto their M4 rails, and straps on M6 that form its supply pins. These
+span the whole width of the partition. The top repeats the M1, M2, M5 and M6
+grid in the strip and the column, joins the ways' M6 pins to M8 through M7
+straps, and covers the whole die with M8 and M9. The values are those of
+``flow/btb_way/pdn.tcl`` and ``flow/btb_top/pdn.tcl``. Pitch is that of one
+VDD and VSS pair.
+
+=====  ===========  =========  ===========  =========  ==========  ==============
+layer  direction    width      spacing      pitch      offset      level
+=====  ===========  =========  ===========  =========  ==========  ==============
+M1     rows         0.018 um   none         0.54 um    0           both
+M2     rows         0.018 um   none         0.54 um    0           both
+M5     N-S          0.120 um   0.072 um     10.8 um    0.3 um      partition
+M5     N-S          0.120 um   0.072 um     5.4 um     0.3 um      top
+M6     E-W          0.288 um   0.096 um     5.4 um     0.513 um    both
+M7     N-S          0.544 um   0.576 um     10.8 um    2.0 um      top
+M8     E-W          1.600 um   3.800 um     10.8 um    2.0 um      top
+M9     N-S          1.600 um   3.800 um     10.8 um    4.0 um      top
+=====  ===========  =========  ===========  =========  ==========  ==============
+
+Bump model
+^^^^^^^^^^
+
+The IR analysis of the top feeds the block at a modeled bump array on M9.
+Bumps stand 25 um apart in rows 50 um apart, at y = 25, 75, 125 and 175 um,
+17 to a row and 68 in all. VDD and VSS alternate along a row and from one row
+to the next, so each rail has a bump every 50 um. Each bump feeds the M9
+straps of its net under its 16 um pad, at the bump's centre, which gives 48
+VDD and 50 VSS feed points (the ``[power]`` section of
+``signoff/btb_top.toml``, written by the top's floorplan to
+``build/btb_top/power_sources.toml`` and used by run 11). The partition's sign-off configuration
+has no ``[power]`` section, so its analysis feeds each net at its M6 supply
+pins.
+
+The top's IR figure holds for this model. A chip bump map that is coarser
+over the block needs the analysis repeated.
+
+IR drop
+^^^^^^^
+
+Both analyses are static, at the typical corner, with the power of the
+sustained workload (``+test=workload``).
+
+==============================================================  ==========  ================  ======  ====
+analysis                                                        power       IR drop           budget  run
+==============================================================  ==========  ================  ======  ====
+``btb_way`` alone, fed at its M6 pins                           19.85 mW    0.26% (1.85 mV)   1%      9
+``btb_top``, each way at 19.85 mW, fed at the M9 feed points    97.2 mW     1.13% (7.94 mV)   2%      11
+==============================================================  ==========  ================  ======  ====
+
+The drops of the two levels add, to 1.40% of the 3% that the specification
+allows the block.
+
+Clocks
+------
+
+``clk`` is the core clock at 1.25 ns. ``axi_clk`` is ``clk`` divided by two
+outside the block (2.5 ns) and enters on its own pin, with its rising edges
+aligned to those of ``clk``. Every path between the two domains is timed as
+synchronous within one ``clk`` period. The partitions see ``clk`` only. In
+scan shift both clocks run at 10 ns with aligned edges.
+
+======================================  ======  =================  =================
+figure                                  corner  btb_way (run 9)    btb_top (run 11)
+======================================  ======  =================  =================
+mean ``clk`` arrival at the registers   SS      287.5 ps           456.1 ps
+\                                       TT      198.8 ps           314.8 ps
+\                                       FF      150.1 ps           235.7 ps
+mean ``axi_clk`` arrival                SS      --                 459.5 ps
+\                                       TT      --                 317.5 ps
+\                                       FF      --                 236.7 ps
+skew at the registers                           23.1 ps            24.3 ps
+port registers from the mean, at most           13.5 ps            12.7 ps
+======================================  ======  =================  =================
+
+The top's figures count its own registers only. Its tree reaches the ways'
+clock pins early by about their own insertion delay. The routed skew report
+at the slow corner shows ``u_way3/clk`` at 160.6 ps and the latest top
+register at 495.8 ps (``build/btb_top/reports/6_final_skew.txt``, run 11),
+and 160.6 ps plus the way's 287.5 ps is 448 ps. The 366.6 ps "setup skew" of
+that report comes from counting the way pins as sinks, and is not a skew
+between registers. The paths between the levels are timed by the flat timing
+check (run 11, ``build/flat/verdicts.txt``).
+
+The ``axi_clk`` tree is far shallower than that of ``clk``, which waits for
+the ways' own trees, so the top delays ``axi_clk`` with a chain of 11 buffers
+at its root. At clock tree synthesis the chain left its registers 2.2 ps from
+the ``clk`` mean at the slow corner (``build/btb_top/logs/4_cts.log``,
+run 11).
+
+The parent must do the following:
+
+* Deliver ``clk`` and ``axi_clk`` to the pins of ``btb_top`` with their rising
+  edges aligned. The block balances both from its pins, so an offset at the
+  pins reaches every path between the domains unchanged. **Gap.** The offset
+  that the block tolerates at its pins has not been derived or checked.
+* Balance ``btb_top`` as one clock sink with the insertion delay of the table.
+  The port budgets count from the mean register arrival inside the block (see
+  Port budgets), so the chip's registers that talk to the block are balanced
+  against that arrival and not against the pin.
+
+Nothing inside the block needs balancing by the parent.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain, which holds the ways, the direction table,
+the history, the update queue, victim choice, the statistics counters and the
+``STATUS`` fields. ``axi_rst_n`` resets the ``axi_clk`` domain, which holds the
+AXI4-Lite slave and ``CTRL``. Each asserts asynchronously and is released two
+edges of its clock after the pin rises. Either can be used while the other
+domain runs.
+
+=========================  ==================================================================
+event                      what the chip sees
+=========================  ==================================================================
+``rst_n`` falls            ``fetch_ready`` and ``upd_ready`` fall in the same cycle, and
+                           ``pred_valid`` is low from the next edge on. Lookups and updates
+                           in flight are lost. The AXI slave keeps serving, counters read
+                           their reset values, and a command written during the reset or
+                           the sweep has no effect.
+``rst_n`` rises            The sweep writes every row of the 20 SRAMs in 256 cycles. Both
+                           ready outputs rise together 257 to 264 cycles after the first
+                           edge with ``rst_n`` high. The first lookup misses and the first
+                           update is applied.
+``axi_rst_n`` falls        The AXI ready outputs fall in the same cycle, and ``bvalid`` and
+                           ``rvalid`` at the next edge. The transaction in flight is lost
+                           and ``CTRL`` returns to its reset value, which the ``clk``
+                           domain sees at once. Lookups, updates and counters go on.
+``axi_rst_n`` rises        The AXI ready outputs rise two ``axi_clk`` edges later, and the
+                           first transaction completes normally.
+=========================  ==================================================================
+
+Each reset pin passes a two-flop synchronizer in the top. ``test_mode`` high
+bypasses both, so that the tester drives reset in scan. The bypass is an
+inverter and an AO22 instantiated in the wrapper, and the chip must tie
+``test_mode`` low in functional operation. All other flops have a synchronous
+reset or none, and the top registers its synchronized core reset once more
+before it drives each way's ``rst_n``. Both clocks must therefore run while
+their reset is held. **Gap.** No minimum assertion length is specified or
+checked. Every bench run holds both resets low for 6 ``clk`` cycles at start
+(``tb/btb_tb.sv``).
+
+The ready outputs (``fetch_ready``, ``upd_ready`` and the AXI ``*ready``
+outputs) are gated combinationally by their domain's synchronizer, so no port
+accepts a transfer on the edge where its reset takes effect. The path from
+each reset pin through the synchronizer's asynchronous clear to those outputs
+is bounded by 0.71 ns to ``fetch_ready``, 0.585 ns to ``upd_ready`` and
+1.21 ns to the AXI ready outputs. Only the flat timing check traces those
+arcs (+40.5 ps at SS, run 11, ``runs/007_reset_clear_arcs.rst``). The SDC sets
+no bound to the outputs, so a chip timer that does not trace the clear arcs
+leaves these paths out. The reset runs also pass in four-state simulation
+(``make xcheck``, ``runs/006_both_levels_pass.rst``).
+
+Scan
+----
+
+Every functional flop is a scan flop, apart from the four synchronizer flops.
+Scan flops invert from input to output, so a chain of odd length delivers its
+data inverted. The partition's chains are stitched by location and run
+through the four ways in turn inside the top, behind the top's own flops.
+The chip sees the nine chains of ``btb_top`` only.
+
+=========  =====  ===========  =========================================  ==========  ===================
+level      chain  clock        flops                                      inverted    ports
+=========  =====  ===========  =========================================  ==========  ===================
+btb_way    0      ``clk``      521                                        yes         ``scan_in[0]``,
+                                                                                      ``scan_out[0]``
+btb_way    1-7    ``clk``      522 each                                   no          ``scan_in[7:1]``,
+                                                                                      ``scan_out[7:1]``
+btb_top    0      ``clk``      2,399 (315 of the top, 4 x 521)            yes         ``scan_in[0]``,
+                                                                                      ``scan_out[0]``
+btb_top    1-6    ``clk``      2,403 each (315 of the top, 4 x 522)       yes         ``scan_in[6:1]``,
+                                                                                      ``scan_out[6:1]``
+btb_top    7      ``clk``      2,404 (316 of the top, 4 x 522)            no          ``scan_in[7]``,
+                                                                                      ``scan_out[7]``
+btb_top    8      ``axi_clk``  80                                         no          ``scan_in[8]``,
+                                                                                      ``scan_out[8]``
+=========  =====  ===========  =========================================  ==========  ===================
+
+The lengths are those of ``make scan-sim`` on the routed netlists of run 9 and
+run 11, which flushed a pattern through every chain
+(``build/scan/btb_way/sim.log``, ``build/scan/btb_top/sim.log``).
+
+Shift needs ``scan_en`` high and ``test_mode`` high, with both clocks at
+10 ns. ``scan_en`` also drives the test enable of every clock gate, so gated
+flops shift. In functional operation ``scan_en`` and ``test_mode`` are held
+low. ``constraints/btb_top.shift.sdc`` times shift with ``scan_en`` and
+``test_mode`` set to 1, and gives the tester 4 ns of the 10 ns cycle on every
+port, reset pins included. There is no SDC of its own for the capture cycle.
+
+Port budgets
+------------
+
+The input and output delays below are the outside share of the cycle. They
+count from the mean clock arrival at the registers of the level
+(``at_mean_arrival``), and the block keeps the cycle less that share and
+40 ps of setup uncertainty. Every port has a least delay of 0 and hold
+uncertainty of 10 ps. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every
+port sees a 5 fF load. Values are from ``constraints/btb_top.func.sdc``,
+``constraints/btb_way.func.sdc`` and the matching shift files.
+
+===================================  ======================================  ===========  ============  =========  =======
+interface                            ports                                   clock        outside       fraction   inside
+===================================  ======================================  ===========  ============  =========  =======
+fetch in                             ``fetch_valid``, ``fetch_addr``,        ``clk``      500 ps        40%        710 ps
+                                     ``fetch_redirect*``
+fetch out                            ``fetch_ready``                         ``clk``      500 ps        40%        710 ps
+prediction out                       ``pred_*``                              ``clk``      560 ps        44.8%      650 ps
+update in                            ``upd_*`` inputs                        ``clk``      625 ps        50%        585 ps
+update out                           ``upd_ready``                           ``clk``      625 ps        50%        585 ps
+AXI4-Lite                            the AXI channels, in and out            ``axi_clk``  1,250 ps      50%        1,210 ps
+scan, functional mode                ``scan_in[7:0]``, ``scan_out[7:0]``,    ``clk``      625 ps        50%        585 ps
+                                     ``scan_en``
+scan, functional mode                ``scan_in[8]``, ``scan_out[8]``         ``axi_clk``  1,250 ps      50%        1,210 ps
+every port, shift                    all                                     both, 10 ns  4,000 ps      40%        5,960 ps
+partition, every port                ``btb_way`` ports                       ``clk``      750 ps        60%        460 ps
+===================================  ======================================  ===========  ============  =========  =======
+
+The reset pins carry no clocked budget in the functional mode. ``rst_n`` has a
+maximum delay of 1,210 ps from the pin and ``axi_rst_n`` 2,460 ps, each a
+cycle of its own clock less the setup uncertainty, with no hold check.
+``test_mode`` is held at 0 and ``scan_en`` at 0 in that mode.
+
+=============================  ====================================  ===============================
+mode                           ``btb_top``                           ``btb_way``
+=============================  ====================================  ===============================
+functional                     ``constraints/btb_top.func.sdc``      ``constraints/btb_way.func.sdc``
+scan shift                     ``constraints/btb_top.shift.sdc``     ``constraints/btb_way.shift.sdc``
+=============================  ====================================  ===============================
+
+Hand-off
+^^^^^^^^
+
+``make handoff`` builds every view of both levels from the routed databases
+into ``build/handoff`` and lists each file in ``MANIFEST.tsv`` with its level,
+view, corner or mode and the make target that wrote it. It builds no layout.
+``make handoff-check`` reads every view back and fails on any error.
+
+=============================  =================================================
+view                           files, for ``btb_top`` and ``btb_way`` alike
+=============================  =================================================
+layout                         ``LEVEL.gds``
+netlist, parasitics            ``LEVEL.v``, ``LEVEL.spef``
+abstract                       ``LEVEL.lef``
+timing                         ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,
+                               ``LEVEL_fast.lib``
+constraints                    ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+threshold voltages             ``LEVEL_vt.txt``
+pin orders (``btb_top``)       ``west.order``, ``east.order``
+timing against flat            ``timing_comparison.txt``
+=============================  =================================================
+
+Each timing view was written in a session of its own corner, from the routed
+database with its extracted parasitics and from the functional constraints
+without the input driving cell. The top's views load the ways' view of the
+same corner. Neither level's view holds the path from a reset pin through
+the synchronizer's clear to the ready outputs, because its timer does not
+trace the clear arcs.
+
+The constraint files of the hand-off need no helper. Their port delays are
+plain numbers that already count the mean clock arrival inside the level,
+taken at the slow corner for the ``-max`` values and at the fast corner for
+the ``-min`` values, so they serve setup at SS and hold at FF. Read at
+another corner they are off by the difference in insertion delay. The files
+in ``constraints/`` are the source and need the sign-off command's helper.
+
+The top timed with the ways' views matches the flat timing of the same
+layout to within a few picoseconds (``timing_comparison.txt``). A view holds
+the way's clock net as one load on its clock pin, so paths out of the ways
+read about 4 ps worse with the views and paths into them about 3 ps better.
+
+Fetch and branch units
+----------------------
+
+The full rules are in the interface note. The fetch and branch units must
+keep these:
+
+* A lookup is accepted on an edge where ``fetch_valid`` and ``fetch_ready``
+  are both high, and its prediction is on the east pins five cycles later.
+  ``fetch_ready`` depends on no input of the same cycle.
+* Every taken prediction is followed by a redirect to its target, carrying
+  that prediction's ``pred_ckpt``, its prior and cond facts (formed from
+  ``pred_slot_valid``, ``pred_slot_offset`` and ``pred_slot_cond``) and a
+  taken direction. Without it the fall-through lookups behind the taken
+  block put wrong-path bits into the history.
+* A redirect squashes the lookups accepted in the four cycles before it. The
+  prediction on the pins in the redirect's own cycle stays and is ignored by
+  the fetch unit. Issued in the cycle in which the taken prediction appears,
+  as in the sustained workload, the redirect squashes exactly the lookups
+  accepted after the taken block. Back-to-back redirects are allowed.
+* A misprediction redirect from the branch unit returns the checkpoint of the
+  block's prediction with the resolved prior, cond and taken facts.
+* An update is accepted on an edge where ``upd_valid`` and ``upd_ready`` are
+  both high. It returns ``pred_way``, ``pred_victim``, ``pred_dir_index`` and
+  the slot facts of its prediction on ``upd_way``, ``upd_victim``,
+  ``upd_dir_index``, ``upd_slot`` and ``upd_weak``.
+* Credits stay inside the block. The top holds one credit counter for each
+  way (14 entries each) and one for the direction-table buffer (8 entries),
+  and the head of the 4-entry update queue waits for its credits. At the port
+  this shows only as ``upd_ready`` low while the queue is full. ``upd_ready``
+  is also low during a core reset, the sweep and an invalidation.
+* Hold-off drops ``fetch_ready`` for exactly one cycle per request. The rate
+  must stay at or below 3% in the sustained workload and measured 0.0% in the
+  bench runs of sign-off (run 9, run 11). ``fetch_ready`` does not fall for
+  hold-off once no lookup has been accepted for 16 cycles.
+* An update is seen by every lookup accepted 256 cycles after it or later,
+  and by none accepted in its own cycle or earlier.
+
+Estimates
+---------
+
+The kit's SRAM views are typical only. Their timing arcs carry a 10% derate
+in place of slow and fast views, and power analysis adds 2.0 mW for each
+256x128 SRAM and 1.2 mW for each 256x64 SRAM (``signoff/*.limits.toml``).
+Every figure below rests on those views and is an estimate. So are the
+partition's Liberty views, which hold its SRAM paths.
+
+==========================================  ================  =================
+figure                                      btb_way (run 9)   btb_top (run 11)
+==========================================  ================  =================
+setup slack, functional, SS                 +45.1 ps          +33.1 ps
+hold slack, FF                              +12.4 ps          +14.9 ps
+setup slack, shift, SS                      +5,545 ps         +1,420 ps
+flat setup, functional, SS                  --                +32.2 ps
+flat hold, functional, FF                   --                +14.2 ps
+flat reset to ready, SS                     --                +40.5 ps
+power in the sustained workload             19.85 mW          97.2 mW (block)
+static IR drop                              0.26%             1.13%
+==========================================  ================  =================
+
+The flat figures are from ``make flat-timing`` on the layouts of run 11
+(``build/flat/verdicts.txt``, ``runs/007_reset_clear_arcs.rst``). Outlines,
+pins, scan chains and straps do not depend on the SRAM views.
+
+Gaps
+----
+
+* The offset between ``clk`` and ``axi_clk`` that the block tolerates at its
+  pins (Clocks).
+* The minimum assertion length of ``rst_n`` and ``axi_rst_n`` (Resets).
