@@ -120,7 +120,7 @@ def difference(left, right):
     return None if left is None or right is None else left - right
 
 
-def setup_cause(table, clock_cap):
+def setup_cause(table, clock_cap, flat_path):
     own, timer, flat = table[("setup", "ways into the top")]
     if None in (own, timer, flat):
         return ["Setup at SS: no path from a way into the top in one of the runs."]
@@ -132,14 +132,22 @@ def setup_cause(table, clock_cap):
         "and its clock-to-output arcs as tables over the slew there. Flat, the",
         "top's leaf buffer drives that net as an RC network and the launch runs",
         "through the way's own tree, so both the buffer and the launch come out a",
-        "little earlier. The same later clock at a way's pin makes the views",
-        f"optimistic on the paths into the ways, by {number(into)} ps here.",
+        "little earlier.",
     ]
+    if into is not None:
+        side = "pessimistic" if into < 0 else "optimistic"
+        text += [
+            f"On the paths from the top into the ways the views are {side} by {abs(into):.1f} ps;",
+            "this table does not tell why.",
+        ]
     whole = table[("setup", "whole design")]
     if None not in whole:
+        start, end = flat_path[0], flat_path[1]
+        inside = not (WAY.match(start) or WAY.match(end))
+        where = "lies inside the top" if inside else f"runs from {start} to {end}"
         text += [
-            f"Over the whole design the two differ less ({whole[0]:.1f} ps with the views, {whole[2]:.1f} ps",
-            "flat), because the worst flat path lies inside the top.",
+            f"Over the whole design the views give {whole[1]:.1f} ps and flat timing {whole[2]:.1f} ps;",
+            f"the worst flat path {where}.",
         ]
     return text
 
@@ -163,10 +171,14 @@ def hold_cause(table, references, ports, flat_path):
         text.append(f"Hold at FF: the worst flat path ({start} -> {end}) is no input counted from a way.")
     own, timer, flat = table[("hold", "ways into the top")]
     if None not in (own, timer, flat):
+        views = timer - flat
+        timers = own - timer
+        share = "the two timers' cell delays, not in the views" if abs(timers) > abs(views) \
+            else "the views, not between the two timers"
         text += [
             f"On the paths from the ways into the top the views give {own:.1f} ps in the",
-            f"place-and-route tool, {timer:.1f} ps in OpenSTA and {flat:.1f} ps flat, so the",
-            "difference there lies between the two timers' cell delays, not in the views.",
+            f"place-and-route tool, {timer:.1f} ps in OpenSTA and {flat:.1f} ps flat, so most of the",
+            f"difference there lies in {share}.",
         ]
     return text
 
@@ -240,7 +252,7 @@ def main():
         for label, (start, end, slack, reference) in zip(("own", "flat"), paths[check]):
             note = f", input delay from {reference[0]}" if reference else ""
             lines.append(f"worst {check} {label:4} {slack:7.1f} ps  {start} -> {end}{note}")
-    lines += ["", "Cause", ""] + setup_cause(table, clock_cap) + [""] \
+    lines += ["", "Cause", ""] + setup_cause(table, clock_cap, paths["setup"][1]) + [""] \
         + hold_cause(table, references, ports, paths["hold"][1])
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")

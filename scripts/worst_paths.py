@@ -15,7 +15,7 @@ STAGES = [
     ("lookup pins to L3", r"^lkp_", r""),
     ("update pins to the buffer", r"^(wu_|inv_req)", r""),
     ("tied way number", r"^way_id", r""),
-    ("L4 tag compare and result", r"l4_|lookup_", r"ret_"),
+    ("L4 tag compare and result", r"u_macro|l4_|lookup_", r"ret_"),
     ("L3 bank read into L4", r"lookup_addr_q|u_macro", r"l4_|lookup_row"),
     ("update buffer forwarding", r"u_pub\.", r"l4_|ret_"),
     ("update buffer", r"u_pub\.|update_", r"u_pub\.|u_macro"),
