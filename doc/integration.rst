@@ -8,11 +8,13 @@ fetch unit drives the west edge, predictions leave on the east edge, and the
 update port, AXI4-Lite, clocks, resets and scan enter on the south edge. The
 block is built on ASAP7 for 800 MHz at SS, 0.63 V and 100 C.
 
-Layout figures come from the last sign-off run of each level in
-runs/README.rst, run 9 for ``btb_way`` (commit ``8801b06``) and run 11 for
-``btb_top`` (commit ``88ff0d9``), and from the project's own checks on the
-same layouts. Every figure names its run as "(run 9)" or "(run 11)", or names
-the file it comes from.
+The figures come from run 14, ``make signoff`` on a clean checkout of
+commit ``ab1ba1c`` (the release candidate). The run builds both levels,
+signs them off and then runs the project's own checks on the same layouts.
+Its final DEFs are identical to those of runs 12 (``btb_way``) and 13
+(``btb_top``) in runs/README.rst, so the layout facts hold for those runs
+as well. Every figure names run 14, and the files named are those of its
+build folder.
 
 Outline and pins
 ----------------
@@ -20,8 +22,8 @@ Outline and pins
 =========  =====================  ============  ===========================  ====
 level      outline (W x H)        area          pins                         run
 =========  =====================  ============  ===========================  ====
-btb_top    420.336 x 205.200 um   86,253 um2    west, east and south edges   11
-btb_way    92.880 x 174.960 um    16,250 um2    south edge                   9
+btb_top    420.336 x 205.200 um   86,253 um2    west, east and south edges   14
+btb_way    92.880 x 174.960 um    16,250 um2    south edge                   14
 =========  =====================  ============  ===========================  ====
 
 Both outlines are rectangles whose core is the whole die. Widths are
@@ -32,7 +34,7 @@ ways do in the top.
 Pins of btb_top
 ^^^^^^^^^^^^^^^
 
-The positions below are pin centres in the final DEF of run 11. Each pin is
+The positions below are pin centres in the final DEF of run 14. Each pin is
 0.216 um deep from the edge and sits on its own track, alternating between the
 two layers of its edge (0.018 um wide on M3, 0.024 um on M4 and M5, 0.032 um
 on M6).
@@ -60,20 +62,20 @@ Pins of btb_way
 
 The partition is placed four times inside the top and never by the chip. Its
 copies stand R0 along the north side of the top at y = 30.240 um, with
-``u_way0`` to ``u_way3`` at x = 0, 97.200, 230.256 and 327.456 um (run 11).
+``u_way0`` to ``u_way3`` at x = 0, 97.200, 230.256 and 327.456 um (run 14).
 The direction-table column stands between ``u_way1`` and ``u_way2``, and the
 plain channels between ``u_way0`` and ``u_way1`` and between ``u_way2`` and
 ``u_way3`` are 4.32 um wide. All 281 signal pins are on the south edge,
-facing the strip, alternating between M3 and M5 (run 9, final DEF).
+facing the strip, alternating between M3 and M5 (run 14, final DEF).
 
 ==================================================================  =====  ================
 ports, west to east                                                 pins   span (um)
 ==================================================================  =====  ================
-``lkp_*``                                                           47     x 17.721 to 26.829
-``ret_*``                                                           109    x 26.988 to 49.740
-``wu_*`` inputs and ``inv_req``                                     98     x 49.941 to 69.612
-``wu_release``, ``wu_dropped``, ``holdoff_req``, ``busy``           6      x 69.777 to 71.196
-``scan_*``, ``clk``, ``rst_n``, ``way_id``                          21     x 71.397 to 75.141
+``lkp_*``                                                           47     x 17.721 to 27.261
+``ret_*``                                                           109    x 27.420 to 49.596
+``wu_*`` inputs and ``inv_req``                                     98     x 49.833 to 69.852
+``wu_release``, ``wu_dropped``, ``holdoff_req``, ``busy``           6      x 70.029 to 71.052
+``scan_*``, ``clk``, ``rst_n``, ``way_id``                          21     x 71.217 to 75.141
 ==================================================================  =====  ================
 
 Layers and orientation
@@ -87,7 +89,7 @@ btb_top    M2 to M7     M4 to M7     M1, M2, M5 to M9      M1 to M9 over the who
 =========  ===========  ===========  ====================  ==================================
 
 M1 carries only pins and rails. The sign-off routing check held each level to
-its top signal layer (runs 12 and 13), and the top has no signal wire on M8
+its top signal layer (run 14), and the top has no signal wire on M8
 or M9. The partition's abstract blocks M1 to M6 over its outline, so the top
 routes over the ways on M7 and lays its M7 to M9 straps there. The top's own
 abstract (``build/handoff/btb_top.lef``) blocks M1 to M7 over the whole
@@ -103,11 +105,17 @@ Supply
 
 The partition has rails on M1 and M2, straps on M5 that cross its SRAMs and
 drop onto their M4 rails, and straps on M6 that form its supply pins. These
-span the whole width of the partition. The top repeats the M1, M2, M5 and M6
-grid in the strip and the column, joins the ways' M6 pins to M8 through M7
-straps, and covers the whole die with M8 and M9. The values are those of
-``flow/btb_way/pdn.tcl`` and ``flow/btb_top/pdn.tcl``. Pitch is that of one
-VDD and VSS pair.
+span the whole width of the partition. The top lays the same M1, M2 and M6
+grid in the strip and the column, with M5 straps at half the partition's
+pitch. It joins the ways' M6 pins to M8 through M7 straps, and covers the
+whole die with M8 and M9. The values are those of ``flow/btb_way/pdn.tcl``
+and ``flow/btb_top/pdn.tcl``. Pitch is that of one VDD and VSS pair.
+
+Each M5 strap drops a via stack onto every M2 rail, which closes M3 and M4
+beside it. At a 5.4 um pitch the partition's global route ran over next to
+the straps, so its M5 pitch is 10.8 um
+(``runs/008_global_route_overflow.rst``). The top keeps 5.4 um, because
+the wider pitch did not change its overflow.
 
 =====  ===========  =========  ===========  =========  ==========  ==============
 layer  direction    width      spacing      pitch      offset      level
@@ -132,9 +140,9 @@ to the next, so each rail has a bump every 50 um. Each bump feeds the M9
 straps of its net under its 16 um pad, at the bump's centre, which gives 48
 VDD and 50 VSS feed points (the ``[power]`` section of
 ``signoff/btb_top.toml``, written by the top's floorplan to
-``build/btb_top/power_sources.toml`` and used by run 11). The partition's sign-off configuration
-has no ``[power]`` section, so its analysis feeds each net at its M6 supply
-pins.
+``build/btb_top/power_sources.toml`` and used by run 14). The partition's
+sign-off configuration has no ``[power]`` section, so its analysis feeds
+each net at its M6 supply pins.
 
 The top's IR figure holds for this model. A chip bump map that is coarser
 over the block needs the analysis repeated.
@@ -148,12 +156,13 @@ sustained workload (``+test=workload``).
 ==============================================================  ==========  ================  ======  ====
 analysis                                                        power       IR drop           budget  run
 ==============================================================  ==========  ================  ======  ====
-``btb_way`` alone, fed at its M6 pins                           19.85 mW    0.26% (1.85 mV)   1%      9
-``btb_top``, each way at 19.85 mW, fed at the M9 feed points    97.2 mW     1.13% (7.94 mV)   2%      11
+``btb_way`` alone, fed at its M6 pins                           19.94 mW    0.41% (2.85 mV)   1%      14
+``btb_top``, each way at 19.94 mW, fed at the M9 feed points    97.8 mW     1.14% (7.98 mV)   2%      14
 ==============================================================  ==========  ================  ======  ====
 
-The drops of the two levels add, to 1.40% of the 3% that the specification
-allows the block.
+The drops of the two levels add, to 1.55% of the 3% that the specification
+allows the block. The partition's drop was 0.26% with M5 straps at 5.4 um
+(run 9).
 
 Clocks
 ------
@@ -164,33 +173,51 @@ aligned to those of ``clk``. Every path between the two domains is timed as
 synchronous within one ``clk`` period. The partitions see ``clk`` only. In
 scan shift both clocks run at 10 ns with aligned edges.
 
-======================================  ======  =================  =================
-figure                                  corner  btb_way (run 9)    btb_top (run 11)
-======================================  ======  =================  =================
-mean ``clk`` arrival at the registers   SS      287.5 ps           456.1 ps
-\                                       TT      198.8 ps           314.8 ps
-\                                       FF      150.1 ps           235.7 ps
-mean ``axi_clk`` arrival                SS      --                 459.5 ps
-\                                       TT      --                 317.5 ps
-\                                       FF      --                 236.7 ps
-skew at the registers                           23.1 ps            24.3 ps
-port registers from the mean, at most           13.5 ps            12.7 ps
-======================================  ======  =================  =================
+================================================  ======  =================  =================
+figure                                            corner  btb_way (run 14)   btb_top (run 14)
+================================================  ======  =================  =================
+mean ``clk`` arrival at the port registers        SS      334.0 ps           517.4 ps
+\                                                 TT      238.6 ps           364.5 ps
+\                                                 FF      184.6 ps           278.2 ps
+mean ``axi_clk`` arrival at the port registers    SS      --                 520.9 ps
+\                                                 TT      --                 360.3 ps
+\                                                 FF      --                 268.9 ps
+mean ``clk`` latency at all registers             SS      not reported       513.0 ps
+\                                                 FF      not reported       274.0 ps
+mean ``axi_clk`` latency at all registers         SS      --                 522.4 ps
+\                                                 FF      --                 269.5 ps
+skew at the registers                                     40.0 ps            19.7 ps
+port registers from the mean, at most                     32.0 ps            10.9 ps
+================================================  ======  =================  =================
+
+The port-register means, the skew and the port spread are those of the
+sign-off clocks check (``build/signoff/LEVEL/report.json``). The latencies
+at all registers are those that the top's flow prints after routing
+(``build/btb_top/logs/6_finish.log``), and the partition's flow prints
+none. The partition's worst port register (``u_pub.forward_q[13]``) is
+32.0 ps late against a limit of 62.5 ps.
 
 The top's figures count its own registers only. Its tree reaches the ways'
-clock pins early by about their own insertion delay. The routed skew report
-at the slow corner shows ``u_way3/clk`` at 160.6 ps and the latest top
-register at 495.8 ps (``build/btb_top/reports/6_final_skew.txt``, run 11),
-and 160.6 ps plus the way's 287.5 ps is 448 ps. The 366.6 ps "setup skew" of
-that report comes from counting the way pins as sinks, and is not a skew
-between registers. The paths between the levels are timed by the flat timing
-check (run 11, ``build/flat/verdicts.txt``).
+clock pins early, to make up for most of the ways' own insertion delay. The
+routed skew report at the slow corner shows ``u_way1/clk`` at 129.6 ps and
+the latest top register at 558.2 ps
+(``build/btb_top/reports/6_final_skew.txt``, run 14). With the way's own
+334.0 ps, the port registers of ``u_way1`` are clocked at about 464 ps,
+some 54 ps ahead of the top's 517.4 ps. The 459.6 ps "setup skew" of that report comes
+from counting the way pins as sinks, and is not a skew between registers.
+The paths between the levels are timed by the flat timing check. Their
+worst setup slack is +34.4 ps at SS (``u_way0`` into the top) and their
+worst hold slack +81.6 ps at FF (the top into ``u_way2``), in
+``build/flat/func_slow/summary.txt`` and ``build/flat/func_fast/summary.txt``
+(run 14).
 
 The ``axi_clk`` tree is far shallower than that of ``clk``, which waits for
-the ways' own trees, so the top delays ``axi_clk`` with a chain of 11 buffers
-at its root. At clock tree synthesis the chain left its registers 2.2 ps from
-the ``clk`` mean at the slow corner (``build/btb_top/logs/4_cts.log``,
-run 11).
+the ways' own trees, so the top delays ``axi_clk`` with a chain of 13 buffers
+at its root. Before the chain the ``axi_clk`` registers were 408.2 ps ahead
+of the ``clk`` mean, and with it they are 3.3 ps behind, at the slow corner
+with the placement's parasitics (``build/btb_top/logs/4_cts.log``, run 14).
+After routing the two means at all registers are 9.4 ps apart, and those at
+the port registers 3.5 ps.
 
 The parent must do the following:
 
@@ -198,10 +225,11 @@ The parent must do the following:
   edges aligned. The block balances both from its pins, so an offset at the
   pins reaches every path between the domains unchanged. **Gap.** The offset
   that the block tolerates at its pins has not been derived or checked.
-* Balance ``btb_top`` as one clock sink with the insertion delay of the table.
-  The port budgets count from the mean register arrival inside the block (see
-  Port budgets), so the chip's registers that talk to the block are balanced
-  against that arrival and not against the pin.
+* Balance ``btb_top`` as one clock sink with the mean arrival at its port
+  registers (517.4 ps for ``clk`` and 520.9 ps for ``axi_clk`` at SS, run 14).
+  The port budgets count from that arrival inside the block (see Port
+  budgets), so the chip's registers that talk to the block are balanced
+  against it and not against the pin.
 
 Nothing inside the block needs balancing by the parent.
 
@@ -251,10 +279,11 @@ accepts a transfer on the edge where its reset takes effect. The path from
 each reset pin through the synchronizer's asynchronous clear to those outputs
 is bounded by 0.71 ns to ``fetch_ready``, 0.585 ns to ``upd_ready`` and
 1.21 ns to the AXI ready outputs. Only the flat timing check traces those
-arcs (+40.5 ps at SS, run 11, ``runs/007_reset_clear_arcs.rst``). The SDC sets
+arcs (+43.1 ps at SS to ``fetch_ready``, run 14,
+``build/flat/func_slow/reset_ready.rpt``). The SDC sets
 no bound to the outputs, so a chip timer that does not trace the clear arcs
 leaves these paths out. The reset runs also pass in four-state simulation
-(``make xcheck``, ``runs/006_both_levels_pass.rst``).
+(``make xcheck``, run 14, ``build/xcheck``).
 
 Scan
 ----
@@ -282,8 +311,8 @@ btb_top    8      ``axi_clk``  80                                         no    
                                                                                       ``scan_out[8]``
 =========  =====  ===========  =========================================  ==========  ===================
 
-The lengths are those of ``make scan-sim`` on the routed netlists of run 9 and
-run 11, which flushed a pattern through every chain
+The lengths are those of ``make scan-sim`` on the routed netlists of
+run 14, which flushed a pattern through every chain
 (``build/scan/btb_way/sim.log``, ``build/scan/btb_top/sim.log``).
 
 Shift needs ``scan_en`` high and ``test_mode`` high, with both clocks at
@@ -369,10 +398,29 @@ the ``-min`` values, so they serve setup at SS and hold at FF. Read at
 another corner they are off by the difference in insertion delay. The files
 in ``constraints/`` are the source and need the sign-off command's helper.
 
-The top timed with the ways' views matches the flat timing of the same
-layout to within a few picoseconds (``timing_comparison.txt``). A view holds
-the way's clock net as one load on its clock pin, so paths out of the ways
-read about 4 ps worse with the views and paths into them about 3 ps better.
+The top timed with the ways' views has 3.6 ps less setup slack at SS than
+the flat timing of the same layout (30.8 ps against 34.4 ps in the same
+timer) and 1.3 ps less hold slack at FF (11.9 ps against 13.2 ps). By the
+groups of paths between the levels they differ more
+(``timing_comparison.txt``, run 14):
+
+=================  ===============  ===============  ===============  ===============
+paths              setup SS,        setup SS,        hold FF,         hold FF,
+                   views            flat             views            flat
+=================  ===============  ===============  ===============  ===============
+ways into the top  31.7 ps          34.4 ps          85.2 ps          83.7 ps
+top into the ways  163.6 ps         212.6 ps         88.8 ps          81.6 ps
+way into way       529.3 ps         551.9 ps         135.3 ps         136.1 ps
+=================  ===============  ===============  ===============  ===============
+
+A way's view holds its clock net and first tree buffer as one 3.5 fF load on
+its ``clk`` pin, and its clock-to-output arcs as tables over the slew there.
+Flat, the top's leaf buffer drives that net as an RC network and the launch
+runs through the way's own tree, so both come out a little earlier, and the
+paths out of the ways read 2.7 ps worse with the views. On the paths into
+the ways the views are pessimistic for setup by 49.0 ps and optimistic for
+hold by 7.2 ps, against 81.6 ps of flat hold slack there. Between the ways
+they are 22.6 ps pessimistic for setup and 0.8 ps for hold.
 
 Fetch and branch units
 ----------------------
@@ -406,8 +454,8 @@ keep these:
   is also low during a core reset, the sweep and an invalidation.
 * Hold-off drops ``fetch_ready`` for exactly one cycle per request. The rate
   must stay at or below 3% in the sustained workload and measured 0.0% in the
-  bench runs of sign-off (run 9, run 11). ``fetch_ready`` does not fall for
-  hold-off once no lookup has been accepted for 16 cycles.
+  bench runs of sign-off at both levels (run 14). ``fetch_ready`` does not
+  fall for hold-off once no lookup has been accepted for 16 cycles.
 * An update is seen by every lookup accepted 256 cycles after it or later,
   and by none accepted in its own cycle or earlier.
 
@@ -421,21 +469,23 @@ Every figure below rests on those views and is an estimate. So are the
 partition's Liberty views, which hold its SRAM paths.
 
 ==========================================  ================  =================
-figure                                      btb_way (run 9)   btb_top (run 11)
+figure                                      btb_way (run 14)  btb_top (run 14)
 ==========================================  ================  =================
-setup slack, functional, SS                 +45.1 ps          +33.1 ps
-hold slack, FF                              +12.4 ps          +14.9 ps
-setup slack, shift, SS                      +5,545 ps         +1,420 ps
-flat setup, functional, SS                  --                +32.2 ps
-flat hold, functional, FF                   --                +14.2 ps
-flat reset to ready, SS                     --                +40.5 ps
-power in the sustained workload             19.85 mW          97.2 mW (block)
-static IR drop                              0.26%             1.13%
+setup slack, functional, SS                 +43.1 ps          +26.3 ps
+hold slack, FF                              +13.2 ps          +13.2 ps
+setup slack, shift, SS                      +5,543 ps         +1,403 ps
+flat setup, functional, SS                  --                +34.4 ps
+flat hold, functional, FF                   --                +13.2 ps
+flat reset to ready, SS                     --                +43.1 ps
+power in the sustained workload             19.94 mW          97.8 mW (block)
+static IR drop                              0.41%             1.14%
 ==========================================  ================  =================
 
-The flat figures are from ``make flat-timing`` on the layouts of run 11
-(``build/flat/verdicts.txt``, ``runs/007_reset_clear_arcs.rst``). Outlines,
-pins, scan chains and straps do not depend on the SRAM views.
+The first three rows and the last two are from sign-off
+(``build/signoff/LEVEL/report.json``). The flat figures are from
+``make flat-timing`` on the same layouts (``build/flat/func_slow/summary.txt``
+and ``build/flat/func_fast/summary.txt``). Outlines, pins, scan chains and
+straps do not depend on the SRAM views.
 
 Gaps
 ----

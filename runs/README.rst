@@ -9,21 +9,27 @@ clocks; sign-off rows come from ``signoff run`` on the routed layout.
 Overflow is the global route's edges over the reserved capacity, DRC the
 router's markers in sign-off.
 
-====  ==========  =======  =========  ========  ======  ====  ========  ===  ===========  ==========================
-run   commit      level    stage      WNS (ps)  TNS     hold  overflow  DRC  area (um2)   record
-====  ==========  =======  =========  ========  ======  ====  ========  ===  ===========  ==========================
-1     (tree)      btb_way  placement  +70.0     0       --    --        --   3,110        `001_way_first_place.rst`
-2     5bdc237     btb_way  placement  +108.9    0       --    --        --   3,109        `001_way_first_place.rst`
-3     0403f59     btb_way  placement  +89.9     0       --    --        --   3,143        `001_way_first_place.rst`
-4     a790e0f     btb_top  placement  +121.0    0       --    --        --   2,117        `002_top_first_place.rst`
-5     3d0f95a     btb_way  placement  +71.7     0       --    --        --   3,734        `003_buffer_depth.rst`
-6     3d0f95a     btb_top  placement  +81.5     0       --    --        --   2,098        `003_buffer_depth.rst`
-7     ea5ab14     btb_way  sign-off   +45.1     0       +12.4 1 edge    0    4,030        `004_way_first_signoff.rst`
-8     d74ddff     btb_top  sign-off   +29.9     0       +15.4 1 edge    3    2,386        `005_top_first_signoff.rst`
-9     8801b06     btb_way  sign-off   +45.1     0       +12.4 1 edge    0    4,030        `006_both_levels_pass.rst`
-10    8801b06     btb_top  sign-off   +26.1     0       +16.0 2 edges   0    2,400        `006_both_levels_pass.rst`
-11    88ff0d9     btb_top  sign-off   +33.1     0       +14.9 2 edges   0    2,379        `007_reset_clear_arcs.rst`
-====  ==========  =======  =========  ========  ======  ====  ========  ===  ===========  ==========================
+===  =======  =======  =========  ========  ===  =====  ========  ===  ==========  =====================================
+run  commit   level    stage      WNS (ps)  TNS  hold   overflow  DRC  area (um2)  record
+===  =======  =======  =========  ========  ===  =====  ========  ===  ==========  =====================================
+1    (tree)   btb_way  placement  +70.0     0    --     --        --   3,110       `001_way_first_place.rst`
+2    5bdc237  btb_way  placement  +108.9    0    --     --        --   3,109       `001_way_first_place.rst`
+3    0403f59  btb_way  placement  +89.9     0    --     --        --   3,143       `001_way_first_place.rst`
+4    a790e0f  btb_top  placement  +121.0    0    --     --        --   2,117       `002_top_first_place.rst`
+5    3d0f95a  btb_way  placement  +71.7     0    --     --        --   3,734       `003_buffer_depth.rst`
+6    3d0f95a  btb_top  placement  +81.5     0    --     --        --   2,098       `003_buffer_depth.rst`
+7    ea5ab14  btb_way  sign-off   +45.1     0    +12.4  1 edge    0    4,030       `004_way_first_signoff.rst`
+8    d74ddff  btb_top  sign-off   +29.9     0    +15.4  1 edge    3    2,386       `005_top_first_signoff.rst`
+9    8801b06  btb_way  sign-off   +45.1     0    +12.4  1 edge    0    4,030       `006_both_levels_pass.rst`
+10   8801b06  btb_top  sign-off   +26.1     0    +16.0  2 edges   0    2,400       `006_both_levels_pass.rst`
+11   88ff0d9  btb_top  sign-off   +33.1     0    +14.9  2 edges   0    2,379       `007_reset_clear_arcs.rst`
+12   e65708d  btb_way  sign-off   +43.1     0    +13.2  0 edges   0    4,067       `008_global_route_overflow.rst`
+13   52bb590  btb_top  sign-off   +26.3     0    +13.2  1 edge    0    2,461       `008_global_route_overflow.rst`
+14   ab1ba1c  btb_way  sign-off   +43.1     0    +13.2  0 edges   0    4,067       `009_signoff_from_clean_checkout.rst`
+14   ab1ba1c  btb_top  sign-off   +26.3     0    +13.2  1 edge    0    2,461       `009_signoff_from_clean_checkout.rst`
+15   ab1ba1c  btb_way  release    +43.1     0    +13.2  --        0    4,067       `010_release.rst`
+15   ab1ba1c  btb_top  release    +26.3     0    +13.2  --        0    2,461       `010_release.rst`
+===  =======  =======  =========  ========  ===  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are
 13,454 um2 (run 1), 15,343 um2 (run 2), 15,419 um2 (run 3), 84,125 um2
@@ -31,7 +37,12 @@ Area is the standard-cell area after placement. The core areas are
 included. Run 1 was made from the working tree before its first commit, at
 a 60.5 um wide outline.
 
+Run 14 is ``make signoff`` on a clean checkout, with both levels in one run,
+and run 15 is ``signoff run --release`` on each level in the same build. Runs 12 and 13 judged the same
+layouts from the working tree, which is how the record was first written.
+
 Pictures of the routed layout of each level are kept here
 (``btb_way_final.png``, ``btb_top_final.png``), drawn from the final DEF by
-``make pictures``, with excerpts of each level's last sign-off run
-(``signoff_btb_way.txt``, ``signoff_btb_top.txt``).
+``make pictures``, with excerpts of each level's release run (``signoff_btb_way.txt``,
+``signoff_btb_top.txt``, run 15) and the worst paths of run 14
+(``paths_run14.txt``).
