@@ -63,7 +63,7 @@ update-heavy form rise below 10 entries (specification, Update stalls;
 
 - Top global route: one gcell edge under the clock pin of `u_way2` stays
   one track over the reserve at both global routes, with detailed routing
-  clean. The cause and 16 trials are in
+  clean. The cause and the trials are in
   `runs/008_global_route_overflow.rst`; the partition has none. It
   stands in `signoff/pending` as a row of the project's own, which the
   sign-off command does not judge (a release run of the partition passed
