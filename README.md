@@ -114,9 +114,10 @@ checks, the four-state reset check, the partition's views, sign-off's
 function checks (lock, design, bench, coverage and mutants) of both levels,
 the top's flow to placement with its targets and early checks, the Vt
 report, and the bad inputs of the own checks, the hand-off read-back
-included. On a clean clone of commit `b6ff9f3`, with an empty `HOME`, it
-passed 18 of 18 steps in 673 s (11.2 minutes, against an aim of 20), one
-step after another. The routing, sign-off's layout checks, flat timing,
+included. On clean clones with an empty `HOME` it passed 18 of 18 steps in
+673 s at commit `b6ff9f3` and in 826 s at `e2f886c` (11.2 and 13.8 minutes,
+against an aim of 20), one step after another, so the steps are not run side
+by side. The routing, sign-off's layout checks, flat timing,
 scan shift and the hand-off run in `make signoff`, not in CI.
 
 The project needs the synthesis, place-and-route, simulation and
