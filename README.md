@@ -102,7 +102,7 @@ update-heavy form rise below 10 entries (specification, Update stalls;
 | `make scan-sim` | a pattern flushed through every scan chain of the routed netlists |
 | `make xcheck` | the reset runs in four-state simulation |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command, the own checks and the hand-off (`SIGNOFF_FLAGS` passes flags such as `--record` to the sign-off runs) |
-| `make handoff`, `make handoff-check` | every view of both levels in build/handoff with a manifest, and their read-back |
+| `make handoff`, `make handoff-check` | every view of both levels in build/handoff with a manifest, and their read-back; the hand-off needs the routed layouts and the flat timing, which `make signoff` builds first |
 | `bash scripts/size_buffer.sh` | the pending-update buffer's depth table |
 | `python3 scripts/cell_breakdown.py DEF` | a layout's cells by the step that added them |
 | `bash tests/run_bench.sh` | the twelve testbench runs of `design.json` |
