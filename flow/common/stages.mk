@@ -2,11 +2,15 @@
 # $(eval $(call block_flow,SHORT,DESIGN)) makes the targets synth-SHORT,
 # floorplan-SHORT and place-SHORT for DESIGN from the variables of its
 # flow/DESIGN/config.mk: DESIGN_DIR, DESIGN_RTL, DESIGN_PARAMETERS,
-# DESIGN_MACROS, DESIGN_SDC and DESIGN_SHIFT_SDC.
+# DESIGN_MACROS, DESIGN_SDC and DESIGN_SHIFT_SDC. A level whose module has
+# another name sets DESIGN_MODULE, and one with a synthesis script of its own
+# DESIGN_SYNTH_SCRIPT.
 define block_flow
+$2_MODULE ?= $2
+$2_SYNTH_SCRIPT ?= $$(SYNTH_SCRIPT)
 $2_common_tcl := $$(wildcard flow/common/*.tcl)
 
-$$($2_DIR)/1_synth.v $$($2_DIR)/2_floorplan.odb $$($2_DIR)/3_place.odb: export DESIGN := $2
+$$($2_DIR)/1_synth.v $$($2_DIR)/2_floorplan.odb $$($2_DIR)/3_place.odb: export DESIGN := $$($2_MODULE)
 $$($2_DIR)/1_synth.v $$($2_DIR)/2_floorplan.odb $$($2_DIR)/3_place.odb: export RESULTS := $$($2_DIR)
 $$($2_DIR)/1_synth.v $$($2_DIR)/2_floorplan.odb $$($2_DIR)/3_place.odb: export REPORTS := $$($2_DIR)/reports
 $$($2_DIR)/1_synth.v $$($2_DIR)/2_floorplan.odb $$($2_DIR)/3_place.odb: export SDC := $$($2_SDC)
@@ -15,16 +19,16 @@ $$($2_DIR)/1_synth.v $$($2_DIR)/2_floorplan.odb $$($2_DIR)/3_place.odb: export M
 
 # synthesis
 $$($2_DIR)/stamps/synth: FORCE $$(KIT_STAMP)
-	$$(call content_stamp,$$@,$$(KIT_STAMP) $$($2_RTL) $$($2_SDC) $$(SYNTH_SCRIPT) scripts/cell_counts.py,$$($2_PARAMETERS) $$($2_MACROS))
+	$$(call content_stamp,$$@,$$(KIT_STAMP) $$($2_RTL) $$($2_SDC) $$($2_SYNTH_SCRIPT) scripts/cell_counts.py,$$($2_PARAMETERS) $$($2_MACROS))
 
 $$($2_DIR)/1_synth.v: export RTL_FILES := $$($2_RTL)
 $$($2_DIR)/1_synth.v: export RTL_PARAMETERS := $$($2_PARAMETERS)
 $$($2_DIR)/1_synth.v: $$($2_DIR)/stamps/synth
 	@mkdir -p $$($2_DIR)/logs $$($2_DIR)/reports
 	@echo "synthesis of $2 into $$($2_DIR)"
-	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $$($2_DIR)/logs/1_synth.time $$(SYNTH_RUN) > $$($2_DIR)/logs/1_synth.log 2>&1 \
+	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $$($2_DIR)/logs/1_synth.time $$(SYNTH_RUN:$$(SYNTH_SCRIPT)=$$($2_SYNTH_SCRIPT)) > $$($2_DIR)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $$($2_DIR)/logs/1_synth.log; exit 1; }
-	@python3 scripts/cell_counts.py $$@ --top $2 | tee $$($2_DIR)/reports/synth_cells.txt
+	@python3 scripts/cell_counts.py $$@ --top $$($2_MODULE) | tee $$($2_DIR)/reports/synth_cells.txt
 
 synth-$1: $$($2_DIR)/1_synth.v
 
@@ -56,7 +60,7 @@ $$($2_DIR)/3_place.odb: $$($2_DIR)/stamps/place
 place-$1: $$($2_DIR)/3_place.odb
 
 # timing of a saved stage, as in: make report-$1 STAGE=3_place
-report-$1: export DESIGN := $2
+report-$1: export DESIGN := $$($2_MODULE)
 report-$1: export RESULTS := $$($2_DIR)
 report-$1: export REPORTS := $$($2_DIR)/reports
 report-$1: export SDC := $$($2_SDC)
@@ -69,7 +73,7 @@ report-$1:
 
 # gate checks on the placed design: constraints, endpoints, macros, supplies,
 # then the floorplan and scan targets
-check-$1: export DESIGN := $2
+check-$1: export DESIGN := $$($2_MODULE)
 check-$1: export RESULTS := $$($2_DIR)
 check-$1: export REPORTS := $$($2_DIR)/reports
 check-$1: export SDC := $$(or $$(CHECK_SDC),$$($2_SDC))

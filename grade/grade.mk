@@ -1,0 +1,97 @@
+# RELEASE 2.0: THE 1 GHZ GRADE
+# Both levels laid out afresh at 1.0 ns from the function of release 1.1.
+# The grade's sources are a copy of the frozen RTL and testbench with the
+# way-disable patches of eco/ and then the grade's own patches of grade/, so
+# that rtl/ and tb/ still build releases 1.0 and 1.1. Every build folder of
+# the grade is its own: build/grade, build/btb_way_1ghz, build/btb_top_1ghz.
+GRADE_DIR := build/grade
+GRADE_SRC := $(GRADE_DIR)/src
+grade_patches := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade/*.patch))
+
+$(GRADE_DIR)/stamps/src: FORCE
+	$(call content_stamp,$@,$(grade_patches) $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh tb/models/*.sv)),)
+
+$(GRADE_SRC)/applied: $(GRADE_DIR)/stamps/src
+	@rm -rf $(GRADE_SRC)
+	@mkdir -p $(GRADE_SRC)
+	@cp -r rtl tb $(GRADE_SRC)/
+	@for patch in $(grade_patches); do \
+	  echo "applying $$patch"; \
+	  patch -d $(GRADE_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	@touch $@
+
+grade-src: $(GRADE_SRC)/applied
+
+# PARTITION
+btb_way_1ghz_MODULE := btb_way
+btb_way_1ghz_RTL := $(addprefix $(GRADE_SRC)/,$(btb_way_RTL))
+btb_way_1ghz_MACROS := fakeram_256x128
+btb_way_1ghz_SDC := constraints/btb_way_1ghz.func.sdc
+btb_way_1ghz_SHIFT_SDC := constraints/btb_way.shift.sdc
+btb_way_1ghz_PARAMETERS :=
+btb_way_1ghz_DIR := build/btb_way_1ghz
+btb_way_1ghz_SYNTH_SCRIPT := tools/synth_1ghz.tcl
+$(eval $(call block_flow,way1g,btb_way_1ghz))
+$(btb_way_1ghz_DIR)/stamps/synth: $(GRADE_SRC)/applied
+
+include flow/btb_way_1ghz/backend.mk
+
+# PARTITION VIEWS
+# The abstract and a Liberty view at each corner, one session a corner, from
+# the routed partition once there is one.
+WAY1G_VIEWS := $(btb_way_1ghz_DIR)/views
+ifneq ($(wildcard $(btb_way_1ghz_DIR)/final.odb),)
+WAY1G_VIEW_SOURCE := $(btb_way_1ghz_DIR)/final.odb
+else
+WAY1G_VIEW_SOURCE := $(btb_way_1ghz_DIR)/3_place.odb
+endif
+way1g_view_corners := slow typical fast
+way1g_view_files := $(WAY1G_VIEWS)/btb_way.lef $(foreach corner,$(way1g_view_corners),$(WAY1G_VIEWS)/btb_way_$(corner).lib)
+
+$(WAY1G_VIEWS)/stamps/views: FORCE $(WAY1G_VIEW_SOURCE) $(KIT_STAMP)
+	$(call content_stamp,$@,$(WAY1G_VIEW_SOURCE) $(btb_way_1ghz_SDC) flow/btb_way_1ghz/abstract.tcl,$(way1g_view_corners))
+
+$(way1g_view_files): export THREADS := 4
+$(way1g_view_files): export SDC := $(btb_way_1ghz_SDC)
+$(way1g_view_files): export VIEWS := $(WAY1G_VIEWS)
+$(way1g_view_files): export VIEW_SOURCE := $(WAY1G_VIEW_SOURCE)
+$(way1g_view_files): export MACRO_LEFS := $(foreach macro,$(btb_way_1ghz_MACROS),$(KIT)/lef/$(macro).lef)
+$(way1g_view_files): export MACRO_LIBS := $(foreach macro,$(btb_way_1ghz_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+$(way1g_view_files) &: $(WAY1G_VIEWS)/stamps/views
+	@mkdir -p $(WAY1G_VIEWS)/logs
+	@for corner in $(way1g_view_corners); do \
+	  echo "views of the 1 GHz btb_way at the $$corner corner from $(WAY1G_VIEW_SOURCE)"; \
+	  VIEW_CORNER=$$corner $(PNR_RUN) flow/btb_way_1ghz/abstract.tcl > $(WAY1G_VIEWS)/logs/$$corner.log 2>&1 \
+	    || { tail -20 $(WAY1G_VIEWS)/logs/$$corner.log; exit 1; }; \
+	done
+
+abstract-way1g: $(way1g_view_files)
+
+# TOP
+btb_top_1ghz_MODULE := btb_top
+btb_top_1ghz_RTL := $(addprefix $(GRADE_SRC)/,$(btb_top_RTL))
+btb_top_1ghz_MACROS := fakeram_256x64
+btb_top_1ghz_SDC := constraints/btb_top_1ghz.func.sdc
+btb_top_1ghz_SHIFT_SDC := constraints/btb_top.shift.sdc
+btb_top_1ghz_PARAMETERS :=
+btb_top_1ghz_DIR := build/btb_top_1ghz
+btb_top_1ghz_SYNTH_SCRIPT := tools/synth_1ghz.tcl
+btb_top_1ghz_FLOORPLAN_INPUTS := pins/west.order pins/east.order
+$(eval $(call block_flow,top1g,btb_top_1ghz))
+$(btb_top_1ghz_DIR)/stamps/synth: $(GRADE_SRC)/applied
+
+top1g_stages := $(btb_top_1ghz_DIR)/1_synth.v $(btb_top_1ghz_DIR)/2_floorplan.odb $(btb_top_1ghz_DIR)/3_place.odb report-top1g check-top1g
+$(top1g_stages): export THREADS := 4
+$(top1g_stages): MACRO_LEFS += $(WAY1G_VIEWS)/btb_way.lef
+$(top1g_stages): MACRO_LIBS += $(WAY1G_VIEWS)/btb_way_slow.lib
+$(btb_top_1ghz_DIR)/1_synth.v: $(WAY1G_VIEWS)/btb_way_slow.lib
+$(btb_top_1ghz_DIR)/2_floorplan.odb: $(WAY1G_VIEWS)/btb_way.lef $(WAY1G_VIEWS)/btb_way_slow.lib
+$(btb_top_1ghz_DIR)/3_place.odb: $(WAY1G_VIEWS)/btb_way.lef $(WAY1G_VIEWS)/btb_way_slow.lib
+
+include flow/btb_top_1ghz/backend.mk
+
+.PHONY: grade-src abstract-way1g
+
+# EQUIVALENCE OF THE GRADE'S PARTITION
+$(eval $(call way_equiv_targets,way1g,btb_way_1ghz))
