@@ -162,10 +162,7 @@ puts "cts: [llength $port_buffers] port buffers kept"
 # TIMING REPAIR
 # Setup at the slow corner first, then hold at both. The margin covers the
 # extracted wires.
-# The crossings from axi_clk carry 96.3 ps of hold uncertainty for the clock
-# offset, and each picosecond of margin at FF costs about two of setup at SS
-# on them. 12 ps covers the extracted wires.
-set hold_margin 12
+set hold_margin 20
 repair_design
 repair_timing -setup -repair_tns 100
 # The setup guard keeps hold buffers off paths with less setup slack than

@@ -10,6 +10,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 report_corners 6_1_routed
 
+# LATE PATHS ON THE EXTRACTED WIRES
+# Cells of the paths that still miss setup go to LVT. The two flavours share
+# outline and pins, so no wire changes.
+repair_timing -setup -sequence vt_swap -setup_margin 5
+report_corners 6_0_vt_swap
+
 # VT RECOVERY
 # LVT cells whose outputs keep enough setup slack go back to RVT, in batches
 # from the most slack down. The two flavours share outline and pins, so

@@ -53,10 +53,7 @@ report_corners 5_1_global
 
 # REPAIR ON GLOBAL ROUTES
 # The touched nets are routed again at the end of the session.
-# The crossings from axi_clk carry 96.3 ps of hold uncertainty for the clock
-# offset, and each picosecond of margin at FF costs about two of setup at SS
-# on them. 12 ps covers the extracted wires.
-set hold_margin 12
+set hold_margin 20
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
@@ -65,6 +62,55 @@ repair_timing -setup -repair_tns 100
 # the crossings from axi_clk need hold padding on paths of little setup slack,
 # and a guard of 40 ps left them short of hold.
 set setup_guard 10
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
+
+# HOLD BUFFER TRIM
+# The crossings from axi_clk carry 96.3 ps of hold uncertainty, and the
+# repairs of the clock-tree and this stage leave hold buffers on them that
+# later changes made needless: on the late paths from u_csr into clk, every
+# hold path kept over 100 ps of slack at FF. Each round removes the first
+# hold buffer of each path with under 60 ps of setup slack on global routes
+# (the extracted wires take up to 30 ps more) whose hold slack
+# keeps the margin with 15 ps to spare, and skips the other hold buffers on
+# that path. Hold repair then runs again for any end that the trim took
+# below its margin.
+set trim_setup 60.0
+set trim_room 15.0
+set trimmed 0
+for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -global_routing
+    set batch {}
+    set seen {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $trim_setup -group_path_count 5000 -endpoint_path_count 1] {
+        set found ""
+        set on_path {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {![string match hold* $name]} {
+                continue
+            }
+            lappend on_path $name
+            if {$found eq "" && $name ni $seen && [get_property $pin slack_min] >= $hold_margin + $trim_room} {
+                set found $name
+            }
+        }
+        if {$found ne ""} {
+            lappend batch $found
+        }
+        lappend seen {*}$on_path
+    }
+    if {![llength $batch]} {
+        break
+    }
+    remove_buffers {*}$batch
+    incr trimmed [llength $batch]
+}
+puts "route: $trimmed hold buffers trimmed from late paths in $round rounds"
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
 detailed_placement
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/5_2_congestion.rpt
