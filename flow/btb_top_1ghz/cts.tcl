@@ -88,18 +88,21 @@ detailed_placement
 # that may change at the mean clock arrival, and their leaf clocked them
 # 36 ps after that mean at FF. Hold repair then padded each reset pin by
 # about 200 ps at SS, which the functional bound from the reset pin to the
-# ready outputs could not take. The four flops hang on the net above their
-# leaf buffer, which clocks them earlier; the release paths they launch had
-# 200 ps of setup slack to give.
+# ready outputs could not take. Each synchronizer's two flops get a clock
+# buffer of their own on the net above their leaf buffer, which clocks them
+# earlier. Hung on that net without a buffer, they came 50.9 ps ahead of the
+# mean at SS, over the 50 ps that sign-off allows registers on port paths.
+# The release paths they launch had 200 ps of setup slack.
+set synchronizers {}
 foreach inst [$block getInsts] {
-    if {![regexp {^u_(core|axi)_reset\.stage[12]_n} [$inst getName]]} {
-        continue
+    if {[regexp {^u_(core|axi)_reset\.stage[12]_n} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        regexp {^(u_(core|axi)_reset)} [$inst getName] -> owner
+        dict lappend synchronizers $owner $inst
     }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} {
-        continue
-    }
-    set leaf [$clock_pin getNet]
+}
+foreach owner [lsort [dict keys $synchronizers]] {
+    set flops [dict get $synchronizers $owner]
+    set leaf [[[lindex $flops 0] findITerm CLK] getNet]
     set leaf_buffer ""
     foreach iterm [$leaf getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -107,13 +110,26 @@ foreach inst [$block getInsts] {
         }
     }
     if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-        error "cts: no leaf buffer in front of [$inst getName]"
+        error "cts: no leaf buffer in front of $owner"
     }
     set parent [[$leaf_buffer findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $parent
-    puts "cts: [$inst getName] clocked from [$parent getName] ahead of [$leaf_buffer getName]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clkbuf_${owner}]
+    lassign [[lindex $flops 0] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_${owner}]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach flop $flops {
+        set clock_pin [$flop findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+    puts "cts: $owner synchronizer clocked by clkbuf_${owner} from [$parent getName] ahead of [$leaf_buffer getName]"
 }
+global_connect
+detailed_placement
 
 # PORT BUDGETS
 # Read again behind the tree, so that the port delays count from the mean

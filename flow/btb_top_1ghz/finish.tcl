@@ -14,6 +14,30 @@ report_corners 6_1_routed
 # Cells of the paths that still miss setup go to LVT. The two flavours share
 # outline and pins, so no wire changes.
 repair_timing -setup -sequence vt_swap -setup_margin 5
+
+# The port buffers are held from the clock tree on, so repair leaves them
+# as they are, and those on paths that still miss take their LVT twin.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {![$inst isDoNotTouch] || ![string match BUF*_ASAP7_75t_R $name]} {
+            continue
+        }
+        set lvt [$db findMaster [string range $name 0 end-1]L]
+        set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+        if {$lvt ne "NULL" && $slack < 0} {
+            $inst setDoNotTouch 0
+            $inst swapMaster $lvt
+            $inst setDoNotTouch 1
+            puts [format "vt: port buffer %s of %s to LVT at %.1f ps" [$inst getName] [$bterm getName] $slack]
+        }
+    }
+}
 report_corners 6_0_vt_swap
 
 # VT RECOVERY
@@ -49,7 +73,10 @@ proc slow_setup {} {
     expr {1e12 * [sta::worst_slack_scene [sta::find_corner slow] max]}
 }
 
-set setup_floor [expr {min(20.0, [slow_setup])}]
+# With setup under 20 ps after routing, a floor at that slack took back the
+# first batch whole for a fraction of a picosecond, and no cell went back to
+# RVT. The floor gives 2 ps of it.
+set setup_floor [expr {min(20.0, [slow_setup] - 2.0)}]
 set swapped 0
 foreach least {200 150 100 75 50 40} {
     set batch [lvt_candidates $least]
