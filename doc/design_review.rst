@@ -5,7 +5,9 @@ The plan was reviewed before design work by readers who were given only the
 requirements and the plan, and who worked concrete cases through it. Rows 1 to
 14 are their findings. Rows 15 to 18 are a second set of cases that came from a
 later reading. Rows 19 to 23 come from the review of the way-disable change
-of release 1.1, made before its RTL. Each fix is part of the specification,
+of release 1.1, made before its RTL. Rows 24 to 26 come from the review of the
+plan and the draft limits of the 1 GHz grade (release 2.0), made before its
+layout. Each fix is part of the specification,
 and testbench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -251,3 +253,43 @@ and testbench runs are named by their ``+test`` argument.
        and four updates queued, more than 14 updates then dropped, an
        invalidation that drains every credit, and updates applied after the
        way is enabled again
+   * - 24
+     - Release 1.1 tolerates ``axi_clk`` up to 39.5 ps late and 86.3 ps early.
+       The ``CTRL`` enables into L5 (``u_csr.lookup_en`` into
+       ``pred_target``) had 148.9 ps of setup at 1.25 ns and start at about
+       -101 ps at 1.0 ns. Timed with no offset, repair lifts the path to
+       zero and Vt recovery takes it back to its floor, so a chip that
+       delivers ``axi_clk`` 39.5 ps late misses setup by about 20 ps, and the
+       early side rests on hold that LVT shortens.
+     - high
+     - The offset window is a target of the grade. The functional
+       constraints carry it as uncertainty between the two clocks in both
+       directions (specification, Release 2.0), and the ``CTRL`` crossings
+       are among the paths expected to bind.
+     - Sign-off's slack of ``btb_top_1ghz`` with that uncertainty in the
+       SDC, and the flat timing at both offsets (``axi_clk`` 39.5 ps late
+       and 86.3 ps early) at SS and FF (``make grade-flat-timing``)
+   * - 25
+     - The partition floorplan derived its width from the synthesized area in
+       0.432 um steps. About 0.2 um2 more cells widen it to 93.31 um, and
+       the top, whose channels are at their 4.32 um floor, grows to 422.07 x
+       205.2 um and fails its area goal only at the end, while a narrower
+       partition would pass and move every pin.
+     - medium
+     - The floorplans take release 1.1's outlines as fixed figures. The
+       top's configuration freezes ports, pins, pin order and outline
+       against the routed top of release 1.1. The grade's synthesized
+       partition stays within 3,076 to 3,238 um2 of cells, which keeps the
+       54% starting utilization in the fixed outline.
+     - Sign-off ``goals`` and ``frozen`` of the grade, and the floorplan
+       check of the starting utilization (``make grade-targets``)
+   * - 26
+     - Sign-off takes at most twelve testbench runs. A plan that runs release
+       1.0's twelve runs and ``+test=disable`` has thirteen, so either the
+       bench check fails or a run is dropped without a word.
+     - medium
+     - The grade runs exactly the twelve runs of release 1.1's bench
+       configuration (``eco/design.json``), and ``+test=random +seed=2``
+       stays in release 1.0's.
+     - Sign-off ``bench`` of both grade configurations
+       (``designs/btb_way_1ghz.json``, ``designs/btb_top_1ghz.json``)

@@ -41,6 +41,27 @@ btb_top-eco,setup_slack_ns,0.021865
 btb_top-eco,synth_cells,11604
 btb_top-eco,timed_endpoints,12606
 btb_top-eco,wire_length_um,262985
+btb_top_1ghz,bench_allocations_per_cycle,0.004
+btb_top_1ghz,bench_cycles,10628
+btb_top_1ghz,bench_holdoff_pct,0
+btb_top_1ghz,bench_lookup_latency_cycles,5
+btb_top_1ghz,bench_update_stall_pct,0
+btb_top_1ghz,bench_updates_per_cycle,0.119
+btb_top_1ghz,bench_window_end_ns,10268.1
+btb_top_1ghz,bench_window_start_ns,2268.12
+btb_top_1ghz,cell_area_um2,2511.2
+btb_top_1ghz,core_area_um2,86252.9
+btb_top_1ghz,die_area_um2,86252.9
+btb_top_1ghz,excepted_endpoints,12
+btb_top_1ghz,exceptions,8
+btb_top_1ghz,hold_slack_ns,0.015604
+btb_top_1ghz,max_delays_ns,2.92
+btb_top_1ghz,period_ns,1
+btb_top_1ghz,power_mw,121.374
+btb_top_1ghz,setup_slack_ns,0.015171
+btb_top_1ghz,synth_cells,12056
+btb_top_1ghz,timed_endpoints,12606
+btb_top_1ghz,wire_length_um,260969
 btb_way,bench_allocations_per_cycle,0.004
 btb_way,bench_cycles,10628
 btb_way,bench_holdoff_pct,0
@@ -61,3 +82,23 @@ btb_way,setup_slack_ns,0.04308
 btb_way,synth_cells,19174
 btb_way,timed_endpoints,18098
 btb_way,wire_length_um,316467
+btb_way_1ghz,bench_allocations_per_cycle,0.004
+btb_way_1ghz,bench_cycles,10628
+btb_way_1ghz,bench_holdoff_pct,0
+btb_way_1ghz,bench_lookup_latency_cycles,5
+btb_way_1ghz,bench_update_stall_pct,0
+btb_way_1ghz,bench_updates_per_cycle,0.119
+btb_way_1ghz,bench_window_end_ns,10268.1
+btb_way_1ghz,bench_window_start_ns,2268.12
+btb_way_1ghz,cell_area_um2,4097.37
+btb_way_1ghz,core_area_um2,16250.3
+btb_way_1ghz,die_area_um2,16250.3
+btb_way_1ghz,excepted_endpoints,0
+btb_way_1ghz,exceptions,2
+btb_way_1ghz,hold_slack_ns,0.014499
+btb_way_1ghz,period_ns,1
+btb_way_1ghz,power_mw,24.7477
+btb_way_1ghz,setup_slack_ns,0.037825
+btb_way_1ghz,synth_cells,19530
+btb_way_1ghz,timed_endpoints,18098
+btb_way_1ghz,wire_length_um,303135

@@ -1,0 +1,109 @@
+1 GHz grade: closing both levels
+================================
+
+Runs 20 to 26 built the grade of release 2.0 from synthesis to GDS at both
+levels with the flows of ``flow/btb_way_1ghz`` and ``flow/btb_top_1ghz``, at
+the Makefile's thread counts, from the working tree. Each full pass of a
+level takes one to three minutes, so every idea was judged on a whole build,
+and each run below changed what the reports of the run before pointed at.
+The slack is the flow's own at its last report (extracted wires, both
+corners loaded), setup at SS and hold at FF. The grade's RTL is release
+1.1's; no run changed it.
+
+Partition
+---------
+
+Run 20 was the first build: synthesis at high effort on RVT and LVT,
+3,199.8 um2 of cells (54.26% starting utilization in the fixed outline),
++2.5 ps at placement and -7.8 ps after routing. Every failing path ran from
+``scan_en`` into the test enables of the pending buffer's clock gates::
+
+   -7.8  scan shift   scan_en -> u_pub.g_entry[6].u_update_gate.u_icg
+   -6.8  scan shift   scan_en -> u_pub.g_entry[12].u_update_gate.u_icg
+
+The flow leaves ``scan_en`` free so that shift paths get hold repair, and
+so it also timed the pin's setup at 1.0 ns, which is a path of neither
+mode: the functional mode holds ``scan_en`` low and shift times it at
+10 ns. The top's flow already left that setup out. With the same exception
+in the partition's flow (``flow/btb_way_1ghz/setup.tcl``) the partition gave
++40.0 ps and +14.3 ps (94.4% RVT), and the top of run 20 was built on it.
+Run 21 moved the clock pin (see Global route below) and put a setup guard
+of 40 ps on hold repair: +35.3 ps and +12.9 ps, 92.7% RVT. The partition has
+not changed since.
+
+Top
+---
+
+================================================  =========  ========  ===================================
+run and change                                    setup SS   hold FF   worst path
+================================================  =========  ========  ===================================
+20: first build                                   -3.0 ps    +11.6 ps  ``u_csr.invalidate_flag`` into the
+                                                                       recent table, behind 11 hold buffers
+21: hold repair with a 40 ps setup guard          -43.5 ps   +16.0 ps  direction table; the route stage's
+                                                                       setup repair was taken back because
+                                                                       a crossing stayed short of hold
+22: guard of 10 ps                                -40.6 ps   +16.6 ps  ``rst_n`` to ``upd_ready``, behind
+                                                                       six hold buffers for removal
+23: reset synchronizers clocked ahead of leaf     -8.9 ps    +17.3 ps  ``u_csr`` crossings into ``clk``
+24: hold margin 12 ps (not kept)                  -17.8 ps   +9.1 ps   ``u_csr`` crossings into ``clk``
+25: hold buffers trimmed from late paths          -3.3 ps    +17.9 ps  ``u_csr.invalidate_flag`` into the
+                                                                       recent table
+26: trim with 15 ps to spare, LVT on late paths   +7.5 ps    +17.5 ps  ``u_csr.lookup_en`` into
+                                                                       ``pred_target``
+================================================  =========  ========  ===================================
+
+Run 25 stopped after routing, so its figures are those of the route stage.
+
+The crossings from ``axi_clk`` bind, as the plan expected, but not by
+their logic. Read at run 23 from the routed database, the path from
+``u_csr.invalidate_flag`` into ``record_valid[4]`` carried ten hold buffers
+(about 300 ps at SS), while every hold check from that register into
+``clk`` kept at least +102.8 ps at FF; the only tight one was the scan
+path into ``u_csr.aw_word[4]`` (+21.8 ps). The same held for
+``u_csr.lookup_en``, whose 48 ``pred_target`` ends kept +117 to +147 ps of
+hold. The repairs of the clock-tree and route stages put the buffers on
+the register's output net, ahead of the split, and later changes left
+them unneeded. The route stage now removes such buffers on paths with
+under 60 ps of setup slack on the global routes, where the hold slack
+through the buffer keeps the margin with room to spare, and repairs hold
+again (77 buffers in run 25, 92 in run 26).
+
+The reset synchronizers of run 22 were clocked by a leaf 36 ps after the
+mean clock arrival at FF. The shift mode times removal at them from a reset
+pin that may change at that mean, so hold repair put six buffers (215 ps at
+SS) on ``rst_n`` ahead of the synchronizer, and the 460 ps bound from
+``rst_n`` to ``upd_ready`` failed by 40.6 ps. Hung on the net above their
+leaf, the four flops take the reset earlier, the buffers went, and the
+bound kept +40.2 ps, while the release paths that they launch had kept
++198.6 ps.
+
+A setup guard of 40 ps on hold repair (run 21) kept the crossing from
+``u_csr.invalidate_flag`` short of hold, since its longest and shortest
+paths are one path, and the route stage's setup repair was then taken back
+whole for the hold it cost. A hold margin of 12 ps (run 24) did not help
+and is not kept.
+
+Global route
+------------
+
+The partition's clock pin moved west to 71.292 um (specification, Release
+2.0), away from the top's M7 straps in all four copies. The vertical edge
+under ``u_way2``'s clock pin that was short of real tracks in release 1.1 is
+gone in every grade run. The router then stops once no edge is short of
+real tracks, and horizontal edges one track over the reserve stay in the
+upper 6 um of the strip, beside the top's M5 straps, as
+``runs/008_global_route_overflow.rst`` found for release 1.0. These trials
+were global routes of run 26's database or full builds in a scratch folder:
+
+===============================================  ==========  ==========
+trial                                            5_1 edges   5_2 edges
+===============================================  ==========  ==========
+run 26 as built                                  21          18
+nets routed without timing order                 23          --
+half of the strip's M5 straps and their vias     12 or 27    --
+taken out (each parity)
+strip placement density 0.50 (full build)        28          29
+===============================================  ==========  ==========
+
+None clears them, and no edge is short of real tracks; detailed routing
+ends with no violation. The item stays open in ``signoff/pending``.
