@@ -1,7 +1,7 @@
 1 GHz grade: closing both levels
 ================================
 
-Runs 20 to 26 built the grade of release 2.0 from synthesis to GDS at both
+Runs 20 to 30 built the grade of release 2.0 from synthesis to GDS at both
 levels with the flows of ``flow/btb_way_1ghz`` and ``flow/btb_top_1ghz``, at
 the Makefile's thread counts, from the working tree. Each full pass of a
 level takes one to three minutes, so every idea was judged on a whole build,
@@ -50,6 +50,9 @@ run and change                                    setup SS   hold FF   worst pat
                                                                        recent table
 26: trim with 15 ps to spare, LVT on late paths   +7.5 ps    +17.5 ps  ``u_csr.lookup_en`` into
                                                                        ``pred_target``
+28: synchronizers on a clock buffer of their own, +6.2 ps    +16.0 ps  ``rst_n`` to ``upd_ready`` before the
+    port buffers of late paths to LVT, Vt floor                       port buffer went to LVT (-4.1 ps)
+    2 ps under the routed slack
 ================================================  =========  ========  ===================================
 
 Run 25 stopped after routing, so its figures are those of the route stage.
@@ -82,6 +85,46 @@ A setup guard of 40 ps on hold repair (run 21) kept the crossing from
 paths are one path, and the route stage's setup repair was then taken back
 whole for the hold it cost. A hold margin of 12 ps (run 24) did not help
 and is not kept.
+
+Sign-off
+--------
+
+Run 27 was sign-off of run 26's top. It failed one item of ``clocks``::
+
+   fail port_skew/func/SS/clk: 0.050868 ns (at most 0.05),
+   u_core_reset.stage2_n$_DFF_PN0_/CLK at 0.4239, mean 0.4747
+
+Hung on the net above their leaf, the synchronizer's flops were 50.9 ps
+ahead of the mean arrival at SS, and sign-off holds registers on port
+paths within 5% of the period. Run 28 gives each synchronizer a buffer of
+its own on that net, which brings them to about 20 ps ahead at SS. Setup
+at the route stage then missed by 4.1 ps from ``rst_n`` to ``upd_ready``,
+through the port buffer that the flow holds from the clock tree on. The
+finish stage now swaps a held port buffer on a late path to its LVT twin,
+and the Vt recovery floor lies 2 ps under the routed slack: with the floor
+at the slack itself, the first batch of run 26 was taken back whole for a
+fraction of a picosecond, and no cell went back to RVT.
+
+Runs 29 and 30 are sign-off of the partition of run 21 and the top of run
+28, from the working tree with ``--record``. Both gave ``SIGNOFF PASS``
+(28 and 30 checks passed). The partition's first whole run failed only
+``record``, since ``signoff.csv`` had no row of the grade yet.
+
+================================  ==============  ==============
+figure                            ``btb_way_1ghz``  ``btb_top_1ghz``
+================================  ==============  ==============
+setup at SS, func                 +37.8 ps        +15.2 ps
+hold at FF                        +14.5 ps        +15.6 ps
+static IR drop                    0.57%           1.42%
+power in the workload             24.75 mW        121.37 mW
+leakage (TT)                      0.52 mW         0.52 mW
+synthesized cells                 19,530          12,056
+placed cells                      25,745          18,696
+================================  ==============  ==============
+
+The top's power counts the whole block in the workload. Leakage is
+sign-off's figure for each configuration at its power corner (TT). Timing, power and IR rest on the typical-only SRAM views
+and are estimates.
 
 Global route
 ------------

@@ -35,6 +35,19 @@ run  commit   level    stage      WNS (ps)  TNS  hold   overflow  DRC  area (um2
 19   9a0a3cc  btb_way  release    +43.1     0    +13.2  --        0    4,067       `013_release_1_1.rst`
 19   9a0a3cc  btb_top  release    +26.3     0    +13.2  --        0    2,461       `013_release_1_1.rst`
 19   9a0a3cc  ECO top  release    +21.9     0    +12.9  --        0    2,489       `013_release_1_1.rst`
+20   (tree)   way 1g   GDS        -7.8      58   +14.0  --        --   3,825       `014_grade_closure.rst`
+20   (tree)   top 1g   GDS        -3.0      6    +11.6  1 edge    --   2,111       `014_grade_closure.rst`
+21   (tree)   way 1g   GDS        +35.3     0    +12.9  1 edge    --   3,814       `014_grade_closure.rst`
+21   (tree)   top 1g   GDS        -43.5     4816 +16.0  54 edges  --   --          `014_grade_closure.rst`
+22   (tree)   top 1g   GDS        -40.6     1941 +16.6  --        --   --          `014_grade_closure.rst`
+23   (tree)   top 1g   GDS        -8.9      32   +17.3  20 edges  --   --          `014_grade_closure.rst`
+24   (tree)   top 1g   GDS        -17.8     78   +9.1   24 edges  --   --          `014_grade_closure.rst`
+25   (tree)   top 1g   route      -3.3      5    +17.9  --        --   --          `014_grade_closure.rst`
+26   2cc3ff1  top 1g   GDS        +7.5      0    +17.5  18 edges  --   --          `014_grade_closure.rst`
+27   2cc3ff1  top 1g   sign-off   (fail)    --   --     18 edges  0    --          `014_grade_closure.rst`
+28   6513f92  top 1g   GDS        +6.2      0    +16.0  22 edges  --   2,131       `014_grade_closure.rst`
+29   df7d316  way 1g   sign-off   +37.8     0    +14.5  1 edge    0    4,097       `014_grade_closure.rst`
+30   6513f92  top 1g   sign-off   +15.2     0    +15.6  22 edges  0    2,511       `014_grade_closure.rst`
 ===  =======  =======  =========  ========  ===  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are
@@ -56,6 +69,16 @@ is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of release
 all three configurations; its layouts are byte-identical to those of runs
 14 and 18. Record ``011_top_hold_buffers.rst`` looks into the hold buffers on the top's
 worst path of run 14 and built no layout, so it has no row.
+
+Runs 20 to 28 are builds of the 1 GHz grade (``way 1g``, ``top 1g``) from
+the working tree, judged by the flow's own last report, and runs 29 and 30
+are sign-off of the grade's layouts with ``--record``. A dash stands for a
+figure that the run's reports no longer hold, since each build of a level
+overwrites the last. As in the earlier sign-off rows, the area of runs 29
+and 30 is sign-off's cell area of the routed layout. Run 27 failed one
+item of ``clocks`` (a register on a port path 50.9 ps ahead of the mean
+clock arrival, against 50 ps). The partition of run 21 stands unchanged
+under every later top.
 
 Pictures of the routed layout of each level are kept here
 (``btb_way_final.png``, ``btb_top_final.png``, and ``btb_top_eco_final.png``
