@@ -49,6 +49,7 @@ signoff:
 include flow/handoff.mk
 include eco/eco.mk
 include grade/grade.mk
+include grade/checks.mk
 
 # PICTURES FOR THE RECORDS
 # runs/ keeps the routed layout of each level, drawn from its final DEF.

@@ -6,11 +6,24 @@ HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_WAY_DIR ?= $(btb_way_DIR)
 HANDOFF_TOP_DIR ?= $(btb_top_DIR)
+HANDOFF_WAY_FLOW ?= flow/btb_way
+HANDOFF_TOP_FLOW ?= flow/btb_top
+HANDOFF_WAY_FUNC_SDC ?= constraints/btb_way.func.sdc
+HANDOFF_WAY_SHIFT_SDC ?= constraints/btb_way.shift.sdc
+HANDOFF_TOP_FUNC_SDC ?= constraints/btb_top.func.sdc
+HANDOFF_TOP_SHIFT_SDC ?= constraints/btb_top.shift.sdc
+HANDOFF_LAYOUT_TARGETS ?= gds-way abstract-way gds-top
 handoff_levels := btb_way btb_top
 handoff_modes := func shift
 handoff_corners := slow typical fast
 handoff_dir_btb_way := $(HANDOFF_WAY_DIR)
 handoff_dir_btb_top := $(HANDOFF_TOP_DIR)
+handoff_flow_btb_way := $(HANDOFF_WAY_FLOW)
+handoff_flow_btb_top := $(HANDOFF_TOP_FLOW)
+handoff_sdc_btb_way_func := $(HANDOFF_WAY_FUNC_SDC)
+handoff_sdc_btb_way_shift := $(HANDOFF_WAY_SHIFT_SDC)
+handoff_sdc_btb_top_func := $(HANDOFF_TOP_FUNC_SDC)
+handoff_sdc_btb_top_shift := $(HANDOFF_TOP_SHIFT_SDC)
 handoff_routed := $(foreach level,$(handoff_levels),$(addprefix $(handoff_dir_$(level))/final.,odb def v spef gds))
 
 # Macros of each level. The SRAMs have a typical view only; the top takes
@@ -44,7 +57,7 @@ handoff-sources:
 	for file in $(handoff_routed); do [ -f $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then \
 	  echo "HANDOFF FAIL: no routed file$$missing"; \
-	  echo "The hand-off builds no layout: run make gds-way abstract-way gds-top first."; \
+	  echo "The hand-off builds no layout: run make $(HANDOFF_LAYOUT_TARGETS) first."; \
 	  exit 1; \
 	fi
 	@echo "handoff: routed databases of $(HANDOFF_WAY_DIR) and $(HANDOFF_TOP_DIR)"
@@ -66,14 +79,14 @@ handoff-layout: handoff-sources
 	@echo "handoff: GDS, netlists and parasitics of both levels"
 
 # ABSTRACTS AND TIMING VIEWS
-# One session a corner with flow/LEVEL/abstract.tcl; the slow one writes the
-# abstract too.
+# One session a corner with the level's abstract.tcl; the slow one writes
+# the abstract too.
 # $(call handoff_view,LEVEL,CORNER)
 define handoff_view
 	@echo "handoff: views of $1 at the $2 corner from $(handoff_dir_$1)/final.odb"
-	@VIEW_CORNER=$2 VIEWS=$(HANDOFF_WORK)/$1 VIEW_SOURCE=$(handoff_dir_$1)/final.odb SDC=constraints/$1.func.sdc \
+	@VIEW_CORNER=$2 VIEWS=$(HANDOFF_WORK)/$1 VIEW_SOURCE=$(handoff_dir_$1)/final.odb SDC=$(handoff_sdc_$1_func) \
 	  WAY_VIEWS=$(HANDOFF) MACRO_LEFS="$(handoff_lefs_$1)" MACRO_LIBS="$(handoff_srams_$1)" \
-	  $(PNR_RUN) flow/$1/abstract.tcl > $(HANDOFF_WORK)/$1/$2.log 2>&1 \
+	  $(PNR_RUN) $(handoff_flow_$1)/abstract.tcl > $(HANDOFF_WORK)/$1/$2.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$1/$2.log; echo "HANDOFF FAIL: views of $1 at the $2 corner"; exit 1; }
 	@cp $(HANDOFF_WORK)/$1/$1_$2.lib $(HANDOFF)/
 	@$(call handoff_row,$1_$2.lib,$1,timing,$2)
@@ -113,8 +126,8 @@ endef
 
 # $(call handoff_constraints,LEVEL,MODE,CORNER)
 define handoff_constraints
-$(call handoff_session,$1,$2,$3,constraints/$1.$2.sdc,$1.$2.$3)
-	@python3 scripts/handoff_sdc.py write --sdc constraints/$1.$2.sdc --corner $3 \
+$(call handoff_session,$1,$2,$3,$(handoff_sdc_$1_$2),$1.$2.$3)
+	@python3 scripts/handoff_sdc.py write --sdc $(handoff_sdc_$1_$2) --corner $3 \
 	  --arrivals $(HANDOFF_WORK)/sessions/$1.$2.$3/arrivals.tsv \
 	  --source $(handoff_dir_$1)/final.odb --spef $(handoff_dir_$1)/final.spef --out $(HANDOFF)/$1_$3.$2.sdc
 $(call handoff_session,$1,$2,$3,$(HANDOFF)/$1_$3.$2.sdc,$1.$2.$3.plain)
@@ -178,8 +191,8 @@ endef
 handoff-timing: handoff-way-views
 	$(handoff_start)
 	@mkdir -p $(HANDOFF_WORK)/sessions
-	$(foreach corner,slow fast,$(call handoff_session,btb_top,func,$(corner),constraints/btb_top.func.sdc,btb_top.func.$(corner).arcs,1))
-	$(foreach corner,slow fast,$(call handoff_timer_session,btb_top,func,$(corner),constraints/btb_top.func.sdc,btb_top.func.$(corner).timer))
+	$(foreach corner,slow fast,$(call handoff_session,btb_top,func,$(corner),$(handoff_sdc_btb_top_func),btb_top.func.$(corner).arcs,1))
+	$(foreach corner,slow fast,$(call handoff_timer_session,btb_top,func,$(corner),$(handoff_sdc_btb_top_func),btb_top.func.$(corner).timer))
 	@python3 scripts/handoff_timing.py --sessions $(HANDOFF_WORK)/sessions --flat $(FLAT_DIR) \
 	  --way-view $(HANDOFF)/btb_way_slow.lib --routed $(handoff_routed) --out $(HANDOFF)/timing_comparison.txt
 	@cat $(HANDOFF)/timing_comparison.txt

@@ -34,6 +34,18 @@ TARGETS = {
     },
 }
 
+# The 1 GHz grade keeps the released outlines as fixed figures. The
+# partition's starting utilization counts its synthesized cells and SRAMs
+# over that core, and its synthesized cell area has a band of its own.
+TARGETS["btb_way_1ghz"] = {
+    **{key: value for key, value in TARGETS["btb_way"].items() if key != "utilization"},
+    "outline": (92.88, 174.96),
+    "synthesized_area": (3076.0, 3238.0),
+    "start_utilization": (54.0, 0.5),
+    "srams": 4,
+}
+TARGETS["btb_top_1ghz"] = {**TARGETS["btb_top"], "outline": (420.336, 205.2)}
+
 
 class Failure(Exception):
     pass
@@ -97,17 +109,74 @@ def read_def(path):
     return design
 
 
+def read_netlist_masters(path):
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    modules = re.findall(r"^\s*module\s", text, re.M)
+    if len(modules) != 1:
+        raise Failure(f"{path}: {len(modules)} modules, not one flat module")
+    masters = []
+    for statement in text.split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] in ("module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"):
+            continue
+        if words[0] == "endmodule":
+            words = words[1:]
+        if words and "(" in statement:
+            masters.append(words[0].lstrip("\\"))
+    if not masters:
+        raise Failure(f"{path}: no cell instance")
+    return masters
+
+
+def check_synthesized(path, sizes, targets, width, height, problems, notes):
+    cell_area = 0.0
+    sram_area = 0.0
+    srams = 0
+    for master in read_netlist_masters(path):
+        if master not in sizes:
+            problems.append(f"no LEF size for {master} of {path}")
+            continue
+        w, h = sizes[master]
+        if master.startswith("fakeram"):
+            sram_area += w * h
+            srams += 1
+        else:
+            cell_area += w * h
+    utilization = 100.0 * (cell_area + sram_area) / (width * height)
+    notes.append(f"synthesized cell area {cell_area:.1f} um2, {srams} SRAMs {sram_area:.1f} um2, "
+                 f"starting utilization {utilization:.2f} % of {width:.2f} x {height:.2f} um")
+    low, high = targets["synthesized_area"]
+    if not low <= cell_area <= high:
+        problems.append(f"synthesized cell area {cell_area:.1f} um2 is outside {low:.0f} to {high:.0f} um2")
+    if srams != targets["srams"]:
+        problems.append(f"{srams} SRAMs in {path}, not {targets['srams']}")
+    goal, tolerance = targets["start_utilization"]
+    if abs(utilization - goal) > tolerance:
+        problems.append(f"starting utilization {utilization:.2f} % is not {goal} +- {tolerance} %")
+
+
 def edge_of(pin, die):
     _, _, x, y = pin
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
     return min(distances, key=distances.get)
 
 
-def check(design, sizes, targets, stage, flow_text, problems, notes):
+def check(design, sizes, targets, stage, flow_text, netlist, problems, notes):
     die = design["die"]
     width = die[2] - die[0]
     height = die[3] - die[1]
     notes.append(f"die {width:.2f} x {height:.2f} um")
+    if "outline" in targets:
+        fixed = targets["outline"]
+        if abs(width - fixed[0]) > 1e-6 or abs(height - fixed[1]) > 1e-6:
+            problems.append(f"die {width:.3f} x {height:.3f} um is not the fixed {fixed[0]} x {fixed[1]} um")
+    if "synthesized_area" in targets and stage == "floorplan":
+        if not netlist:
+            problems.append("the starting utilization needs the synthesized netlist (--netlist)")
+        else:
+            check_synthesized(netlist, sizes, targets, width, height, problems, notes)
 
     macros = []
     cell_area = 0.0
@@ -270,6 +339,7 @@ def main():
     parser.add_argument("--stage", required=True, choices=["floorplan", "place"])
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", nargs="+", required=True)
+    parser.add_argument("--netlist", help="synthesized netlist, for a level with a starting utilization")
     args = parser.parse_args()
 
     problems = []
@@ -281,7 +351,7 @@ def main():
         sizes = read_lef_sizes(lefs)
         flow_text = "".join(open(path).read() for path in args.flow)
         design = read_def(args.def_file)
-        check(design, sizes, TARGETS[args.level], args.stage, flow_text, problems, notes)
+        check(design, sizes, TARGETS[args.level], args.stage, flow_text, args.netlist, problems, notes)
     except (OSError, Failure, AttributeError, KeyError, ValueError) as error:
         problems.append(f"cannot check: {error}")
     for note in notes:

@@ -24,6 +24,12 @@ FLAT_WAY_NETLIST ?= build/signoff/btb_way/layout/final.v
 FLAT_WAY_SPEF ?= build/signoff/btb_way/parasitics/CORNER.spef
 endif
 
+# constraints of each mode
+FLAT_FUNC_SDC ?= constraints/btb_top.func.sdc
+FLAT_SHIFT_SDC ?= constraints/btb_top.shift.sdc
+flat_sdc_func = $(FLAT_FUNC_SDC)
+flat_sdc_shift = $(FLAT_SHIFT_SDC)
+
 # The SRAMs have a typical view only, whose 10% derate is in the SDC.
 flat_macro_libs := $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram_256x64.lib
 flat_libs_slow := $(KIT_SLOW_LIBS) $(flat_macro_libs)
@@ -40,7 +46,7 @@ define flat_session
 	@echo "flat timing $1 $2 into $(FLAT_DIR)/$3"
 	@rm -rf $(FLAT_DIR)/$3 && mkdir -p $(FLAT_DIR)
 	@FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_REPORTS=$(FLAT_DIR)/$3 FLAT_TOP=btb_top FLAT_BLOCKS="$(flat_blocks)" \
-	  FLAT_LIBS="$(flat_libs_$2)" FLAT_SDC=constraints/btb_top.$1.sdc \
+	  FLAT_LIBS="$(flat_libs_$2)" FLAT_SDC=$(flat_sdc_$1) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst CORNER,$(flat_tag_$2),$(FLAT_TOP_SPEF)) \
 	  FLAT_BLOCK_NETLIST=$(FLAT_WAY_NETLIST) FLAT_BLOCK_SPEF=$(subst CORNER,$(flat_tag_$2),$(FLAT_WAY_SPEF)) \
 	  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) $4 \

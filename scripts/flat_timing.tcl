@@ -207,6 +207,17 @@ if {$offset != 0} {
     set_clock_latency -source $offset [get_clocks axi_clk]
 }
 
+# FLAT_UNSET_CROSSING_UNCERTAINTY=1 removes the uncertainty that the
+# constraints set between clk and axi_clk, so that each clock's own margins
+# apply. Constraints that carry an offset window as such uncertainty are then
+# timed at one applied offset without counting the window twice.
+set crossing_unset [expr {[info exists ::env(FLAT_UNSET_CROSSING_UNCERTAINTY)] && $::env(FLAT_UNSET_CROSSING_UNCERTAINTY)}]
+if {$crossing_unset} {
+    foreach {from to} {clk axi_clk axi_clk clk} {
+        unset_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup -hold
+    }
+}
+
 # CLOCK GATES
 # Where the enable or test enable of a kit clock gate is held at 1, the timer
 # disables the gate's unconditional clock arc and passes no rising edge, so
@@ -241,6 +252,9 @@ if {$scale != 1} {
 }
 if {$offset != 0} {
     puts $out "offset   axi_clk $offset ps after clk at the pins"
+}
+if {$crossing_unset} {
+    puts $out "crossing uncertainty between clk and axi_clk unset, each clock's own applies"
 }
 puts $out [format "nets     %d unannotated with loads, %d partially annotated (at most %d in all)" \
     [llength $unannotated] [llength $partial] $::env(FLAT_UNANNOTATED_LIMIT)]

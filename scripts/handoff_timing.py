@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -66,6 +67,21 @@ def read_flat(path, wanted):
     if "all" not in rows or not sources:
         raise Failure(f"{path}: no {wanted} summary")
     return rows, sources
+
+
+def check_copies(listing, summary):
+    with open(listing) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 3:
+                raise Failure(f"{listing}: unreadable line {line.strip()!r}")
+            _, original, digest = fields
+            if not os.path.isfile(original):
+                raise Failure(f"{summary} timed a copy of {original}, which is not there")
+            with open(original, "rb") as handle_original:
+                found = hashlib.sha256(handle_original.read()).hexdigest()[:len(digest)]
+            if found != digest:
+                raise Failure(f"{original} changed since {summary} copied it: run the flat timing again")
 
 
 def read_table(path, key, column):
@@ -209,6 +225,13 @@ def main():
             flat[check], named = read_flat(summary, check)
             sources.update(named)
             stamp = os.path.getmtime(summary)
+            # A flat run that timed copies of the layout lists them in
+            # sources.txt: the layout must still be what was copied.
+            for folder in sorted({os.path.dirname(file) for file in named}):
+                listing = os.path.join(folder, "sources.txt")
+                if os.path.isfile(listing):
+                    stamp = min(stamp, os.path.getmtime(listing))
+                    check_copies(listing, summary)
             for file in args.routed + named:
                 if not os.path.isfile(file):
                     raise Failure(f"{summary} names {file}, which is not there")

@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--gds")
     parser.add_argument("--top")
     parser.add_argument("--min-rvt-pct", type=float, default=30.0)
+    parser.add_argument("--shares", action="store_true", help="print the LVT and RVT shares of each view")
     args = parser.parse_args()
 
     views = []
@@ -94,6 +95,7 @@ def main():
         return 2
 
     failed = False
+    shares = []
     print(f"{'level':10} {'view':8} {'RVT':>8} {'LVT':>8} {'SLVT':>6} {'RVT %':>7} {'physical':>9} {'other':>6}")
     for view, path, reader in views:
         try:
@@ -109,12 +111,17 @@ def main():
             continue
         share = 100.0 * counts["RVT"] / logic
         print(f"{args.level:10} {view:8} {counts['RVT']:8d} {counts['LVT']:8d} {counts['SLVT']:6d} {share:7.1f} {counts['physical']:9d} {counts['other']:6d}")
+        if args.shares:
+            shares.append(f"{args.level} {view}: RVT {share:.1f} %, LVT {100.0 * counts['LVT'] / logic:.1f} %, "
+                          f"SLVT {100.0 * counts['SLVT'] / logic:.1f} % of {logic} standard cells")
         if counts["SLVT"]:
             print(f"vt_report: {view}: {counts['SLVT']} SLVT cells", file=sys.stderr)
             failed = True
         if share < args.min_rvt_pct:
             print(f"vt_report: {view}: RVT share {share:.1f}% under {args.min_rvt_pct}%", file=sys.stderr)
             failed = True
+    for line in shares:
+        print(line)
     print("VT FAIL" if failed else "VT PASS")
     return 1 if failed else 0
 

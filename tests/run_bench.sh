@@ -13,6 +13,7 @@ mkdir -p "$out"
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 include=$(python3 -c 'import json, sys; print(" ".join("-I" + d for d in json.load(open(sys.argv[1]))["bench"]["inc"]))' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 models="tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv"
 
 if [ $# -eq 0 ]; then
@@ -28,7 +29,7 @@ if [ "${BENCH_SIM:-verilator}" = verilator ]; then
   for run in "${runs[@]}"; do
     name=$(echo "$run" | tr -d '+' | tr -c 'a-zA-Z0-9=\n' '_')
     # shellcheck disable=SC2086
-    "$out/obj/bench" $run +period_ns=1.25 > "$out/$name.log" 2>&1 || true
+    "$out/obj/bench" $run +period_ns=$period > "$out/$name.log" 2>&1 || true
     if ! grep -q '%Error\|BENCH FAIL' "$out/$name.log" && [ "$(grep -v '^- \|^FIGURE ' "$out/$name.log" | tail -1)" = "BENCH PASS" ]; then
       echo "PASS $run"
     else
@@ -42,7 +43,7 @@ else
   for run in "${runs[@]}"; do
     name=$(echo "$run" | tr -d '+' | tr -c 'a-zA-Z0-9=\n' '_')
     # shellcheck disable=SC2086
-    if $sim_run -f "$out/files.f" $include --top btb_tb $run +period_ns=1.25 > "$out/sim_$name.log" 2>&1 \
+    if $sim_run -f "$out/files.f" $include --top btb_tb $run +period_ns=$period > "$out/sim_$name.log" 2>&1 \
         && grep -qx "BENCH PASS" "$out/sim_$name.log"; then
       echo "PASS $run"
     else

@@ -105,8 +105,16 @@ for level in "${levels[@]}"; do
         --chain "$cut_chain" --out "$out/cut/final.v" || exit 2
       run_level btb_way_cut btb_way 8 clk "rst_n=1'b1" "$out/cut/final.v" || failed=$((failed + 1))
       ;;
+    bad-top)
+      # The same cut copy of the partition under all four ways of the top.
+      mkdir -p "$out/cut"
+      python3 tests/scan/scan_chains.py cut --netlist "$way_netlist" --models "$out/cells.v" tests/scan/scan_models.sv \
+        --chain "$cut_chain" --out "$out/cut/final.v" || exit 2
+      run_level btb_top_cut btb_top 9 "clk axi_clk" "test_mode=1'b1 rst_n=1'b1 axi_rst_n=1'b1" \
+        "$top_netlist" "$out/cut/final.v" || failed=$((failed + 1))
+      ;;
     *)
-      echo "scan: unknown level $level (way, top or bad)"
+      echo "scan: unknown level $level (way, top, bad or bad-top)"
       exit 2
       ;;
   esac
