@@ -95,3 +95,16 @@ include flow/btb_top_1ghz/backend.mk
 
 # EQUIVALENCE OF THE GRADE'S PARTITION
 $(eval $(call way_equiv_targets,way1g,btb_way_1ghz))
+
+# PICTURES FOR THE RECORDS
+runs/btb_way_1ghz_final.png: $(btb_way_1ghz_DIR)/final.def
+	DEF=$< PICTURE=$@ RESOLUTION=0.25 MACRO_LEFS="$(KIT)/lef/fakeram_256x128.lef" \
+	  $(PICTURE_RUN) flow/common/picture.tcl > $(btb_way_1ghz_DIR)/logs/picture_runs.log 2>&1
+
+runs/btb_top_1ghz_final.png: $(btb_top_1ghz_DIR)/final.def
+	DEF=$< PICTURE=$@ RESOLUTION=0.6 MACRO_LEFS="$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram_256x128.lef $(WAY1G_VIEWS)/btb_way.lef" \
+	  $(PICTURE_RUN) flow/common/picture.tcl > $(btb_top_1ghz_DIR)/logs/picture_runs.log 2>&1
+
+grade-pictures: runs/btb_way_1ghz_final.png runs/btb_top_1ghz_final.png
+
+.PHONY: grade-pictures

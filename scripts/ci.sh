@@ -4,39 +4,37 @@ cd "$(dirname "$0")/.."
 
 source scripts/steps.sh
 
-# PARTITION FLOW TO GLOBAL PLACEMENT
-step flow-way make place-way
-step equiv-way make equiv-way
-step targets-way make check-way
-step early-way signoff run signoff/btb_way.toml --early build/btb_way/3_2_global.def -j 8 --out build/signoff/ci_way_early
+# The layouts of releases 1.0 and 1.1 and their RTL are frozen. Their flow
+# steps, early checks and function checks run in make signoff, which signs
+# off all five configurations, so that this run stays near 20 minutes.
+
+# 1 GHZ PARTITION TO GLOBAL PLACEMENT
+step grade-sources make grade-src
+step flow-way1g make place-way1g
+step equiv-way1g make equiv-way1g
+step targets-way1g make check-way1g
+step early-way1g signoff run signoff/btb_way_1ghz.toml --early build/btb_way_1ghz/3_2_global.def -j 8 --out build/signoff/ci_way1g_early
 
 # FOUR-STATE RESET CHECK
 step four-state make xcheck
+step four-state-1g make grade-xcheck
 
 # STATISTICS COUNTERS FROM PRESET COUNTS
 step stats make stats-test
 
-# PARTITION VIEWS FOR THE TOP
-step views-way make abstract-way
+# SIGN-OFF OF THE GRADE: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
+step signoff-top1g-function signoff run signoff/btb_top_1ghz.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top1g_function
+step signoff-way1g-function signoff run signoff/btb_way_1ghz.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_way1g_function
 
-# SIGN-OFF: LOCK, DESIGN, BENCH, MUTANTS
-step signoff-top-function signoff run signoff/btb_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function
-step signoff-way-function signoff run signoff/btb_way.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_way_function
-
-# RELEASE 1.1: THE PATCHED RTL AND TESTBENCH
-step eco-sources make eco-src
-step signoff-eco-function signoff run signoff/btb_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco_function
-
-# TOP TO PLACEMENT AND EARLY CONSTRAINT CHECK
-step flow-top make place-top
-step targets-top make check-top
-step early-top signoff run signoff/btb_top.toml --early build/btb_top/3_2_global.def -j 8 --out build/signoff/ci_top_early
-
-step vt-both make vt-report
+step vt-way1g python3 scripts/vt_report.py --level btb_way_1ghz --netlist build/btb_way_1ghz/1_synth.v --def build/btb_way_1ghz/3_place.def
 
 # OWN CHECKS ON BAD INPUTS
-step gates-bad-input must_fail "CHECK FAIL" make check-way CHECK_SDC=tests/cases/btb_way_unmatched.sdc
-step equiv-bad-input make equiv-way-bad
+# The bad constraint file of the hand-off stands on the released partition's
+# synthesized netlist.
+step synth-way make synth-way
+step gates-bad-input must_fail "CHECK FAIL" make check-way1g CHECK_SDC=tests/cases/btb_way_unmatched.sdc
+step equiv-bad-input make equiv-way1g-bad
+step four-state-1g-bad-input make grade-xcheck-bad
 step stats-bad-input must_fail "COUNT allocs carry into bit 28: allocs is 0x00000000, expected 0x10000000" make stats-test-mutant
 step targets-bad-input must_fail "FLOORPLAN FAIL" python3 scripts/check_floorplan.py --level btb_way --stage place \
   --def tests/cases/floorplan_bad.def --lef 'build/kit/asap7/lef/*.lef' --flow flow/btb_way/floorplan.tcl

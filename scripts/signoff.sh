@@ -13,51 +13,128 @@ signed_off() {
   tail -1 <<< "$output" | grep -q "^SIGNOFF PASS"
 }
 
-# LAYOUT OF BOTH LEVELS
+# CHAINS BESIDE THE SIGN-OFF RUNS
+# The sign-off runs take eight threads and go one at a time. Each chain of
+# own checks runs beside them, at four threads or fewer, once the layouts or
+# the sign-off run that it reads exist. A chain runs its steps in order in a
+# subshell, and after_chains adds their counts to the summary.
+# Only the layout chain's targets reach the content stamps of the layouts,
+# and its steps run in order. The timing chains read the sign-off runs'
+# extraction and take turns, so that one flat timing runs at a time.
+timed() {
+  flock "$step_logs/timing.lock" make "$@"
+}
+
+chains=()
+chain() {
+  local name=$1
+  shift
+  (
+    passed=0
+    failed=0
+    failures=()
+    "$@"
+    echo "$passed $failed ${failures[*]:-}" > "$step_logs/chain_$name.count"
+  ) > "$step_logs/chain_$name.out" 2>&1 &
+  chains+=("$name:$!")
+}
+
+after_chains() {
+  local entry name pid chain_passed chain_failed chain_failures
+  for entry in "${chains[@]}"; do
+    name=${entry%%:*}
+    pid=${entry#*:}
+    wait "$pid"
+    cat "$step_logs/chain_$name.out"
+    if read -r chain_passed chain_failed chain_failures < "$step_logs/chain_$name.count"; then
+      passed=$((passed + chain_passed))
+      failed=$((failed + chain_failed))
+      [ -n "$chain_failures" ] && failures+=($chain_failures)
+    else
+      failed=$((failed + 1))
+      failures+=("chain-$name")
+    fi
+  done
+}
+
+# LAYOUTS
+# Releases 1.0 and 1.1 as released, then the 1 GHz grade, whose top's
+# [frozen] table compares its pins with the routed top of release 1.1.
 step layout-way make gds-way
 step views-way make abstract-way
 step layout-top make gds-top
+step eco-layout make eco-layout eco-gds
+step grade-sources make grade-src
+step layout-way1g make gds-way1g
+step views-way1g make abstract-way1g
+step layout-top1g make gds-top1g
 
-# SIGN-OFF COMMAND
-# SIGNOFF_FLAGS passes more flags to both runs, such as --record or --release.
+# OWN CHECKS THAT NEED ONLY THE LAYOUTS
+layout_checks() {
+  step targets-way make check-way
+  step targets-top make check-top
+  step equiv-way make equiv-way
+  step vt-final make vt-final
+  step scan-shift make scan-sim
+  step four-state make xcheck
+  step eco-check make eco-check
+  step eco-frozen-check make eco-frozen-check
+  step eco-targets make eco-targets
+  step eco-vt make eco-vt
+  step eco-scan-shift make scan-sim-eco
+  step eco-four-state make eco-xcheck
+  step eco-release-bench make gate-bench
+  step targets-1g make grade-targets
+  step equiv-way1g make equiv-way1g
+  step vt-1g make grade-vt
+  step scan-shift-1g make grade-scan-sim
+  step four-state-1g make grade-xcheck
+  step eco-check-bad must_fail "eco_check: FAIL" make eco-check-bad
+  step eco-release-bench-bad make gate-bench-bad
+  step scan-shift-bad make scan-sim-bad
+  step targets-1g-bad make grade-targets-bad
+  step vt-1g-bad make grade-vt-bad
+  step four-state-1g-bad make grade-xcheck-bad
+  step scan-shift-1g-bad make grade-scan-sim-bad
+  step handoff-sdc-bad must_fail "HANDOFF FAIL: .*port 'no_such_port' not found" make handoff-check HANDOFF_DIR=build/handoff_bad/sdc
+  step handoff-lib-bad must_fail "HANDOFF FAIL: .*fakeram_256x128.lib.*syntax error" make handoff-check HANDOFF_DIR=build/handoff_bad/liberty
+}
+chain layout layout_checks
+
+# SIGN-OFF RUNS AND THE CHECKS THAT READ THEIR EXTRACTION
+# SIGNOFF_FLAGS passes more flags to every run, such as --record or
+# --release. The grade's top needs its partition's verdict, and each flat
+# timing and hand-off reads the extraction of the sign-off runs before it.
+grade_timing_checks() {
+  step flat-timing-1g timed -j 2 grade-flat-timing
+  step flat-timing-1g-committed timed -j 2 grade-flat-committed
+  step handoff-1g timed grade-handoff
+  step handoff-check-1g timed grade-handoff-check
+  step flat-timing-1g-bad timed grade-flat-timing-bad
+  step handoff-check-1g-bad timed grade-handoff-check-bad
+}
+
+release_timing_checks() {
+  step flat-timing timed flat-timing
+  step handoff timed handoff
+  step handoff-check timed handoff-check
+  step flat-timing-bad timed flat-timing-bad
+}
+
+eco_timing_checks() {
+  step eco-flat-timing timed eco-flat-timing
+  step eco-handoff timed handoff HANDOFF=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work HANDOFF_TOP_DIR=build/eco FLAT_DIR=build/eco/flat
+  step eco-handoff-check timed handoff-check HANDOFF_DIR=build/handoff_eco
+}
+
+step signoff-way1g signed_off signoff/btb_way_1ghz.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_way_1ghz
+step signoff-top1g signed_off signoff/btb_top_1ghz.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top_1ghz
+chain grade-timing grade_timing_checks
 step signoff-way signed_off signoff/btb_way.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_way
 step signoff-top signed_off signoff/btb_top.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top
-
-# OWN CHECKS
-step targets-way make check-way
-step targets-top make check-top
-step equiv-way make equiv-way
-step vt-final make vt-final
-step flat-timing make flat-timing
-step scan-shift make scan-sim
-step four-state make xcheck
-
-# HAND-OFF VIEWS AND THEIR READ-BACK
-step handoff make handoff
-step handoff-check make handoff-check
-
-# RELEASE 1.1: THE WAY-DISABLE ECO OF THE TOP
-# The ECO runs on the released routed top that the steps above rebuilt, and
-# the hand-off of release 1.1 pairs its top with the released partition.
-step eco-layout make eco-layout eco-gds
-step eco-check make eco-check
-step eco-frozen-check make eco-frozen-check
+chain release-timing release_timing_checks
 step signoff-eco signed_off signoff/btb_top_eco.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top-eco
-step eco-targets make eco-targets
-step eco-vt make eco-vt
-step eco-flat-timing make eco-flat-timing
-step eco-scan-shift make scan-sim-eco
-step eco-four-state make eco-xcheck
-step eco-release-bench make gate-bench
-step eco-handoff make handoff HANDOFF=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work HANDOFF_TOP_DIR=build/eco FLAT_DIR=build/eco/flat
-step eco-handoff-check make handoff-check HANDOFF_DIR=build/handoff_eco
+chain eco-timing eco_timing_checks
 
-# OWN CHECKS ON BAD INPUTS
-step eco-check-bad must_fail "eco_check: FAIL" make eco-check-bad
-step eco-release-bench-bad make gate-bench-bad
-step flat-timing-bad make flat-timing-bad
-step scan-shift-bad make scan-sim-bad
-step handoff-sdc-bad must_fail "HANDOFF FAIL: .*port 'no_such_port' not found" make handoff-check HANDOFF_DIR=build/handoff_bad/sdc
-step handoff-lib-bad must_fail "HANDOFF FAIL: .*fakeram_256x128.lib.*syntax error" make handoff-check HANDOFF_DIR=build/handoff_bad/liberty
-
+after_chains
 summary
