@@ -32,6 +32,7 @@ btb_way_1ghz_SHIFT_SDC := constraints/btb_way.shift.sdc
 btb_way_1ghz_PARAMETERS :=
 btb_way_1ghz_DIR := build/btb_way_1ghz
 btb_way_1ghz_SYNTH_SCRIPT := tools/synth_1ghz.tcl
+btb_way_1ghz_FLOORPLAN_CHECK_FLAGS = --netlist $(btb_way_1ghz_DIR)/1_synth.v
 $(eval $(call block_flow,way1g,btb_way_1ghz))
 $(btb_way_1ghz_DIR)/stamps/synth: $(GRADE_SRC)/applied
 

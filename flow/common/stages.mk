@@ -4,7 +4,8 @@
 # flow/DESIGN/config.mk: DESIGN_DIR, DESIGN_RTL, DESIGN_PARAMETERS,
 # DESIGN_MACROS, DESIGN_SDC and DESIGN_SHIFT_SDC. A level whose module has
 # another name sets DESIGN_MODULE, and one with a synthesis script of its own
-# DESIGN_SYNTH_SCRIPT.
+# DESIGN_SYNTH_SCRIPT, and DESIGN_FLOORPLAN_CHECK_FLAGS passes more flags to
+# the floorplan check.
 define block_flow
 $2_MODULE ?= $2
 $2_SYNTH_SCRIPT ?= $$(SYNTH_SCRIPT)
@@ -83,7 +84,7 @@ check-$1: export STAGE := 3_place
 check-$1: $$($2_DIR)/3_place.odb
 	@$$(PNR_RUN) flow/common/check_stage.tcl > $$($2_DIR)/logs/checks.log 2>&1 || { grep "CHECK FAIL" $$($2_DIR)/logs/checks.log; tail -5 $$($2_DIR)/logs/checks.log; exit 1; }
 	@grep "CHECK" $$($2_DIR)/logs/checks.log
-	@python3 scripts/check_floorplan.py --level $2 --stage floorplan --def $$($2_DIR)/2_floorplan.def --lef '$$(KIT)/lef/*.lef' $$(MACRO_LEFS) --flow $$(wildcard flow/$2/*.tcl)
+	@python3 scripts/check_floorplan.py --level $2 --stage floorplan --def $$($2_DIR)/2_floorplan.def --lef '$$(KIT)/lef/*.lef' $$(MACRO_LEFS) --flow $$(wildcard flow/$2/*.tcl) $$($2_FLOORPLAN_CHECK_FLAGS)
 	@python3 scripts/check_floorplan.py --level $2 --stage place --def $$($2_DIR)/3_place.def --lef '$$(KIT)/lef/*.lef' $$(MACRO_LEFS) --flow $$(wildcard flow/$2/*.tcl)
 
 .PHONY: synth-$1 floorplan-$1 place-$1 report-$1 check-$1
