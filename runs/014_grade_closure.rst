@@ -50,9 +50,8 @@ run and change                                    setup SS   hold FF   worst pat
                                                                        recent table
 26: trim with 15 ps to spare, LVT on late paths   +7.5 ps    +17.5 ps  ``u_csr.lookup_en`` into
                                                                        ``pred_target``
-28: synchronizers on a clock buffer of their own, +6.2 ps    +16.0 ps  ``rst_n`` to ``upd_ready`` before the
-    port buffers of late paths to LVT, Vt floor                       port buffer went to LVT (-4.1 ps)
-    2 ps under the routed slack
+28: synchronizers on clock buffers of their own   +6.2 ps    +16.0 ps  ``rst_n`` to ``upd_ready`` before its
+                                                                       port buffer went to LVT (-4.1 ps)
 ================================================  =========  ========  ===================================
 
 Run 25 stopped after routing, so its figures are those of the route stage.
@@ -97,7 +96,9 @@ Run 27 was sign-off of run 26's top. It failed one item of ``clocks``::
 Hung on the net above their leaf, the synchronizer's flops were 50.9 ps
 ahead of the mean arrival at SS, and sign-off holds registers on port
 paths within 5% of the period. Run 28 gives each synchronizer a buffer of
-its own on that net, which brings them to about 20 ps ahead at SS. Setup
+its own on that net, which brings them to about 20 ps ahead at SS, swaps
+held port buffers on late paths to LVT and sets the Vt recovery floor 2 ps
+under the routed slack. Setup
 at the route stage then missed by 4.1 ps from ``rst_n`` to ``upd_ready``,
 through the port buffer that the flow holds from the clock tree on. The
 finish stage now swaps a held port buffer on a late path to its LVT twin,
@@ -110,21 +111,40 @@ Runs 29 and 30 are sign-off of the partition of run 21 and the top of run
 (28 and 30 checks passed). The partition's first whole run failed only
 ``record``, since ``signoff.csv`` had no row of the grade yet.
 
-================================  ==============  ==============
+================================  ================  ================
 figure                            ``btb_way_1ghz``  ``btb_top_1ghz``
-================================  ==============  ==============
-setup at SS, func                 +37.8 ps        +15.2 ps
-hold at FF                        +14.5 ps        +15.6 ps
-static IR drop                    0.57%           1.42%
-power in the workload             24.75 mW        121.37 mW
-leakage (TT)                      0.52 mW         0.52 mW
-synthesized cells                 19,530          12,056
-placed cells                      25,745          18,696
-================================  ==============  ==============
+================================  ================  ================
+setup at SS, func                 +37.8 ps          +15.2 ps
+hold at FF                        +14.5 ps          +15.6 ps
+static IR drop                    0.57%             1.42%
+power in the workload             24.75 mW          121.37 mW
+leakage (TT)                      0.52 mW           0.52 mW
+synthesized cells                 19,530            12,056
+placed cells                      25,745            18,696
+================================  ================  ================
 
 The top's power counts the whole block in the workload. Leakage is
 sign-off's figure for each configuration at its power corner (TT). Timing, power and IR rest on the typical-only SRAM views
 and are estimates.
+
+Of the paths that the plan expected to bind, sign-off's setup report of
+run 30 (``timing/func/SS/setup.rpt``, by ``scripts/worst_paths.py``) puts
+these first at the top:
+
+========  ==================================  ==============================================
+slack     stage                               worst path
+========  ==================================  ==============================================
++15.2 ps  way return into L5                  ``u_way0`` into ``u_predict.pred_target[30]``
++16.3 ps  direction table                     SRAM of bank 2 into ``entry_dirty[4]``
++18.1 ps  update pins to the queue            ``upd_valid`` into ``upd_ready_q``
+========  ==================================  ==============================================
+
+The partition's worst path runs from ``rst_n`` into the pending buffer's
+control (+37.8 ps, run 29); L4, with the SRAM read, the bank mux and the tag
+compare, is not among its worst paths, so the per-bank tag compare ahead of
+the bank mux was not needed and the RTL stayed as released. The ``CTRL``
+crossings that bound the flow's own timing are not among sign-off's worst
+paths of run 30.
 
 Global route
 ------------

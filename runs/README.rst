@@ -9,46 +9,46 @@ clocks; sign-off rows come from ``signoff run`` on the routed layout.
 Overflow is the global route's edges over the reserved capacity, DRC the
 router's markers in sign-off.
 
-===  =======  =======  =========  ========  ===  =====  ========  ===  ==========  =====================================
-run  commit   level    stage      WNS (ps)  TNS  hold   overflow  DRC  area (um2)  record
-===  =======  =======  =========  ========  ===  =====  ========  ===  ==========  =====================================
-1    (tree)   btb_way  placement  +70.0     0    --     --        --   3,110       `001_way_first_place.rst`
-2    5bdc237  btb_way  placement  +108.9    0    --     --        --   3,109       `001_way_first_place.rst`
-3    0403f59  btb_way  placement  +89.9     0    --     --        --   3,143       `001_way_first_place.rst`
-4    a790e0f  btb_top  placement  +121.0    0    --     --        --   2,117       `002_top_first_place.rst`
-5    3d0f95a  btb_way  placement  +71.7     0    --     --        --   3,734       `003_buffer_depth.rst`
-6    3d0f95a  btb_top  placement  +81.5     0    --     --        --   2,098       `003_buffer_depth.rst`
-7    ea5ab14  btb_way  sign-off   +45.1     0    +12.4  1 edge    0    4,030       `004_way_first_signoff.rst`
-8    d74ddff  btb_top  sign-off   +29.9     0    +15.4  1 edge    3    2,386       `005_top_first_signoff.rst`
-9    8801b06  btb_way  sign-off   +45.1     0    +12.4  1 edge    0    4,030       `006_both_levels_pass.rst`
-10   8801b06  btb_top  sign-off   +26.1     0    +16.0  2 edges   0    2,400       `006_both_levels_pass.rst`
-11   88ff0d9  btb_top  sign-off   +33.1     0    +14.9  2 edges   0    2,379       `007_reset_clear_arcs.rst`
-12   e65708d  btb_way  sign-off   +43.1     0    +13.2  0 edges   0    4,067       `008_global_route_overflow.rst`
-13   52bb590  btb_top  sign-off   +26.3     0    +13.2  1 edge    0    2,461       `008_global_route_overflow.rst`
-14   ab1ba1c  btb_way  sign-off   +43.1     0    +13.2  0 edges   0    4,067       `009_signoff_from_clean_checkout.rst`
-14   ab1ba1c  btb_top  sign-off   +26.3     0    +13.2  1 edge    0    2,461       `009_signoff_from_clean_checkout.rst`
-15   ab1ba1c  btb_way  release    +43.1     0    +13.2  --        0    4,067       `010_release.rst`
-15   ab1ba1c  btb_top  release    +26.3     0    +13.2  --        0    2,461       `010_release.rst`
-16   (tree)   ECO top  ECO route  -155.6    --   --     --        --   2,489       `012_way_disable_eco.rst`
-17   8c3cbbe  ECO top  sign-off   +22.4     0    +13.0  --        --   2,489       `012_way_disable_eco.rst`
-18   6c3db55  ECO top  sign-off   +21.9     0    +12.9  --        0    2,489       `012_way_disable_eco.rst`
-19   9a0a3cc  btb_way  release    +43.1     0    +13.2  --        0    4,067       `013_release_1_1.rst`
-19   9a0a3cc  btb_top  release    +26.3     0    +13.2  --        0    2,461       `013_release_1_1.rst`
-19   9a0a3cc  ECO top  release    +21.9     0    +12.9  --        0    2,489       `013_release_1_1.rst`
-20   (tree)   way 1g   GDS        -7.8      58   +14.0  --        --   3,825       `014_grade_closure.rst`
-20   (tree)   top 1g   GDS        -3.0      6    +11.6  1 edge    --   2,111       `014_grade_closure.rst`
-21   (tree)   way 1g   GDS        +35.3     0    +12.9  1 edge    --   3,814       `014_grade_closure.rst`
-21   (tree)   top 1g   GDS        -43.5     4816 +16.0  54 edges  --   --          `014_grade_closure.rst`
-22   (tree)   top 1g   GDS        -40.6     1941 +16.6  --        --   --          `014_grade_closure.rst`
-23   (tree)   top 1g   GDS        -8.9      32   +17.3  20 edges  --   --          `014_grade_closure.rst`
-24   (tree)   top 1g   GDS        -17.8     78   +9.1   24 edges  --   --          `014_grade_closure.rst`
-25   (tree)   top 1g   route      -3.3      5    +17.9  --        --   --          `014_grade_closure.rst`
-26   2cc3ff1  top 1g   GDS        +7.5      0    +17.5  18 edges  --   --          `014_grade_closure.rst`
-27   2cc3ff1  top 1g   sign-off   (fail)    --   --     18 edges  0    --          `014_grade_closure.rst`
-28   6513f92  top 1g   GDS        +6.2      0    +16.0  22 edges  --   2,131       `014_grade_closure.rst`
-29   df7d316  way 1g   sign-off   +37.8     0    +14.5  1 edge    0    4,097       `014_grade_closure.rst`
-30   6513f92  top 1g   sign-off   +15.2     0    +15.6  22 edges  0    2,511       `014_grade_closure.rst`
-===  =======  =======  =========  ========  ===  =====  ========  ===  ==========  =====================================
+===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
+run  commit   level    stage      WNS (ps)  TNS    hold   overflow  DRC  area (um2)  record
+===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
+1    (tree)   btb_way  placement  +70.0     0      --     --        --   3,110       `001_way_first_place.rst`
+2    5bdc237  btb_way  placement  +108.9    0      --     --        --   3,109       `001_way_first_place.rst`
+3    0403f59  btb_way  placement  +89.9     0      --     --        --   3,143       `001_way_first_place.rst`
+4    a790e0f  btb_top  placement  +121.0    0      --     --        --   2,117       `002_top_first_place.rst`
+5    3d0f95a  btb_way  placement  +71.7     0      --     --        --   3,734       `003_buffer_depth.rst`
+6    3d0f95a  btb_top  placement  +81.5     0      --     --        --   2,098       `003_buffer_depth.rst`
+7    ea5ab14  btb_way  sign-off   +45.1     0      +12.4  1 edge    0    4,030       `004_way_first_signoff.rst`
+8    d74ddff  btb_top  sign-off   +29.9     0      +15.4  1 edge    3    2,386       `005_top_first_signoff.rst`
+9    8801b06  btb_way  sign-off   +45.1     0      +12.4  1 edge    0    4,030       `006_both_levels_pass.rst`
+10   8801b06  btb_top  sign-off   +26.1     0      +16.0  2 edges   0    2,400       `006_both_levels_pass.rst`
+11   88ff0d9  btb_top  sign-off   +33.1     0      +14.9  2 edges   0    2,379       `007_reset_clear_arcs.rst`
+12   e65708d  btb_way  sign-off   +43.1     0      +13.2  0 edges   0    4,067       `008_global_route_overflow.rst`
+13   52bb590  btb_top  sign-off   +26.3     0      +13.2  1 edge    0    2,461       `008_global_route_overflow.rst`
+14   ab1ba1c  btb_way  sign-off   +43.1     0      +13.2  0 edges   0    4,067       `009_signoff_from_clean_checkout.rst`
+14   ab1ba1c  btb_top  sign-off   +26.3     0      +13.2  1 edge    0    2,461       `009_signoff_from_clean_checkout.rst`
+15   ab1ba1c  btb_way  release    +43.1     0      +13.2  --        0    4,067       `010_release.rst`
+15   ab1ba1c  btb_top  release    +26.3     0      +13.2  --        0    2,461       `010_release.rst`
+16   (tree)   ECO top  ECO route  -155.6    --     --     --        --   2,489       `012_way_disable_eco.rst`
+17   8c3cbbe  ECO top  sign-off   +22.4     0      +13.0  --        --   2,489       `012_way_disable_eco.rst`
+18   6c3db55  ECO top  sign-off   +21.9     0      +12.9  --        0    2,489       `012_way_disable_eco.rst`
+19   9a0a3cc  btb_way  release    +43.1     0      +13.2  --        0    4,067       `013_release_1_1.rst`
+19   9a0a3cc  btb_top  release    +26.3     0      +13.2  --        0    2,461       `013_release_1_1.rst`
+19   9a0a3cc  ECO top  release    +21.9     0      +12.9  --        0    2,489       `013_release_1_1.rst`
+20   (tree)   way 1g   GDS        -7.8      58     +14.0  --        --   3,825       `014_grade_closure.rst`
+20   (tree)   top 1g   GDS        -3.0      6      +11.6  1 edge    --   2,111       `014_grade_closure.rst`
+21   (tree)   way 1g   GDS        +35.3     0      +12.9  1 edge    --   3,814       `014_grade_closure.rst`
+21   (tree)   top 1g   GDS        -43.5     4816   +16.0  54 edges  --   --          `014_grade_closure.rst`
+22   (tree)   top 1g   GDS        -40.6     1941   +16.6  --        --   --          `014_grade_closure.rst`
+23   (tree)   top 1g   GDS        -8.9      32     +17.3  20 edges  --   --          `014_grade_closure.rst`
+24   (tree)   top 1g   GDS        -17.8     78     +9.1   24 edges  --   --          `014_grade_closure.rst`
+25   (tree)   top 1g   route      -3.3      5      +17.9  --        --   --          `014_grade_closure.rst`
+26   2cc3ff1  top 1g   GDS        +7.5      0      +17.5  18 edges  --   --          `014_grade_closure.rst`
+27   2cc3ff1  top 1g   sign-off   (fail)    --     --     18 edges  0    --          `014_grade_closure.rst`
+28   6513f92  top 1g   GDS        +6.2      0      +16.0  22 edges  --   2,131       `014_grade_closure.rst`
+29   df7d316  way 1g   sign-off   +37.8     0      +14.5  1 edge    0    4,097       `014_grade_closure.rst`
+30   6513f92  top 1g   sign-off   +15.2     0      +15.6  22 edges  0    2,511       `014_grade_closure.rst`
+===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are
 13,454 um2 (run 1), 15,343 um2 (run 2), 15,419 um2 (run 3), 84,125 um2
