@@ -187,7 +187,10 @@ Update port
 An update is accepted in cycle u when ``upd_valid`` and ``upd_ready`` are
 both high. ``upd_ready`` is low while the update queue is full, during a
 core reset, during the initialization sweep and during an invalidation. An
-update accepted while ``CTRL.update_en`` is clear is dropped.
+update accepted while ``CTRL.update_en`` is clear is discarded. It counts in
+``UPDATES`` and, if it is an allocation, in ``ALLOCS``, but it reaches
+neither table, makes no recent-allocation record, steps neither the epoch
+nor the selector and is not counted in ``DROPPED``.
 
 An allocation (``upd_alloc`` high) is sent to way ``upd_victim``, unless the
 same fetch block was allocated in the last ``RECENT_ALLOCS`` allocations and

@@ -198,9 +198,10 @@ Update queue
 Updates from the branch unit enter a 4-entry queue in the top. ``upd_ready``
 is low while the queue is full, and during a core reset, the sweep and an
 invalidation. An update accepted while ``CTRL.update_en`` is clear does not
-enter the queue. Only its effect on the two tables is lost, and the counters,
-the epoch, the selector and the recent-allocation table treat it like any
-other accepted update.
+enter the queue. It takes no way credit, makes no recent-allocation record,
+steps neither the epoch nor the selector and reaches neither table. It is
+still counted in ``UPDATES`` and, if it is an allocation, in ``ALLOCS``, but
+not in ``DROPPED``.
 
 Everything about an update that depends on the order of updates is decided in
 its acceptance cycle, in acceptance order, and then travels with it through
@@ -1110,3 +1111,128 @@ placement, ports, pins, pin order and outline to the released top, with the
 swept cells listed in ``signoff/btb_top_eco.frozen.toml`` (written by
 ``make eco-frozen``, and compared with a rebuilt list by
 ``make eco-frozen-check``).
+
+Release 2.0: the 1 GHz grade
+----------------------------
+
+Release 2.0 is the block closed at 1.0 ns (1 GHz) at SS, 0.63 V, 100 C, as a
+drop-in for release 1.1. The function is release 1.1's, cycle for cycle at
+the pins: the frozen RTL with the way-disable patch of ``eco/``. The grade
+needed no RTL change of its own, so ``grade/`` holds no patch and its
+sources (``make grade-src``, in ``build/grade/src``) equal those of release
+1.1. Both levels are laid out afresh in build folders of their own
+(``build/btb_way_1ghz``, ``build/btb_top_1ghz``) by the flows in
+``flow/btb_way_1ghz`` and ``flow/btb_top_1ghz``. Releases 1.0 and 1.1 still
+build from ``flow/btb_way`` and ``flow/btb_top``, which the grade does not
+touch.
+
+Clocks and budgets
+^^^^^^^^^^^^^^^^^^
+
+``clk`` is 1.0 ns at SS with hold at FF, ``axi_clk`` is ``clk`` divided by two
+outside the block (2.0 ns, rising edges aligned), and scan shift stays at
+10 ns. The margins are absolute: 40 ps of setup and 10 ps of hold
+uncertainty, and 5% OCV. The port budgets scale with the period.
+
+=============================================  ==============  ============  ===========
+path                                           outside         inside        clock
+=============================================  ==============  ============  ===========
+west pins to L1, and ``fetch_ready`` out       400 ps          560 ps        ``clk``
+L1 to the partition's lookup register          600 ps (top)    360 ps        ``clk``
+top update registers to the partition          600 ps (top)    360 ps        ``clk``
+partition output registers to the top          600 ps (top)    360 ps        ``clk``
+L5 to the east pins                            448 ps          512 ps        ``clk``
+update pins to the queue, ``upd_ready`` out    500 ps          460 ps        ``clk``
+AXI4-Lite ports                                1.0 ns          0.96 ns       ``axi_clk``
+every port in scan shift                       4 ns            5.96 ns       both
+=============================================  ==============  ============  ===========
+
+At 800 MHz the top kept 750 ps of each boundary cycle and the partition 460
+ps, a 62 to 38 split of the 1,210 ps left after uncertainty. The grade keeps
+that split of 960 ps: 600 ps for the top and 360 ps for the partition. The
+partition's side of each boundary path is one register, a port buffer and a
+wire to the pin, or a port buffer and a wire to the register or SRAM
+address, and at 1.0 ns it met the 360 ps with the slack that sign-off gives
+below. The top's side holds the strip wires and the L5 selection, and it
+is timed with the partition's own views, not with the budget.
+
+The bound from a reset pin through its synchronizer's clear to the ready
+outputs is one ``clk`` cycle less the setup uncertainty less each output's
+outside budget: 560 ps to ``fetch_ready``, 460 ps to ``upd_ready`` and 960 ps
+to the AXI ready outputs.
+
+Release 1.1 tolerates an offset of ``axi_clk`` from 86.3 ps before to 39.5
+ps after ``clk`` at its pins (integration notes). The grade keeps that window,
+so that a chip clocked for release 1.1 takes the grade unchanged. Its
+functional constraints carry the window as uncertainty between the two
+clocks, added to the 40 ps and 10 ps margins, so that repair, Vt recovery and
+sign-off all see it:
+
+====================  =========  =========
+from, to              setup      hold
+====================  =========  =========
+``axi_clk``, ``clk``  79.5 ps    96.3 ps
+``clk``, ``axi_clk``  126.3 ps   49.5 ps
+====================  =========  =========
+
+Power and IR drop
+^^^^^^^^^^^^^^^^^
+
+The SRAM power of the analysis scales with the clock: 2.5 mW for each 256x128
+SRAM and 1.5 mW for each 256x64 SRAM, which is 10 mW in each partition, 6 mW
+in the direction table and 46 mW for the block. The static drop stays shared
+out as 1% in the partition and 2% at the top, on the grids of release 1.1.
+
+Floorplan
+^^^^^^^^^
+
+The outlines are release 1.1's, as fixed figures in the floorplan scripts:
+92.88 x 174.96 um for the partition and 420.336 x 205.2 um for the top.
+The top's script still derives its outline from the partition's and stops
+if the two disagree. The top's ports, pins, pin order and outline are held
+against the routed top of release 1.1 by the ``[frozen]`` table of
+``signoff/btb_top_1ghz.toml``. The partition keeps the 54% starting
+utilization within half a point in its fixed outline, so its synthesized
+cells must stay between 3,076 and 3,238 um2. Sizing beyond that belongs to
+placement and repair.
+
+The partition's clock pin moves west, to 71.292 um from its west edge. At
+the top the ways stand at 0 and 3.456 um on the 10.8 um pitch of the top's
+M7 straps, which cover 2.0 to 3.664 um of each pitch. In release 1.1 the
+pin lay under a strap in ``u_way2`` and ``u_way3``, and under ``u_way2``
+one gcell edge was short of real tracks after global routing. At 71.292 um
+the pin is at least 2.8 um from every M7 strap in all four copies. The other
+pins keep their order.
+
+Clock trees and repair
+^^^^^^^^^^^^^^^^^^^^^^
+
+The trees are built as in release 1.1. At the top, each reset synchronizer's
+two flops hang on the net above their leaf buffer, which clocks them ahead of
+the other registers. The shift mode times removal at these flops from a
+reset pin that may change at the mean clock arrival, and their leaf clocked
+them 36 ps after that mean at FF. Hold repair then delayed ``rst_n`` by
+about 200 ps at SS, which the 460 ps bound to ``upd_ready`` could not take.
+The release paths that these flops launch had about 200 ps of setup slack.
+
+Hold repair at both levels takes a setup guard, so that it puts no hold
+buffer on a path with less setup slack than the guard: 40 ps in the
+partition and 10 ps at the top, where the crossings from ``axi_clk`` need
+hold buffers on paths of little setup slack and a guard of 40 ps left them
+short of hold. Before detailed routing the top's flow takes out the hold
+buffers that stand on late paths and are no longer needed. On the
+crossings from ``u_csr`` into ``clk``, the repairs of the tree and route
+stages had left chains of up to ten buffers on paths whose every hold check
+then kept over 100 ps of slack at FF. Each round removes the first such
+buffer on each path with under 60 ps of setup slack on the global routes,
+where the hold slack through it keeps the margin with 15 ps to spare, and
+hold repair then runs again. After routing, the cells of any path that
+still misses setup go to LVT, before the Vt recovery.
+
+Threshold voltages
+^^^^^^^^^^^^^^^^^^
+
+The Vt rule is release 1.1's: no SLVT cell, and at least 30% RVT among the
+standard cells at each level. Synthesis maps the logic to RVT and LVT at
+high effort, with flops, clock gates and clock buffers RVT, and the
+recovery after routing keeps setup at the slow corner above its floor.

@@ -178,13 +178,14 @@ rule (92 and 98). Five mutants survived the runs before the change:
      - ``btb_way.sv:247``, bank 2 term of ``lookup_row[50]`` stuck at 1 in
        ``u_way1``
      - Slot 0 of every entry that ``u_way1`` reads looks valid
-     - survives, argued equivalent, not proved
+     - survives, argued equivalent, undecided in the equivalence tool at
+       the top with SRAM models
    * - top 99
      - ``btb_way_pub.sv:404``, reset of ``timer_q`` of entry 2 lost in
        ``u_way3``
      - The timer keeps its value through a reset
-     - survives, proved equivalent by sign-off at the partition (its mutant
-       102), undecided in the equivalence tool
+     - survives sign-off, proved equivalent in the equivalence tool at
+       ``btb_way_pub``
    * - top 108
      - ``btb_stats.sv:37``, bit 28 of the next value of ``allocs`` stuck at 0
      - ``ALLOCS`` never reaches 2^28
@@ -233,8 +234,63 @@ in the sign-off proof, so their read data take any value. The partition
 alone cannot rule such a row out even with models of its SRAMs, because a
 lookup during the sweep after a reset reads the row as it powered up. Only
 ``btb_control`` holds lookups back until the sweeps end. A proof therefore
-needs the top with models of all its SRAMs, which we did not run. The mutant
-stays a survivor, argued equivalent and not proved.
+needs the top with SRAM models. After ``proofs.mk`` gained the proofs below,
+a rerun of this target gave the same verdict (4 s and 21 s).
+
+``make -f tools/mutant_proofs/proofs.mk mutant-proof-91-top`` runs it. The
+golden and the mutant both give ``u_way1`` renamed copies of ``btb_way``, of
+its SRAM wrapper and of the behavioural model
+``tb/models/fakeram_256x128.sv``, so the four SRAMs of ``u_way1`` are
+registers and their data are no longer free. The mutation goes into the copy
+of ``btb_way`` alone, as in the sign-off draw. The other 16 SRAMs stay boxes
+compared at their pins. They are alike in both designs and only widen what
+their reads may return, so an equal verdict would also hold with their
+models. The model reads x while its SRAM is not enabled, which the netlist
+cannot match for every value, so the proof lets an x of the RTL take
+whatever value serves. No such x reaches
+``lookup_row``, because a bank is always enabled in the cycle before
+``l4_bank_slice_q`` selects it. Both clocks count, ``scan_en`` and
+``test_mode`` are held low, both reset pins are held low for 4 cycles, and
+each run has four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 10 35
+
+   * - SRAM models
+     - check
+     - time
+     - outcome
+   * - all 20 (2,160,786 cells, 607,321 registers)
+     - netlist against the mutated RTL, any power-up, every x of the RTL
+       matched
+     - 1,995 s
+     - undecided: the synthesis stages that guide the search were over the
+       tool's size limit and went unused, and no relation between the
+       registers was found
+   * - the 4 of ``u_way1`` (548,899 cells, 149,861 registers)
+     - netlist against the mutated RTL, from the reset
+     - 163 s
+     - equivalent
+   * - the 4 of ``u_way1``
+     - netlist against the RTL as it is, both from the reset
+     - 3,258 s
+     - undecided at the 3,600 s budget
+
+The first row is a trial by hand with all SRAMs as models (synthesis
+220 s and 10.5 GB), which the tool could not relate to the mutated RTL. The
+target therefore models the SRAMs of ``u_way1`` alone. Its synthesis took
+52 s, and the verdict run peaked at 17.5 GB and 5,647 s of processor time.
+It found no difference and no relation between the registers, and its search
+for one ran out at 3,254 s. With the registers paired by name it left two
+points open, the data inputs of ``u_way1.ret_first`` and
+``u_way1.ret_slot_valid``, the return registers behind ``active0``. These
+points differ only where the row that reaches ``lookup_row`` is valid,
+has good parity and the looked-up tag, and has slot 0 invalid. Ruling that out
+takes an invariant over all 1,024 rows of ``u_way1``, the buffer's rows and
+the sweep, which the tool did not find. The mutant therefore stays a
+survivor, argued equivalent and not proved. No run showed it changing a pin,
+so it is not a bench gap.
 
 Top 99. ``timer_q`` feeds only ``timer_next``, which is zero whenever its
 entry needs no bank. An entry needs a bank only while it is active, and the
@@ -268,9 +324,24 @@ a reset ever shows at the pins. It failed on the RTL itself, whose SRAM write
 enable already shows such a register, so it says nothing about the mutant.
 The tool suggests that it may pass if it can choose the value of registers
 without a reset once the reset is over. That would choose the timer's value
-and hide the change under test, so we did not run it. The mutant stays a
-survivor, proved equivalent by the sign-off proof at the partition and
-undecided in the equivalence tool.
+and hide the change under test, so we did not run it.
+
+The smallest module that holds the mutation is ``btb_way_pub``, and there
+the proof is decided. ``make -f tools/mutant_proofs/proofs.mk
+mutant-proof-99-pub`` synthesizes the mutated buffer alone at the depth that
+``btb_way`` gives it (``ENTRIES`` = 14, from ``BTB_PUB_ENTRIES``) and proves
+that netlist equal to the mutated RTL (9 s). It then compares the netlist
+with the buffer as it is, both from a one-cycle reset, with ``scan_en`` held
+low and four threads. The buffer's inputs are free, including later resets,
+so the proof covers whatever the partition and the top drive into it. The
+run ended equivalent after 1,294 s (4,734 s of processor time, 2.6 GB), with
+the registers free rather than paired, and the certificate of the proof
+passed its independent check. A first run of the same job by hand, on a less
+loaded machine, took 741 s. The machine was shared during the target's run,
+so the target now allows 3,600 s. Mutant 99 therefore cannot change a pin of
+the top in functional mode. It stays a
+survivor of the sign-off draw, whose own proof gives up after about a minute,
+within the bar.
 
 Top 108. ``ALLOCS`` reaches bit 28 after 2^28 accepted allocations since the
 last reset or ``clear_counters``, which at one allocation a cycle takes 0.34 s
@@ -577,6 +648,8 @@ control  14 of 20    17 of 20  17 of 20
 
 The three survivors of the control draw are those of release 1.0 (Mutants
 above). Mutants 91 and 99 lie in ``btb_way``, which the change leaves alone.
+The proof of mutant 99 holds here too, because it leaves the buffer's inputs
+free. The proof runs of mutant 91 at the top used the RTL of release 1.0.
 Mutant 108, bit 28 of ``ALLOCS``, lies in ``btb_stats.sv``, which the change
 touches only in the ``DROPPED`` sum. No bench run reaches 2^28 allocations,
 so it stays with the unit test. The draw hits little of the new logic, which
@@ -592,9 +665,9 @@ What the runs do not check
 - Inside the update window a repeat whose record names the changing way may
   go to either of two ways, which the model cannot hold open. No case repeats
   a block there.
-- The interface does not say whether an update for a disabled way counts in
-  ``DROPPED`` while ``CTRL.update_en`` is clear, so the random phases keep
-  ``update_en`` set while a way is disabled.
+- An update accepted while ``CTRL.update_en`` is clear is not counted in
+  ``DROPPED``, also for a disabled way, but the random phases keep
+  ``update_en`` set while a way is disabled, so no run checks that case.
 - A way enabled without an invalidation leaves predictions unspecified, and
   no run does it, except ``+test=registers`` with empty and idle ways.
 - ``DROPPED`` is checked within the 8 cycles of a counter read, not at u+4
