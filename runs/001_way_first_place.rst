@@ -23,14 +23,14 @@ Two changes followed:
 - One copy of each select drives each quarter of the row, in
   ``btb_way_pub.sv`` and ``btb_way.sv`` (run 3).
 
-==================  ========  ========  ========
-figure              run 1     run 2     run 3
-==================  ========  ========  ========
-outline width       60.5 um   88.1 um   88.1 um
-placed WNS          +70.0 ps  +108.9 ps +89.9 ps
-placed TNS          0         0         0
-cells placed        17,981    17,810    18,173
-==================  ========  ========  ========
+==================  =========  =========  =========
+figure              run 1      run 2      run 3
+==================  =========  =========  =========
+outline width       60.5 um    88.1 um    88.1 um
+placed WNS          +70.0 ps   +108.9 ps  +89.9 ps
+placed TNS          0          0          0
+cells placed        17,981     17,810     18,173
+==================  =========  =========  =========
 
 The select copies cost 19 ps of placed slack, which is within the
 placement's spread; the path they were made for is a global-route one. A
