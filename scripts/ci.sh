@@ -4,9 +4,20 @@ cd "$(dirname "$0")/.."
 
 source scripts/steps.sh
 
-# The layouts of releases 1.0 and 1.1 and their RTL are frozen. Their flow
-# steps, early checks and function checks run in make signoff, which signs
-# off all five configurations, so that this run stays near 20 minutes.
+# The layouts of releases 1.0 and 1.1 are frozen. Their flow steps and early
+# checks run in make signoff, which signs off all five configurations, so
+# that this run stays near 20 minutes. Their function checks stay here, in a
+# chain at four threads beside the grade's steps, since the bench script and
+# the sign-off configurations that they read are shared with the grade.
+
+# FUNCTION CHECKS OF RELEASES 1.0 AND 1.1: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
+release_function_checks() {
+  step signoff-way-function signoff run signoff/btb_way.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_way_function
+  step signoff-top-function signoff run signoff/btb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top_function
+  step eco-sources make eco-src
+  step signoff-eco-function signoff run signoff/btb_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco_function
+}
+chain release-function release_function_checks
 
 # 1 GHZ PARTITION TO GLOBAL PLACEMENT
 step grade-sources make grade-src
@@ -42,4 +53,5 @@ step vt-bad-input must_fail "VT FAIL" python3 scripts/vt_report.py --level case 
 step handoff-sdc-bad-input must_fail "HANDOFF FAIL: .*port 'no_such_port' not found" make handoff-check HANDOFF_DIR=build/handoff_bad/sdc
 step handoff-lib-bad-input must_fail "HANDOFF FAIL: .*fakeram_256x128.lib.*syntax error" make handoff-check HANDOFF_DIR=build/handoff_bad/liberty
 
+after_chains
 summary

@@ -25,38 +25,6 @@ timed() {
   flock "$step_logs/timing.lock" make "$@"
 }
 
-chains=()
-chain() {
-  local name=$1
-  shift
-  (
-    passed=0
-    failed=0
-    failures=()
-    "$@"
-    echo "$passed $failed ${failures[*]:-}" > "$step_logs/chain_$name.count"
-  ) > "$step_logs/chain_$name.out" 2>&1 &
-  chains+=("$name:$!")
-}
-
-after_chains() {
-  local entry name pid chain_passed chain_failed chain_failures
-  for entry in "${chains[@]}"; do
-    name=${entry%%:*}
-    pid=${entry#*:}
-    wait "$pid"
-    cat "$step_logs/chain_$name.out"
-    if read -r chain_passed chain_failed chain_failures < "$step_logs/chain_$name.count"; then
-      passed=$((passed + chain_passed))
-      failed=$((failed + chain_failed))
-      [ -n "$chain_failures" ] && failures+=($chain_failures)
-    else
-      failed=$((failed + 1))
-      failures+=("chain-$name")
-    fi
-  done
-}
-
 # LAYOUTS
 # Releases 1.0 and 1.1 as released, then the 1 GHz grade, whose top's
 # [frozen] table compares its pins with the routed top of release 1.1.

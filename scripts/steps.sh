@@ -23,6 +23,42 @@ step() {
   fi
 }
 
+# A chain runs its steps in order in a subshell beside the main sequence,
+# with its output in its own log, and after_chains waits for every chain
+# and adds its counts to the summary. A chain that leaves no count fails.
+chains=()
+chain() {
+  local name=$1
+  shift
+  rm -f "$step_logs/chain_$name.count"
+  (
+    passed=0
+    failed=0
+    failures=()
+    "$@"
+    echo "$passed $failed ${failures[*]:-}" > "$step_logs/chain_$name.count"
+  ) > "$step_logs/chain_$name.out" 2>&1 &
+  chains+=("$name:$!")
+}
+
+after_chains() {
+  local entry name pid chain_passed chain_failed chain_failures
+  for entry in "${chains[@]}"; do
+    name=${entry%%:*}
+    pid=${entry#*:}
+    wait "$pid"
+    cat "$step_logs/chain_$name.out"
+    if read -r chain_passed chain_failed chain_failures < "$step_logs/chain_$name.count"; then
+      passed=$((passed + chain_passed))
+      failed=$((failed + chain_failed))
+      [ -n "$chain_failures" ] && failures+=($chain_failures)
+    else
+      failed=$((failed + 1))
+      failures+=("chain-$name")
+    fi
+  done
+}
+
 # passes when the command fails and prints the phrase
 must_fail() {
   local phrase=$1
