@@ -6,18 +6,23 @@ source scripts/steps.sh
 
 # The layouts of releases 1.0 and 1.1 are frozen. Their flow steps and early
 # checks run in make signoff, which signs off all five configurations, so
-# that this run stays near 20 minutes. Their function checks stay here, in a
-# chain at four threads beside the grade's steps, since the bench script and
-# the sign-off configurations that they read are shared with the grade.
+# that this run stays near 20 minutes. Their function checks stay here, since
+# the bench script and the sign-off configurations that they read are shared
+# with the grade. They run in two chains at three threads each beside the
+# grade's steps at eight, the top's check alone in one, since it takes about
+# as long as the other two.
 
 # FUNCTION CHECKS OF RELEASES 1.0 AND 1.1: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
-release_function_checks() {
-  step signoff-way-function signoff run signoff/btb_way.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_way_function
-  step signoff-top-function signoff run signoff/btb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top_function
-  step eco-sources make eco-src
-  step signoff-eco-function signoff run signoff/btb_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco_function
+release_top_function_check() {
+  step signoff-top-function signoff run signoff/btb_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_top_function
 }
-chain release-function release_function_checks
+release_way_eco_function_checks() {
+  step signoff-way-function signoff run signoff/btb_way.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_way_function
+  step eco-sources make eco-src
+  step signoff-eco-function signoff run signoff/btb_top_eco.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_eco_function
+}
+chain release-top-function release_top_function_check
+chain release-way-eco-function release_way_eco_function_checks
 
 # 1 GHZ PARTITION TO GLOBAL PLACEMENT
 step grade-sources make grade-src
