@@ -48,6 +48,12 @@ run  commit   level    stage      WNS (ps)  TNS    hold   overflow  DRC  area (u
 28   6513f92  top 1g   GDS        +6.2      0      +16.0  22 edges  --   2,131       `014_grade_closure.rst`
 29   df7d316  way 1g   sign-off   +37.8     0      +14.5  1 edge    0    4,097       `014_grade_closure.rst`
 30   6513f92  top 1g   sign-off   +15.2     0      +15.6  22 edges  0    2,511       `014_grade_closure.rst`
+31   c71dd36  btb_way  release    +43.1     0      +13.2  --        0    4,067       `015_release_2_0.rst`
+31   c71dd36  btb_top  release    +26.3     0      +13.2  --        0    2,461       `015_release_2_0.rst`
+31   c71dd36  ECO top  release    +21.9     0      +12.9  --        0    2,489       `015_release_2_0.rst`
+31   c71dd36  way 1g   release    +37.8     0      +14.5  1 edge    0    4,097       `015_release_2_0.rst`
+31   c71dd36  top 1g   release    +15.2     0      +15.6  22 edges  0    2,511       `015_release_2_0.rst`
+32   9a0a3cc  800 MHz  GDS        --        --     --     --        --   --          `015_release_2_0.rst`
 ===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are
@@ -80,10 +86,23 @@ item of ``clocks`` (a register on a port path 50.9 ps ahead of the mean
 clock arrival, against 50 ps). The partition of run 21 stands unchanged
 under every later top.
 
+Run 31 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+``c71dd36``, on a machine that held no earlier build: it rebuilt all five
+layouts and passed the release bars on each configuration, with the grade's
+figures equal to runs 29 and 30 and those of releases 1.0 and 1.1 equal to
+run 19. Its overflow column gives the grade's flow logs; the 800 MHz
+layouts are those of run 19. Run 32 rebuilt the layouts of release 1.1
+from a clean checkout of ``9a0a3cc`` without sign-off: its final DEFs and
+netlists are byte-identical to run 31's, and its GDS files equal them in
+layout.
+
 Pictures of the routed layout of each level are kept here
 (``btb_way_final.png``, ``btb_top_final.png``, and ``btb_top_eco_final.png``
-for the ECO top of release 1.1, drawn by ``make runs/btb_top_eco_final.png``),
+for the ECO top of release 1.1, drawn by ``make runs/btb_top_eco_final.png``,
+and ``btb_way_1ghz_final.png`` and ``btb_top_1ghz_final.png`` for the 1 GHz
+grade, drawn by ``make grade-pictures``),
 drawn from the final DEF by ``make pictures``, with excerpts of each level's
 release run (``signoff_btb_way.txt``, ``signoff_btb_top.txt``, run 15;
-``signoff_btb_top_eco.txt``, run 19) and the worst paths of run 14
+``signoff_btb_top_eco.txt``, run 19; ``signoff_btb_way_1ghz.txt``,
+``signoff_btb_top_1ghz.txt``, run 31) and the worst paths of run 14
 (``paths_run14.txt``).
