@@ -60,6 +60,43 @@ path runs from ``u_csr.way_disable[3]`` into the valid bits of the
 recent-allocation table, which clear the records of a disabled way, and
 binds hold at FF with 86.3 ps to spare.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz grade: ``clk`` at 1.0 ns and ``axi_clk`` at 2.0 ns,
+still ``clk`` divided by two outside the block with rising edges aligned.
+It replaces release 1.1 in the same place. The outline, every top pin and
+its order, the supply pins and the bump model are those of release 1.1,
+which sign-off's ``frozen`` check holds against release 1.1's routed top,
+and the function at the pins is the same cycle for cycle. Both levels are
+laid out afresh, so the netlists, GDS, parasitics and timing views are new,
+and ``make signoff`` writes the grade's hand-off to ``build/handoff_1ghz``
+(``make grade-handoff``). The port budgets scale with the period
+(specification, Release 2.0): a chip that runs the core at 1 GHz gives the
+block 400 ps of the fetch inputs, 448 ps of the prediction outputs, 500 ps of
+the update port and 1.0 ns of AXI4-Lite, counted from the mean arrival at the
+block's port registers. The reset pins keep their synchronizers, and the
+bound from a reset pin to the ready outputs is 560 ps to ``fetch_ready``,
+460 ps to ``upd_ready`` and 960 ps to the AXI ready outputs.
+
+The grade takes release 1.1's window of the offset between the clock pins
+unchanged: ``axi_clk`` may arrive at most 39.5 ps after ``clk`` and at most
+86.3 ps before it. The grade's constraints hold that window as uncertainty
+between the two clocks, and the flat timing applies each end of it as a
+delay of ``axi_clk`` at its pin, at SS and FF in both modes
+(``make grade-flat-timing``). Run 31 (``make signoff`` on a clean checkout
+of ``c71dd36``) passed at both ends. With ``axi_clk`` 39.5 ps late the
+crossings keep 24.2 ps of setup from ``axi_clk`` into ``clk`` at SS and
+22.1 ps of hold from ``clk`` into ``axi_clk`` at FF; with it 86.3 ps early
+they keep 55.6 ps of hold from ``axi_clk`` into ``clk`` at FF and at least
+150.0 ps of setup. The grade's window is therefore release 1.1's: ``axi_clk``
+from 86.3 ps before to 39.5 ps after ``clk`` at the pins. Only these two
+offsets were timed, so the slack left does not widen the window.
+
+The same run gives the least low pulse on each reset pin for the grade:
+97.3 ps on ``rst_n`` and 90.6 ps on ``axi_rst_n``, both set by SS, so that a
+chip that holds release 1.1's 111.0 ps and 92.0 ps also serves the grade.
+
 Outline and pins
 ----------------
 

@@ -8,10 +8,36 @@ hardened partition (`btb_way`, four SRAMs and a 14-entry pending-update
 buffer) placed four times under the top (`btb_top`), which adds a
 correlating direction table in four SRAMs, the global history with
 checkpoint repair, the update queue, victim choice and AXI4-Lite control
-registers. It is built on ASAP7 without SLVT cells for 800 MHz at SS,
-0.63 V, 100 C.
+registers. It is built on ASAP7 without SLVT cells at SS, 0.63 V, 100 C,
+in two speed grades: 800 MHz (releases 1.0 and 1.1) and 1 GHz (release 2.0).
 
-![Routed top level](runs/btb_top_eco_final.png)
+![Routed top level of the 1 GHz grade](runs/btb_top_1ghz_final.png)
+
+**Release 2.0** is the 1 GHz grade, a drop-in for release 1.1: the same
+function cycle for cycle, outlines, top pins and pin order, SRAMs and Vt
+rule, with both levels laid out afresh at 1.0 ns (doc/specification.rst,
+Release 2.0).
+From a clean checkout of commit `c71dd36`, `make signoff
+SIGNOFF_FLAGS=--release` built releases 1.0, 1.1 and 2.0, gave `SIGNOFF
+PASS` with the release bars for all five configurations (`btb_way`,
+`btb_top`, `btb_top-eco`, `btb_way_1ghz` and `btb_top_1ghz`), and every own
+check passed on the grade's layouts and on those of releases 1.0 and 1.1
+(run 31, `runs/015_release_2_0.rst`). **Release 2.0 is commit `c71dd36`**,
+signed off there. One target of the grade that sign-off does not judge is
+missed: its global route leaves gcell edges one track over the reserve
+(What is open). The final DEFs of releases 1.0 and 1.1 from that run are
+byte-identical to those of a rebuild of `9a0a3cc` (run 32). The grade
+needed no RTL change. Its hand-off is `build/handoff_1ghz`
+(`make grade-handoff`), both levels with a constraint file for each corner.
+The commits after `c71dd36` change documents, records and CI; of the
+scripts that `make signoff` runs, only the chain runner moved, unchanged but
+for clearing a chain's old count, into the step script that CI also runs.
+
+Release 2.0 closes two items of release 1.1: the specification no longer
+says that an update accepted with `update_en` clear steps the epoch and the
+recent-allocation table (specification, Update queue; interface, Update
+port), and the proofs of mutants 91 and 99 are run and written down
+(doc/verification.rst, What is open).
 
 **Release 1.1** is commit `9a0a3cc`. It adds a per-way disable
 (`CTRL[15:12]`, doc/interface.rst, Way disable), so that a way whose SRAMs
@@ -27,9 +53,10 @@ with the release bars for `btb_way`, `btb_top` and the ECO's configuration
 `btb_top-eco` (`signoff/btb_top_eco.toml`, with its `[frozen]` table and
 targets), and every own check passed on the ECO layout (run 19,
 `runs/013_release_1_1.rst`). The hand-off of release 1.1 is the ECO top
-with the released partition (`build/handoff_eco`). The commits after
-`9a0a3cc` change tests and documents only: `e131f13` adds a bound on the
-invalidation to `+test=disable`, and CI passed on it.
+with the released partition (`build/handoff_eco`). `e131f13`
+adds a bound on the invalidation to `+test=disable`. The later commits add
+release 2.0 and leave the layouts of releases 1.0 and 1.1 byte for byte as
+built at `9a0a3cc` (run 32).
 
 Besides the way disable, release 1.1 changes from release 1.0:
 
@@ -114,6 +141,52 @@ power and IR are estimates.
 | SLVT cells, RVT share | none, at least 30% | none, 98.1% | `make eco-vt` |
 | clk to axi_clk offset at the pins | derived | axi_clk from 86.3 ps before to 39.5 ps after clk | `make eco-flat-timing` |
 
+### Release 2.0: the 1 GHz grade
+
+Sign-off figures of runs 29 (`btb_way_1ghz`) and 30 (`btb_top_1ghz`),
+`signoff run --record` on the layouts of commit `6513f92`, and own checks of
+run 31, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+of `c71dd36`, whose sign-off figures equal those of runs 29 and 30 (`runs/015_release_2_0.rst`). The SRAM views are typical only, so timing, power and IR are
+estimates.
+
+| figure | target | measured | from |
+|---|---|---|---|
+| clock | 1.0 ns at SS, 0.63 V, 100 C | `btb_way_1ghz` and `btb_top_1ghz` signed off at 1.0 ns | sign-off `sdc`, `slack` |
+| setup at SS, func, 5% OCV, 40 ps uncertainty | no negative slack | `btb_way_1ghz` +37.8 ps, `btb_top_1ghz` +15.2 ps | sign-off `slack` |
+| hold at FF, func and shift | no negative slack | +14.5 ps, +15.6 ps | sign-off `slack` |
+| clock-offset window as inter-clock uncertainty | `axi_clk` 39.5 ps late to 86.3 ps early | held in the top's sign-off slack above | sign-off `slack` |
+| flat timing across the hierarchy, SS and FF, both modes, both clock offsets | no negative slack | func SS setup +6.8 ps (reset to `upd_ready`), func FF hold +8.1 ps, shift SS setup +1,530.4 ps, shift FF hold +11.0 ps; least reset pulses 97.3 ps (`rst_n`) and 90.6 ps (`axi_rst_n`) | `make grade-flat-timing` |
+| clock-offset window at the pins | release 1.1's | confirmed at both ends: with `axi_clk` 39.5 ps late the crossings keep 24.2 ps of setup (SS) and 22.1 ps of hold (FF), 86.3 ps early 55.6 ps of hold (FF) | `make grade-flat-timing` |
+| scan chains | 8 in the partition, 8 + 1 at the top | all flush in simulation | `make grade-scan-sim` |
+| four-state reset check | passes | passes on the grade's RTL | `make grade-xcheck` |
+| lookup latency, windows | release 1.1's, cycle for cycle | 5 cycles; the twelve runs of release 1.1's bench pass at both levels | sign-off `bench` |
+| outlines | 92.88 x 174.96 um and 420.336 x 205.2 um, fixed | as fixed; top ports, pins, pin order and outline equal release 1.1's | sign-off `goals`, `frozen` |
+| partition cell area | 3,076 to 3,238 um2 synthesized (54% start, +-0.5) | 3,199.8 um2, 54.26% | `make grade-targets` |
+| synthesized cells | reported | 19,530 (`btb_way_1ghz`), 12,056 (`btb_top_1ghz`), 90,129 over all levels | sign-off `size`, `levels` |
+| placed cells | reported | 25,745 and 18,696 | sign-off `placement` |
+| SLVT cells, RVT share | none, at least 30% at each level | none; RVT 92.7% (partition), 93.3% (top) | `make grade-vt` |
+| static IR drop | 1% partition, 2% top | 0.57%, 1.42% with the partitions' power | sign-off `ir` |
+| power in the workload | reported | 121.37 mW for the block, of which 24.75 mW in each partition | sign-off `power` |
+| global route | no edge over the reserved capacity | partition 1 edge over by 1 track, top 22 edges over by 23 tracks, none short of real tracks (open) | flow log, run 31 |
+| DRC, LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+| coverage, mutants | 90%; 85% of the whole draw, 70% of the control draw | 100% lines and branches at both levels; mutants 100% and 100% (partition), 100% and 85% (top: 17 of 20, survivors 91, 99, 108 as in release 1.1) | sign-off `coverage`, `mutants` |
+| hand-off | both levels, a constraint file for each corner, read back | 20 of 20 views of `build/handoff_1ghz` read back, each constraint file at its own corner (run 31) | `make grade-handoff-check` |
+
+Beside release 1.1, each figure from sign-off's `power` check in the
+workload (TT) and the final DEF's cells by flavour:
+
+| level | RVT share 1.1 | RVT share 2.0 | LVT share 1.1 | LVT share 2.0 | leakage 1.1 | leakage 2.0 | power 1.1 | power 2.0 |
+|---|---|---|---|---|---|---|---|---|
+| partition | 98.2% | 92.7% | 1.8% | 7.3% | 0.521 mW | 0.522 mW | 19.94 mW | 24.75 mW |
+| top (block power) | 98.1% | 93.3% | 1.9% | 6.7% | 0.519 mW | 0.520 mW | 97.80 mW | 121.37 mW |
+
+Release 1.1's figures come from run 19 and are those of run 31 too; the
+grade's come from runs 29 and 30 and equal run 31's. The grade spends LVT where the
+paths need it and Vt recovery returns the rest: 1,868 LVT cells in the partition and 1,261 at the top (run 31), against 467 and 357 in release 1.1. The power rises
+with the clock rate: the workload's switching scales with it, and the SRAM
+power of the analysis alone goes from 36.8 to 46 mW. Leakage is sign-off's,
+at TT, and moves by 1 uW at each level.
+
 ## What is open
 
 - Top global route: one gcell edge under the clock pin of `u_way2` stays
@@ -128,14 +201,18 @@ power and IR are estimates.
   hand-off Liberty views hold no such arc. The flat timing check alone
   times those paths.
 - Three mutants of the top's control draw survive in sign-off (17 of 20,
-  in both releases). Mutant 108 (bit 28 of `ALLOCS`) is caught by the unit
-  test `make stats-test`, which presets the counters, but sign-off's bench
-  may not reach inside the design, so it still counts as a survivor. For
-  mutants 91 and 99 the equivalence tool gave no proof: 91 is not equal at
-  the partition, where the SRAM read data is free, and the proof at the top
-  with SRAM models was not run; 99 stayed undecided up to 1,800 s
-  (doc/verification.rst). The clear of the recent-allocation table by an
-  invalidation cannot be seen at the pins.
+  in all three releases). Mutant 108 (bit 28 of `ALLOCS`) is caught by the
+  unit test `make stats-test`, which presets the counters, but sign-off's
+  bench may not reach inside the design, so it still counts as a survivor.
+  Mutant 99 is proved equivalent by the equivalence tool at `btb_way_pub`,
+  the smallest module that holds it (1,294 s), so it cannot change a pin.
+  Mutant 91 stays undecided: at the top with the SRAM models of `u_way1`
+  the tool ran out of its 3,600 s budget (3,258 s, 17.5 GB) with the return
+  registers behind `active0` open, and with all twenty SRAMs as models it
+  could not relate the netlist to the RTL (doc/verification.rst). No run
+  showed either mutant changing a pin, so neither is a bench gap. The
+  clear of the recent-allocation table by an invalidation cannot be seen at
+  the pins.
 - `timing_comparison.txt` trusts the flat timing folder to come from
   sign-off's extraction of the same layouts, which `make signoff` ensures by
   its order.
@@ -151,10 +228,24 @@ power and IR are estimates.
   without the invalidation, whose outcome is unspecified. A repeat
   allocation whose record names a way that is being disabled within the
   update window is not exercised (doc/verification.rst).
-- The specification says that an update accepted with `update_en` clear
-  still steps the epoch and the recent-allocation table, which neither the
-  RTL nor the model does; the sentence dates from release 1.0 and is not
-  yet corrected.
+- 1 GHz grade, global route: after the second global route the partition
+  leaves one gcell edge one track over the reserve, and the top 22 edges,
+  23 tracks in all, in the upper strip beside the M5 straps (run 31, as in
+  runs 29 and 30), with no edge short of real tracks and detailed routing
+  clean at both levels. The
+  target is no edge over the reserve, so it is missed. Three trials at the
+  top (the partition's clock pin moved off the M7 strap, which removed the
+  only edge short of real tracks; half the M5 straps in the strip; a lower
+  placement density in the strip) left 18 to 29 edges; the cause and the
+  trials are in `runs/014_grade_closure.rst`, and both items stand in
+  `signoff/pending`.
+- The grade's flow scripts in `flow/btb_way_1ghz` and `flow/btb_top_1ghz`
+  began as copies of release 1.1's. Ten of them (the abstract, grid, scan
+  and stream scripts of both levels, the partition's finish and the top's
+  pins) still differ from release 1.1's only in the names of folders and
+  levels, so a change to one of those steps has to be made in both.
+- The flow steps and early checks of the frozen 800 MHz layouts run in
+  `make signoff`, not in CI (Using it).
 - The kit has no LVS deck, so sign-off's LVS traces metal to the cells'
   pins, and the SRAMs have typical views only, so every timing, power and
   IR figure that involves them is an estimate.
@@ -172,32 +263,41 @@ power and IR are estimates.
 | `make flat-timing` | the top and its four partitions timed flat, both modes, SS and FF |
 | `make scan-sim` | a pattern flushed through every scan chain of the routed netlists |
 | `make xcheck` | the reset runs in four-state simulation |
-| `make signoff` | both levels and the ECO of release 1.1 from a clean checkout to GDS, the sign-off command on `btb_way`, `btb_top` and `btb_top-eco`, the own checks and both hand-offs (`SIGNOFF_FLAGS` passes flags such as `--record` or `--release` to the sign-off runs) |
+| `make signoff` | both levels and the ECO of release 1.1 and both levels of the 1 GHz grade from a clean checkout to GDS, the sign-off command on `btb_way`, `btb_top`, `btb_top-eco`, `btb_way_1ghz` and `btb_top_1ghz`, the own checks and the three hand-offs (`SIGNOFF_FLAGS` passes flags such as `--record` or `--release` to the sign-off runs) |
 | `make handoff`, `make handoff-check` | every view of both levels in build/handoff with a manifest, and their read-back; the hand-off needs the routed layouts and the flat timing, which `make signoff` builds first |
 | `make eco-src`, `make eco-synth` | the patched RTL and testbench of release 1.1 in build/eco/src, and its synthesis |
 | `make eco-layout`, `make eco-gds` | the way-disable ECO on the released routed top, and its GDS |
 | `make eco-check`, `make eco-frozen-check` | the ECO netlist against the patched synthesis, and its removed cells against the committed list |
 | `make eco-targets`, `eco-vt`, `eco-flat-timing`, `scan-sim-eco`, `eco-xcheck`, `gate-bench` | the own checks on the ECO layout |
+| `make grade-src` | the grade's RTL and testbench in build/grade/src: rtl/ and tb/ with the patches of eco/ and grade/ |
+| `make place-way1g`, `make place-top1g` | synthesis, floorplan, grid, scan and placement of a level of the 1 GHz grade |
+| `make gds-way1g`, `make abstract-way1g`, `make gds-top1g` | the grade's partition to GDS, its views, and the grade's top to GDS |
+| `make check-way1g`, `make equiv-way1g` | gate checks and the starting utilization of the grade's placed partition, and its equivalence against the grade's RTL |
+| `make grade-targets`, `grade-vt`, `grade-xcheck`, `grade-scan-sim` | floorplan, pin and scan targets, Vt shares, four-state reset check and scan shift of the grade's layouts |
+| `make grade-flat-timing`, `grade-flat-committed` | the grade's top and its four partitions timed flat, both modes, SS and FF, at both ends of the clock-offset window, and with the committed constraints |
+| `make grade-handoff`, `grade-handoff-check` | the grade's hand-off in build/handoff_1ghz and its read-back |
 | `make stats-test` | the statistics counters from preset counts |
 | `bash scripts/size_buffer.sh` | the pending-update buffer's depth table |
 | `python3 scripts/cell_breakdown.py DEF` | a layout's cells by the step that added them |
 | `bash tests/run_bench.sh` | the twelve testbench runs of `design.json` |
 | `make ci` | the test command that `.ci/run` calls |
 
-CI (`.ci/run`, which calls `make ci`, `scripts/ci.sh`) runs the partition's
-flow to placement with its gate checks, equivalence and early sign-off
-checks, the four-state reset check, the statistics unit test, the
-partition's views, sign-off's function checks (lock, design, bench, coverage
-and mutants) of both levels and of the ECO's configuration on the patched
-RTL and testbench, the top's flow to placement with its targets and early
-checks, the Vt report, and the bad inputs of the own checks, the hand-off
-read-back and the mutant-108 copy of the statistics counters included. On a
-clean clone of commit `9a0a3cc` with an empty `HOME` it passed 22 of 22
-steps in 1,370 s (22.8 minutes, against an aim of 20), while `make signoff`
-ran beside it on the same machine at a higher priority; the ECO's function
-checks took 345 s of that. The steps run one after another. The routing,
-sign-off's layout checks, flat timing, scan shift, the gate-level bench and
-the hand-offs run in `make signoff`, not in CI.
+CI (`.ci/run`, which calls `make ci`, `scripts/ci.sh`) runs the 1 GHz
+partition's flow to placement with its gate checks, equivalence and early
+sign-off checks, the four-state reset check of both RTLs, the statistics
+unit test, sign-off's function checks (lock, design, bench, coverage and
+mutants) of both levels of the grade, the grade partition's Vt report, and
+the bad inputs of the own checks. Beside those, in two chains at three threads
+each, it runs sign-off's function checks of `btb_way`, `btb_top` and
+`btb_top-eco`, since the bench script and the configurations are shared
+with the grade.
+The layouts of releases 1.0 and 1.1 are frozen, so their flow steps, early
+checks and gate checks moved from CI to `make signoff`, which rebuilds them
+from a clean checkout. On a clean clone of commit `c292e8f` with an
+empty `HOME` it passed 24 of 24 steps in 1,164 s (19.4 minutes), with the
+last half hour of run 31 beside it at four threads. The routing, sign-off's layout checks, flat
+timing, scan shift, the gate-level bench and the hand-offs run in
+`make signoff`, not in CI.
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in [tools/README.rst](tools/README.rst),
