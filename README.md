@@ -24,8 +24,8 @@ PASS` with the release bars for all five configurations (`btb_way`,
 check passed on the grade's layouts and on those of releases 1.0 and 1.1
 (run 31, `runs/015_release_2_0.rst`). **Release 2.0 is commit `c71dd36`**,
 signed off there. One target of the grade that sign-off does not judge is
-missed: its global route leaves gcell edges one track over the reserve
-(What is open). The final DEFs of releases 1.0 and 1.1 from that run are
+missed: its global route leaves 22 gcell edges of the top and one of the
+partition over the reserve, none short of real tracks (What is open). The final DEFs of releases 1.0 and 1.1 from that run are
 byte-identical to those of a rebuild of `9a0a3cc` (run 32). The grade
 needed no RTL change. Its hand-off is `build/handoff_1ghz`
 (`make grade-handoff`), both levels with a constraint file for each corner.
@@ -185,11 +185,11 @@ grade's come from runs 29 and 30 and equal run 31's. The grade spends LVT where 
 paths need it and Vt recovery returns the rest: 1,868 LVT cells in the partition and 1,261 at the top (run 31), against 467 and 357 in release 1.1. The power rises
 with the clock rate: the workload's switching scales with it, and the SRAM
 power of the analysis alone goes from 36.8 to 46 mW. Leakage is sign-off's,
-at TT, and moves by 1 uW at each level.
+at TT, and moves by under 2 uW at each level.
 
 ## What is open
 
-- Top global route: one gcell edge under the clock pin of `u_way2` stays
+- Releases 1.0 and 1.1, top global route: one gcell edge under the clock pin of `u_way2` stays
   one track over the reserve at both global routes, with detailed routing
   clean. The cause and the trials are in
   `runs/008_global_route_overflow.rst`; the partition has none. It
@@ -236,7 +236,7 @@ at TT, and moves by 1 uW at each level.
   target is no edge over the reserve, so it is missed. Three trials at the
   top (the partition's clock pin moved off the M7 strap, which removed the
   only edge short of real tracks; half the M5 straps in the strip; a lower
-  placement density in the strip) left 18 to 29 edges; the cause and the
+  placement density in the strip) left between 12 and 29 edges; the cause and the
   trials are in `runs/014_grade_closure.rst`, and both items stand in
   `signoff/pending`.
 - The grade's flow scripts in `flow/btb_way_1ghz` and `flow/btb_top_1ghz`
@@ -246,6 +246,14 @@ at TT, and moves by 1 uW at each level.
   levels, so a change to one of those steps has to be made in both.
 - The flow steps and early checks of the frozen 800 MHz layouts run in
   `make signoff`, not in CI (Using it).
+- The grade's hand-off compares the top's timing with the partition's
+  views against flat timing (`timing_comparison.txt`, run 31): the views
+  read hold on the paths from the ways into the top 6.6 ps better than
+  flat timing (68.4 against 61.8 ps at FF), and setup on the paths from the
+  top into the ways 39.4 ps worse, for a cause that the comparison does
+  not name. Flat timing passes on both.
+- No item of the locked bench needed listing for the grade, so the
+  project has no `tb/pending`.
 - The kit has no LVS deck, so sign-off's LVS traces metal to the cells'
   pins, and the SRAMs have typical views only, so every timing, power and
   IR figure that involves them is an estimate.
