@@ -301,9 +301,10 @@ each, it runs sign-off's function checks of `btb_way`, `btb_top` and
 with the grade.
 The layouts of releases 1.0 and 1.1 are frozen, so their flow steps, early
 checks and gate checks moved from CI to `make signoff`, which rebuilds them
-from a clean checkout. On a clean clone of commit `c292e8f` with an
-empty `HOME` it passed 24 of 24 steps in 1,164 s (19.4 minutes), with the
-last half hour of run 31 beside it at four threads. The routing, sign-off's layout checks, flat
+from a clean checkout. On a clean clone of commit `92d75ae` with an
+empty `HOME` it passed 24 of 24 steps in 1,205 s (20.1 minutes) with
+nothing else running; on `c292e8f` it passed the same 24 in 1,164 s beside
+the last half hour of run 31. The routing, sign-off's layout checks, flat
 timing, scan shift, the gate-level bench and the hand-offs run in
 `make signoff`, not in CI.
 
