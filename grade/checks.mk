@@ -1,8 +1,8 @@
 # OWN CHECKS ON THE 1 GHZ GRADE
 # The checks of the released levels, on the grade's partition and top. Every
-# output goes to build/grade_checks and the hand-off to build/handoff_1ghz.
-# No target here builds a layout: a missing file fails the check.
-GRADE_CHECKS := build/grade_checks
+# output goes to GRADE_CHECKS and the hand-off to GRADE_HANDOFF, both named
+# by the grade's release in grade/grade.mk. No target here builds a layout:
+# a missing file fails the check.
 grade_way_dir := $(btb_way_1ghz_DIR)
 grade_top_dir := $(btb_top_1ghz_DIR)
 grade_way_lefs := $(foreach macro,$(btb_way_1ghz_MACROS),$(KIT)/lef/$(macro).lef)
@@ -13,16 +13,16 @@ grade_top_lefs := $(foreach macro,$(btb_top_1ghz_MACROS),$(KIT)/lef/$(macro).lef
 # floorplan is checked with its synthesized netlist, from which its cell
 # area and starting utilization are counted. Every check runs, and the
 # target fails at the end if one did.
-# $(call grade_floorplan,LEVEL,DIR,STAGE,DEF,MACRO LEFS[,NETLIST])
-grade_floorplan = python3 scripts/check_floorplan.py --level $1 --stage $3 --def $2/$4 $(if $6,--netlist $2/$6) \
-  --lef '$(KIT)/lef/*.lef' $5 --flow $(wildcard flow/$1/*.tcl) || status=1;
+# $(call grade_floorplan,LEVEL,DIR,STAGE,DEF,MACRO LEFS,FLOW[,NETLIST])
+grade_floorplan = python3 scripts/check_floorplan.py --level $1 --stage $3 --def $2/$4 $(if $7,--netlist $2/$7) \
+  --lef '$(KIT)/lef/*.lef' $5 --flow $(wildcard flow/$6/*.tcl) || status=1;
 
 grade-targets:
 	@status=0; \
-	$(call grade_floorplan,btb_way_1ghz,$(grade_way_dir),floorplan,2_floorplan.def,$(grade_way_lefs),1_synth.v) \
-	$(call grade_floorplan,btb_way_1ghz,$(grade_way_dir),place,final.def,$(grade_way_lefs)) \
-	$(call grade_floorplan,btb_top_1ghz,$(grade_top_dir),floorplan,2_floorplan.def,$(grade_top_lefs)) \
-	$(call grade_floorplan,btb_top_1ghz,$(grade_top_dir),place,final.def,$(grade_top_lefs)) \
+	$(call grade_floorplan,$(GRADE_WAY),$(grade_way_dir),floorplan,2_floorplan.def,$(grade_way_lefs),btb_way_1ghz,1_synth.v) \
+	$(call grade_floorplan,$(GRADE_WAY),$(grade_way_dir),place,final.def,$(grade_way_lefs),btb_way_1ghz) \
+	$(call grade_floorplan,$(GRADE_TOP),$(grade_top_dir),floorplan,2_floorplan.def,$(grade_top_lefs),btb_top_1ghz) \
+	$(call grade_floorplan,$(GRADE_TOP),$(grade_top_dir),place,final.def,$(grade_top_lefs),btb_top_1ghz) \
 	exit $$status
 
 # Each must fail: the partition synthesized with its flops one size up, and
@@ -32,13 +32,13 @@ grade_bad := $(GRADE_CHECKS)/bad
 grade-targets-bad:
 	@mkdir -p $(grade_bad)
 	@sed 's/^\(  *\)DFFHQNx1_ASAP7_75t_R /\1DFFHQNx2_ASAP7_75t_R /' $(grade_way_dir)/1_synth.v > $(grade_bad)/1_synth.v
-	@python3 scripts/check_floorplan.py --level btb_way_1ghz --stage floorplan --def $(grade_way_dir)/2_floorplan.def \
+	@python3 scripts/check_floorplan.py --level $(GRADE_WAY) --stage floorplan --def $(grade_way_dir)/2_floorplan.def \
 	  --netlist $(grade_bad)/1_synth.v --lef '$(KIT)/lef/*.lef' $(grade_way_lefs) --flow $(wildcard flow/btb_way_1ghz/*.tcl) \
 	  > $(grade_bad)/netlist.log; status=$$?; cat $(grade_bad)/netlist.log; \
 	  [ $$status -ne 0 ] && grep -q "FAIL synthesized cell area" $(grade_bad)/netlist.log \
 	  || { echo "FLOORPLAN FAIL: the partition with larger flops passed"; exit 1; }
 	@awk '/^DIEAREA/ { $$8 = $$8 + 270 } { print }' $(grade_way_dir)/2_floorplan.def > $(grade_bad)/2_floorplan.def
-	@python3 scripts/check_floorplan.py --level btb_way_1ghz --stage floorplan --def $(grade_bad)/2_floorplan.def \
+	@python3 scripts/check_floorplan.py --level $(GRADE_WAY) --stage floorplan --def $(grade_bad)/2_floorplan.def \
 	  --netlist $(grade_way_dir)/1_synth.v --lef '$(KIT)/lef/*.lef' $(grade_way_lefs) --flow $(wildcard flow/btb_way_1ghz/*.tcl) \
 	  > $(grade_bad)/outline.log; status=$$?; cat $(grade_bad)/outline.log; \
 	  [ $$status -ne 0 ] && grep -q "FAIL die .* is not the fixed" $(grade_bad)/outline.log \
@@ -49,9 +49,9 @@ grade-targets-bad:
 # As make vt-final, with the LVT and RVT shares of each view.
 grade-vt:
 	@status=0; \
-	python3 scripts/vt_report.py --level btb_way_1ghz --netlist $(grade_way_dir)/final.v --def $(grade_way_dir)/final.def \
+	python3 scripts/vt_report.py --level $(GRADE_WAY) --netlist $(grade_way_dir)/final.v --def $(grade_way_dir)/final.def \
 	  --gds $(grade_way_dir)/final.gds --top btb_way --shares || status=1; \
-	python3 scripts/vt_report.py --level btb_top_1ghz --netlist $(grade_top_dir)/final.v --def $(grade_top_dir)/final.def \
+	python3 scripts/vt_report.py --level $(GRADE_TOP) --netlist $(grade_top_dir)/final.v --def $(grade_top_dir)/final.def \
 	  --gds $(grade_top_dir)/final.gds --top btb_top --shares || status=1; \
 	exit $$status
 
@@ -72,7 +72,7 @@ grade-vt-bad:
 # FOUR-STATE RESET CHECK
 # The reset runs of the grade's testbench on the grade's sources.
 grade-xcheck:
-	DESIGN_JSON=designs/btb_top_1ghz.json BENCH_SIM=other BENCH_OUT=$(GRADE_CHECKS)/xcheck \
+	DESIGN_JSON=designs/$(GRADE_TOP).json BENCH_SIM=other BENCH_OUT=$(GRADE_CHECKS)/xcheck \
 	  bash tests/run_bench.sh +test=core_reset +test=axi_reset
 
 # A copy of the grade's sources whose update queue count has no reset must
@@ -85,7 +85,7 @@ grade-xcheck-bad:
 	@sed -i "s/^\(  *\)count <= '0;/\1count <= count;/" $(grade_xcheck_bad)/src/rtl/top/btb_update_queue.sv
 	@grep -q "count <= count;" $(grade_xcheck_bad)/src/rtl/top/btb_update_queue.sv \
 	  || { echo "XCHECK FAIL: the reset of the queue count was not found"; exit 1; }
-	@sed 's#$(GRADE_SRC)/#$(grade_xcheck_bad)/src/#' designs/btb_top_1ghz.json > $(grade_xcheck_bad)/design.json
+	@sed 's#$(GRADE_SRC)/#$(grade_xcheck_bad)/src/#' designs/$(GRADE_TOP).json > $(grade_xcheck_bad)/design.json
 	@DESIGN_JSON=$(grade_xcheck_bad)/design.json BENCH_SIM=other BENCH_OUT=$(grade_xcheck_bad)/out \
 	  bash tests/run_bench.sh +test=core_reset > $(grade_xcheck_bad)/run.log 2>&1; status=$$?; cat $(grade_xcheck_bad)/run.log; \
 	  [ $$status -ne 0 ] && grep -q "unknown control output" $(grade_xcheck_bad)/out/sim_test=core_reset.log \
@@ -125,7 +125,7 @@ grade_committed_sessions := $(addprefix grade-committed-,$(grade_committed_runs)
 ifeq ($(FLAT_SOURCE),flow)
 grade_flat_inputs := $(grade_top_dir)/final.v $(grade_top_dir)/final.spef $(grade_way_dir)/final.v $(grade_way_dir)/final.spef
 else
-grade_flat_inputs := $(foreach level,btb_top_1ghz btb_way_1ghz,build/signoff/$(level)/layout/final.v build/signoff/$(level)/parasitics/CORNER.spef)
+grade_flat_inputs := $(foreach level,$(GRADE_TOP) $(GRADE_WAY),build/signoff/$(level)/layout/final.v build/signoff/$(level)/parasitics/CORNER.spef)
 endif
 grade_flat_copies := $(GRADE_FLAT_DIR)/inputs
 
@@ -246,7 +246,6 @@ grade-scan-sim-bad: $(KIT_STAMP)
 # HAND-OFF
 # Both levels are the grade's, with the grade's constraints. The top's
 # views are compared with the flat timing of the committed constraints.
-GRADE_HANDOFF := build/handoff_1ghz
 grade_handoff_settings := HANDOFF=$(GRADE_HANDOFF) HANDOFF_WORK=$(GRADE_HANDOFF)_work \
   HANDOFF_WAY_DIR=$(grade_way_dir) HANDOFF_TOP_DIR=$(grade_top_dir) \
   HANDOFF_WAY_FLOW=flow/btb_way_1ghz HANDOFF_TOP_FLOW=flow/btb_top_1ghz \

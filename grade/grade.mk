@@ -1,12 +1,43 @@
-# RELEASE 2.0: THE 1 GHZ GRADE
+# THE 1 GHZ GRADE: RELEASES 2.0 AND 2.1
 # Both levels laid out afresh at 1.0 ns from the function of release 1.1.
 # The grade's sources are a copy of the frozen RTL and testbench with the
 # way-disable patches of eco/ and then the grade's own patches of grade/, so
-# that rtl/ and tb/ still build releases 1.0 and 1.1. Every build folder of
-# the grade is its own: build/grade, build/btb_way_1ghz, build/btb_top_1ghz.
+# that rtl/ and tb/ still build releases 1.0 and 1.1.
+#
+# The grade's releases share every flow script and make rule. GRADE_RELEASE
+# picks a release's sources, build folders and settings, and any target
+# named lp-TARGET runs TARGET for release 2.1 (make lp-gds-way1g, say).
+# Release 2.1 adds the patches of lp/ to the sources, spare cells to both
+# layouts and its own way of writing the partition's views.
+GRADE_RELEASE ?= 2.0
+
+ifeq ($(GRADE_RELEASE),2.0)
 GRADE_DIR := build/grade
+GRADE_WAY := btb_way_1ghz
+GRADE_TOP := btb_top_1ghz
+GRADE_CHECKS := build/grade_checks
+GRADE_HANDOFF := build/handoff_1ghz
+grade_release_patches :=
+GRADE_SPARE_CELLS :=
+GRADE_VIEW_SETTINGS :=
+
+lp-%: FORCE
+	+$(MAKE) --no-print-directory GRADE_RELEASE=2.1 $*
+else ifeq ($(GRADE_RELEASE),2.1)
+GRADE_DIR := build/lp
+GRADE_WAY := btb_way_lp
+GRADE_TOP := btb_top_lp
+GRADE_CHECKS := build/lp_checks
+GRADE_HANDOFF := build/handoff_lp
+grade_release_patches := $(sort $(wildcard lp/*.patch))
+GRADE_SPARE_CELLS := 1
+GRADE_VIEW_SETTINGS :=
+else
+$(error GRADE_RELEASE must be 2.0 or 2.1, not $(GRADE_RELEASE))
+endif
+
 GRADE_SRC := $(GRADE_DIR)/src
-grade_patches := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade/*.patch))
+grade_patches := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade/*.patch)) $(grade_release_patches)
 
 $(GRADE_DIR)/stamps/src: FORCE
 	$(call content_stamp,$@,$(grade_patches) $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh tb/models/*.sv)),)
@@ -30,7 +61,8 @@ btb_way_1ghz_MACROS := fakeram_256x128
 btb_way_1ghz_SDC := constraints/btb_way_1ghz.func.sdc
 btb_way_1ghz_SHIFT_SDC := constraints/btb_way.shift.sdc
 btb_way_1ghz_PARAMETERS :=
-btb_way_1ghz_DIR := build/btb_way_1ghz
+btb_way_1ghz_DIR := build/$(GRADE_WAY)
+btb_way_1ghz_LEVEL := $(GRADE_WAY)
 btb_way_1ghz_SYNTH_SCRIPT := tools/synth_1ghz.tcl
 btb_way_1ghz_FLOORPLAN_CHECK_FLAGS = --netlist $(btb_way_1ghz_DIR)/1_synth.v
 $(eval $(call block_flow,way1g,btb_way_1ghz))
@@ -76,7 +108,8 @@ btb_top_1ghz_MACROS := fakeram_256x64
 btb_top_1ghz_SDC := constraints/btb_top_1ghz.func.sdc
 btb_top_1ghz_SHIFT_SDC := constraints/btb_top.shift.sdc
 btb_top_1ghz_PARAMETERS :=
-btb_top_1ghz_DIR := build/btb_top_1ghz
+btb_top_1ghz_DIR := build/$(GRADE_TOP)
+btb_top_1ghz_LEVEL := $(GRADE_TOP)
 btb_top_1ghz_SYNTH_SCRIPT := tools/synth_1ghz.tcl
 btb_top_1ghz_FLOORPLAN_INPUTS := pins/west.order pins/east.order
 $(eval $(call block_flow,top1g,btb_top_1ghz))
@@ -98,14 +131,14 @@ include flow/btb_top_1ghz/backend.mk
 $(eval $(call way_equiv_targets,way1g,btb_way_1ghz))
 
 # PICTURES FOR THE RECORDS
-runs/btb_way_1ghz_final.png: $(btb_way_1ghz_DIR)/final.def
+runs/$(GRADE_WAY)_final.png: $(btb_way_1ghz_DIR)/final.def
 	DEF=$< PICTURE=$@ RESOLUTION=0.25 MACRO_LEFS="$(KIT)/lef/fakeram_256x128.lef" \
 	  $(PICTURE_RUN) flow/common/picture.tcl > $(btb_way_1ghz_DIR)/logs/picture_runs.log 2>&1
 
-runs/btb_top_1ghz_final.png: $(btb_top_1ghz_DIR)/final.def
+runs/$(GRADE_TOP)_final.png: $(btb_top_1ghz_DIR)/final.def
 	DEF=$< PICTURE=$@ RESOLUTION=0.6 MACRO_LEFS="$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram_256x128.lef $(WAY1G_VIEWS)/btb_way.lef" \
 	  $(PICTURE_RUN) flow/common/picture.tcl > $(btb_top_1ghz_DIR)/logs/picture_runs.log 2>&1
 
-grade-pictures: runs/btb_way_1ghz_final.png runs/btb_top_1ghz_final.png
+grade-pictures: runs/$(GRADE_WAY)_final.png runs/$(GRADE_TOP)_final.png
 
 .PHONY: grade-pictures

@@ -46,6 +46,10 @@ TARGETS["btb_way_1ghz"] = {
 }
 TARGETS["btb_top_1ghz"] = {**TARGETS["btb_top"], "outline": (420.336, 205.2)}
 
+# Release 2.1 is a drop-in for release 2.0 and keeps its targets.
+TARGETS["btb_way_lp"] = TARGETS["btb_way_1ghz"]
+TARGETS["btb_top_lp"] = TARGETS["btb_top_1ghz"]
+
 
 class Failure(Exception):
     pass

@@ -8,6 +8,7 @@
 # the floorplan check.
 define block_flow
 $2_MODULE ?= $2
+$2_LEVEL ?= $2
 $2_SYNTH_SCRIPT ?= $$(SYNTH_SCRIPT)
 $2_common_tcl := $$(wildcard flow/common/*.tcl)
 
@@ -84,8 +85,8 @@ check-$1: export STAGE := 3_place
 check-$1: $$($2_DIR)/3_place.odb
 	@$$(PNR_RUN) flow/common/check_stage.tcl > $$($2_DIR)/logs/checks.log 2>&1 || { grep "CHECK FAIL" $$($2_DIR)/logs/checks.log; tail -5 $$($2_DIR)/logs/checks.log; exit 1; }
 	@grep "CHECK" $$($2_DIR)/logs/checks.log
-	@python3 scripts/check_floorplan.py --level $2 --stage floorplan --def $$($2_DIR)/2_floorplan.def --lef '$$(KIT)/lef/*.lef' $$(MACRO_LEFS) --flow $$(wildcard flow/$2/*.tcl) $$($2_FLOORPLAN_CHECK_FLAGS)
-	@python3 scripts/check_floorplan.py --level $2 --stage place --def $$($2_DIR)/3_place.def --lef '$$(KIT)/lef/*.lef' $$(MACRO_LEFS) --flow $$(wildcard flow/$2/*.tcl)
+	@python3 scripts/check_floorplan.py --level $$($2_LEVEL) --stage floorplan --def $$($2_DIR)/2_floorplan.def --lef '$$(KIT)/lef/*.lef' $$(MACRO_LEFS) --flow $$(wildcard flow/$2/*.tcl) $$($2_FLOORPLAN_CHECK_FLAGS)
+	@python3 scripts/check_floorplan.py --level $$($2_LEVEL) --stage place --def $$($2_DIR)/3_place.def --lef '$$(KIT)/lef/*.lef' $$(MACRO_LEFS) --flow $$(wildcard flow/$2/*.tcl)
 
 .PHONY: synth-$1 floorplan-$1 place-$1 report-$1 check-$1
 endef
