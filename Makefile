@@ -71,3 +71,4 @@ ci: kit
 	bash scripts/ci.sh
 
 .PHONY: ci pictures vt-report vt-final signoff handoff
+include tools/idle_read.mk
