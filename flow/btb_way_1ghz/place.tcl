@@ -34,6 +34,14 @@ report_stage 3_3_repair_design
 # Setup only, against the slow corner with derates and uncertainty. Hold
 # waits for the clock tree.
 repair_timing -setup -repair_tns 100
+
+# SPARE CELLS
+# Release 2.1 only. The spare flops hang on clk, so the clock tree takes
+# them as sinks.
+if {[info exists ::env(SPARE_CELLS)] && [string is true -strict $::env(SPARE_CELLS)]} {
+    source flow/common/spares.tcl
+    insert_spare_clusters clk
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
