@@ -13,6 +13,18 @@ HANDOFF_WAY_SHIFT_SDC ?= constraints/btb_way.shift.sdc
 HANDOFF_TOP_FUNC_SDC ?= constraints/btb_top.func.sdc
 HANDOFF_TOP_SHIFT_SDC ?= constraints/btb_top.shift.sdc
 HANDOFF_LAYOUT_TARGETS ?= gds-way abstract-way gds-top
+
+# View settings, all off by default so that the views come out as released.
+# HANDOFF_WAY_VIEW_SPEF and HANDOFF_TOP_VIEW_SPEF name the extraction the
+# views are written from (CORNER for SS, TT or FF), HANDOFF_VIEW_GUARD the
+# guard in ps that abstract.tcl writes into them. HANDOFF_TIMING_BOUND in ps
+# fails the timing comparison on a class that reads more slack than flat or
+# differs from it by more than that. HANDOFF_SPARES adds the spare lists.
+HANDOFF_WAY_VIEW_SPEF ?=
+HANDOFF_TOP_VIEW_SPEF ?=
+HANDOFF_VIEW_GUARD ?=
+HANDOFF_TIMING_BOUND ?=
+HANDOFF_SPARES ?=
 handoff_levels := btb_way btb_top
 handoff_modes := func shift
 handoff_corners := slow typical fast
@@ -20,6 +32,8 @@ handoff_dir_btb_way := $(HANDOFF_WAY_DIR)
 handoff_dir_btb_top := $(HANDOFF_TOP_DIR)
 handoff_flow_btb_way := $(HANDOFF_WAY_FLOW)
 handoff_flow_btb_top := $(HANDOFF_TOP_FLOW)
+handoff_view_spef_btb_way := $(HANDOFF_WAY_VIEW_SPEF)
+handoff_view_spef_btb_top := $(HANDOFF_TOP_VIEW_SPEF)
 handoff_sdc_btb_way_func := $(HANDOFF_WAY_FUNC_SDC)
 handoff_sdc_btb_way_shift := $(HANDOFF_WAY_SHIFT_SDC)
 handoff_sdc_btb_top_func := $(HANDOFF_TOP_FUNC_SDC)
@@ -36,7 +50,7 @@ handoff_srams_btb_top := $(KIT)/lib/NLDM/fakeram_256x64.lib
 handoff_libs_btb_top = $(handoff_srams_btb_top) $(HANDOFF)/btb_way_$1.lib
 
 handoff_targets := handoff handoff-sources handoff-layout handoff-way-views handoff-top-views handoff-constraints \
-  handoff-vt handoff-pins handoff-timing handoff-manifest handoff-check
+  handoff-vt handoff-pins handoff-timing handoff-spares handoff-manifest handoff-check handoff-bound
 $(handoff_targets): export THREADS := 4
 
 # Each target lists what it wrote, a row a file, for the manifest.
@@ -49,7 +63,7 @@ handoff_start = @mkdir -p $(HANDOFF) $(HANDOFF_WORK)/rows && rm -f $(HANDOFF_WOR
 handoff: handoff-sources
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@$(MAKE) --no-print-directory handoff-layout handoff-way-views handoff-top-views handoff-constraints \
-	  handoff-vt handoff-pins handoff-timing
+	  handoff-vt handoff-pins handoff-timing $(if $(HANDOFF_SPARES),handoff-spares)
 	@$(MAKE) --no-print-directory handoff-manifest
 
 handoff-sources:
@@ -85,6 +99,7 @@ handoff-layout: handoff-sources
 define handoff_view
 	@echo "handoff: views of $1 at the $2 corner from $(handoff_dir_$1)/final.odb"
 	@VIEW_CORNER=$2 VIEWS=$(HANDOFF_WORK)/$1 VIEW_SOURCE=$(handoff_dir_$1)/final.odb SDC=$(handoff_sdc_$1_func) \
+	  VIEW_SPEF=$(handoff_view_spef_$1) VIEW_GUARD_PS=$(HANDOFF_VIEW_GUARD) \
 	  WAY_VIEWS=$(HANDOFF) MACRO_LEFS="$(handoff_lefs_$1)" MACRO_LIBS="$(handoff_srams_$1)" \
 	  $(PNR_RUN) $(handoff_flow_$1)/abstract.tcl > $(HANDOFF_WORK)/$1/$2.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$1/$2.log; echo "HANDOFF FAIL: views of $1 at the $2 corner"; exit 1; }
@@ -114,9 +129,9 @@ handoff-top-views: handoff-way-views
 # timing views gives the reference registers' arrivals there, from which
 # that corner's plain constraints are written. Read back in a session of the
 # same corner, they must time no port better, for setup and for hold.
-# $(call handoff_session,LEVEL,MODE,CORNER,SDC,NAME[,CLEAR ARCS])
+# $(call handoff_session,LEVEL,MODE,CORNER,SDC,NAME[,CLEAR ARCS[,SPEF]])
 define handoff_session
-	@HANDOFF_CLEAR_ARCS=$(or $6,0) HANDOFF_LEVEL=$1 HANDOFF_MODE=$2 HANDOFF_CORNER=$3 HANDOFF_SDC=$4 HANDOFF_OUT=$(HANDOFF_WORK)/sessions/$5 \
+	@HANDOFF_CLEAR_ARCS=$(or $6,0) HANDOFF_SPEF=$7 HANDOFF_LEVEL=$1 HANDOFF_MODE=$2 HANDOFF_CORNER=$3 HANDOFF_SDC=$4 HANDOFF_OUT=$(HANDOFF_WORK)/sessions/$5 \
 	  HANDOFF_SOURCE=$(handoff_dir_$1)/final.odb MACRO_LEFS="$(handoff_lefs_$1)" MACRO_LIBS="$(call handoff_libs_$1,$3)" \
 	  $(PNR_RUN) scripts/handoff_session.tcl > $(HANDOFF_WORK)/sessions/$5.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sessions/$5.log; echo "HANDOFF FAIL: session $5"; exit 1; }
@@ -178,9 +193,17 @@ handoff-pins:
 # the routed databases stops the table.
 HANDOFF_TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
 
-# $(call handoff_timer_session,LEVEL,MODE,CORNER,SDC,NAME)
+# The views are timed on the top's parasitics that the flat run read, which
+# its summary names, because the flow's own extraction of the top has more
+# wire capacitance and would make most of the difference.
+# The input delays count from the register that the flat run picks, which
+# is inside a way as a rule and hidden by the views. Its arrivals come from
+# the flat reports and stand as numbers in the comparison's constraints.
+handoff_flat_spef = $(word 3,$(shell grep -m1 "^top " $(FLAT_DIR)/func_$1/summary.txt 2>/dev/null))
+
+# $(call handoff_timer_session,LEVEL,MODE,CORNER,SDC,NAME[,SPEF])
 define handoff_timer_session
-	@HANDOFF_CLEAR_ARCS=1 HANDOFF_LEVEL=$1 HANDOFF_MODE=$2 HANDOFF_CORNER=$3 HANDOFF_SDC=$4 HANDOFF_OUT=$(HANDOFF_WORK)/sessions/$5 \
+	@HANDOFF_CLEAR_ARCS=1 HANDOFF_SPEF=$6 HANDOFF_LEVEL=$1 HANDOFF_MODE=$2 HANDOFF_CORNER=$3 HANDOFF_SDC=$4 HANDOFF_OUT=$(HANDOFF_WORK)/sessions/$5 \
 	  HANDOFF_SOURCE=$(handoff_dir_$1)/final.odb HANDOFF_NETLIST=$(handoff_dir_$1)/final.v MACRO_LIBS="$(call handoff_libs_$1,$3)" \
 	  $(HANDOFF_TIMER) scripts/handoff_session.tcl > $(HANDOFF_WORK)/sessions/$5.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sessions/$5.log; echo "HANDOFF FAIL: session $5"; exit 1; }
@@ -188,15 +211,50 @@ define handoff_timer_session
 
 endef
 
+# $(call handoff_compare,CORNER)
+define handoff_compare
+	@[ -f "$(call handoff_flat_spef,$1)" ] || { echo "HANDOFF FAIL: no top parasitics in $(FLAT_DIR)/func_$1/summary.txt: run make flat-timing first"; exit 1; }
+$(call handoff_timer_session,btb_top,func,$1,$(handoff_sdc_btb_top_func),btb_top.func.$1.refs,$(call handoff_flat_spef,$1))
+	@python3 scripts/handoff_reference.py --arrivals $(HANDOFF_WORK)/sessions/btb_top.func.$1.refs/arrivals.tsv \
+	  --flat $(FLAT_DIR)/func_$1 --sdc $(handoff_sdc_btb_top_func) --out $(HANDOFF_WORK)/sessions/btb_top.func.$1.compare.sdc
+$(call handoff_session,btb_top,func,$1,$(HANDOFF_WORK)/sessions/btb_top.func.$1.compare.sdc,btb_top.func.$1.arcs,1,$(call handoff_flat_spef,$1))
+$(call handoff_timer_session,btb_top,func,$1,$(HANDOFF_WORK)/sessions/btb_top.func.$1.compare.sdc,btb_top.func.$1.timer,$(call handoff_flat_spef,$1))
+
+endef
+
+handoff_comparison = python3 scripts/handoff_timing.py --sessions $(HANDOFF_WORK)/sessions --flat $(FLAT_DIR) \
+  --way-view $(HANDOFF)/btb_way_slow.lib --routed $(handoff_routed) \
+  --flow-spefs $(handoff_dir_btb_way)/final.spef $(handoff_dir_btb_top)/final.spef --view-spef "$(HANDOFF_WAY_VIEW_SPEF)" \
+  $(if $1,--bound $1)
+
 handoff-timing: handoff-way-views
 	$(handoff_start)
 	@mkdir -p $(HANDOFF_WORK)/sessions
-	$(foreach corner,slow fast,$(call handoff_session,btb_top,func,$(corner),$(handoff_sdc_btb_top_func),btb_top.func.$(corner).arcs,1))
-	$(foreach corner,slow fast,$(call handoff_timer_session,btb_top,func,$(corner),$(handoff_sdc_btb_top_func),btb_top.func.$(corner).timer))
-	@python3 scripts/handoff_timing.py --sessions $(HANDOFF_WORK)/sessions --flat $(FLAT_DIR) \
-	  --way-view $(HANDOFF)/btb_way_slow.lib --routed $(handoff_routed) --out $(HANDOFF)/timing_comparison.txt
-	@cat $(HANDOFF)/timing_comparison.txt
+	$(foreach corner,slow fast,$(call handoff_compare,$(corner)))
+	@$(call handoff_comparison,$(HANDOFF_TIMING_BOUND)) --out $(HANDOFF)/timing_comparison.txt; status=$$?; \
+	  cat $(HANDOFF)/timing_comparison.txt 2>/dev/null; exit $$status
 	@$(call handoff_row,timing_comparison.txt,btb_top,timing comparison,func)
+
+# The bound on the sessions of a hand-off that is already written.
+HANDOFF_BOUND ?= 10
+
+handoff-bound:
+	@$(call handoff_comparison,$(HANDOFF_BOUND)) --out $(HANDOFF_WORK)/timing_bound.txt; status=$$?; \
+	  grep -h "^HANDOFF" $(HANDOFF_WORK)/timing_bound.txt 2>/dev/null; exit $$status
+
+# SPARE CELLS
+# The spare list of each level, from its final DEF. A level that fails the
+# spare check stops the hand-off.
+define handoff_spares
+	@python3 scripts/spare_report.py --def $(handoff_dir_$1)/final.def --lef '$(KIT)/lef/*.lef' $(handoff_lefs_$1) \
+	  --out $(HANDOFF)/$1_spares.tsv || { echo "HANDOFF FAIL: spare cells of $1"; exit 1; }
+	@$(call handoff_row,$1_spares.tsv,$1,spares,-)
+
+endef
+
+handoff-spares: handoff-way-views
+	$(handoff_start)
+	$(foreach level,$(handoff_levels),$(call handoff_spares,$(level)))
 
 handoff-manifest:
 	@python3 scripts/handoff_manifest.py --dir $(HANDOFF) --rows $(HANDOFF_WORK)/rows

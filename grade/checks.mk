@@ -95,6 +95,37 @@ grade-xcheck-bad:
 
 .PHONY: grade-targets grade-targets-bad grade-vt grade-vt-bad grade-xcheck grade-xcheck-bad
 
+# SPARE CELLS
+# Release 2.1's clusters at both levels, on the routed layouts, with the
+# list of each level that the hand-off carries.
+grade_spares := $(GRADE_CHECKS)/spares
+
+grade-spare-check:
+	@mkdir -p $(grade_spares)
+	@status=0; \
+	python3 scripts/spare_report.py --def $(grade_way_dir)/final.def --lef '$(KIT)/lef/*.lef' $(grade_way_lefs) \
+	  --out $(grade_spares)/btb_way.tsv || status=1; \
+	python3 scripts/spare_report.py --def $(grade_top_dir)/final.def --lef '$(KIT)/lef/*.lef' $(grade_top_lefs) \
+	  --out $(grade_spares)/btb_top.tsv || status=1; \
+	exit $$status
+
+# Copies of the routed partition without cluster 7, and with the clock pin
+# of spare flop 3 on its cluster's tie net, must each fail.
+grade-spare-check-bad:
+	@mkdir -p $(grade_spares)/bad
+	@status=0; \
+	for case in cluster:7 clock:3; do \
+	  kind=$${case%%:*}; number=$${case#*:}; \
+	  python3 tests/spares/bad_copy.py $(grade_way_dir)/final.def $$kind $$number $(grade_spares)/bad/$$kind.def || exit 1; \
+	  python3 scripts/spare_report.py --def $(grade_spares)/bad/$$kind.def --lef '$(KIT)/lef/*.lef' $(grade_way_lefs) \
+	    --out $(grade_spares)/bad/$$kind.tsv > $(grade_spares)/bad/$$kind.log 2>&1 && status=1; \
+	  grep "FAIL" $(grade_spares)/bad/$$kind.log || status=1; \
+	done; \
+	grep -q "cluster 7 is missing" $(grade_spares)/bad/cluster.log && grep -q "spare_3_flop.*not a clock buffer\|not a clock buffer.*spare_3_flop" $(grade_spares)/bad/clock.log || status=1; \
+	[ $$status -eq 0 ] && echo "SPARES PASS: both bad copies of the partition fail" || { echo "SPARES FAIL: a bad copy passed"; exit 1; }
+
+.PHONY: grade-spare-check grade-spare-check-bad
+
 # FLAT TIMING
 # The grade's top with four copies of its partition, at both ends of the
 # offset window that a chip clocked for release 1.1 may deliver: axi_clk
@@ -251,7 +282,8 @@ grade_handoff_settings := HANDOFF=$(GRADE_HANDOFF) HANDOFF_WORK=$(GRADE_HANDOFF)
   HANDOFF_WAY_FLOW=flow/btb_way_1ghz HANDOFF_TOP_FLOW=flow/btb_top_1ghz \
   HANDOFF_WAY_FUNC_SDC=$(btb_way_1ghz_SDC) HANDOFF_WAY_SHIFT_SDC=$(btb_way_1ghz_SHIFT_SDC) \
   HANDOFF_TOP_FUNC_SDC=$(btb_top_1ghz_SDC) HANDOFF_TOP_SHIFT_SDC=$(btb_top_1ghz_SHIFT_SDC) \
-  HANDOFF_LAYOUT_TARGETS="gds-way1g abstract-way1g gds-top1g" FLAT_DIR=$(GRADE_FLAT_DIR)
+  HANDOFF_LAYOUT_TARGETS="gds-way1g abstract-way1g gds-top1g" FLAT_DIR=$(GRADE_FLAT_DIR) \
+  HANDOFF_SPARES=$(GRADE_SPARE_CELLS) $(GRADE_VIEW_SETTINGS)
 
 grade-handoff:
 	$(MAKE) --no-print-directory handoff $(grade_handoff_settings)
@@ -276,4 +308,21 @@ grade-handoff-check-bad:
 	  || { echo "HANDOFF FAIL: the bad copies were not both refused"; exit 1; }
 	@echo "HANDOFF PASS: both bad copies of the grade's hand-off fail the read-back"
 
-.PHONY: grade-handoff grade-handoff-check grade-handoff-check-bad
+# The bound of the timing comparison on the sessions of the grade's hand-off.
+# Its bad case writes the ways' views as released, from the flow's extraction
+# and with no guard, and must fail the bound.
+grade_handoff_unguarded := $(GRADE_HANDOFF)_unguarded
+
+grade-handoff-bound:
+	$(MAKE) --no-print-directory handoff-bound $(grade_handoff_settings)
+
+grade-handoff-bound-bad:
+	@$(MAKE) --no-print-directory handoff-timing $(grade_handoff_settings) HANDOFF=$(grade_handoff_unguarded) \
+	  HANDOFF_WORK=$(grade_handoff_unguarded)_work HANDOFF_WAY_VIEW_SPEF= HANDOFF_TOP_VIEW_SPEF= HANDOFF_VIEW_GUARD= \
+	  HANDOFF_TIMING_BOUND=$(HANDOFF_BOUND) > $(grade_handoff_unguarded).log 2>&1; status=$$?; \
+	  grep -h "^HANDOFF" $(grade_handoff_unguarded).log; \
+	  [ $$status -ne 0 ] && grep -q "^HANDOFF FAIL: timing comparison: .* more slack than flat" $(grade_handoff_unguarded).log \
+	  || { echo "HANDOFF FAIL: the views as released pass the bound"; exit 1; }
+	@echo "HANDOFF PASS: the views as released fail the bound of the timing comparison"
+
+.PHONY: grade-handoff grade-handoff-check grade-handoff-check-bad grade-handoff-bound grade-handoff-bound-bad

@@ -31,7 +31,9 @@ GRADE_CHECKS := build/lp_checks
 GRADE_HANDOFF := build/handoff_lp
 grade_release_patches := $(sort $(wildcard lp/*.patch))
 GRADE_SPARE_CELLS := 1
-GRADE_VIEW_SETTINGS :=
+# views from sign-off's extraction with a 5 ps guard, held to flat within 10 ps
+GRADE_VIEW_SETTINGS := HANDOFF_WAY_VIEW_SPEF=build/signoff/$(GRADE_WAY)/parasitics/CORNER.spef \
+  HANDOFF_TOP_VIEW_SPEF=build/signoff/$(GRADE_TOP)/parasitics/CORNER.spef HANDOFF_VIEW_GUARD=5 HANDOFF_TIMING_BOUND=10
 else
 $(error GRADE_RELEASE must be 2.0 or 2.1, not $(GRADE_RELEASE))
 endif
@@ -66,6 +68,7 @@ btb_way_1ghz_LEVEL := $(GRADE_WAY)
 btb_way_1ghz_SYNTH_SCRIPT := tools/synth_1ghz.tcl
 btb_way_1ghz_FLOORPLAN_CHECK_FLAGS = --netlist $(btb_way_1ghz_DIR)/1_synth.v
 $(eval $(call block_flow,way1g,btb_way_1ghz))
+$(btb_way_1ghz_DIR)/3_place.odb: export SPARE_CELLS := $(GRADE_SPARE_CELLS)
 $(btb_way_1ghz_DIR)/stamps/synth: $(GRADE_SRC)/applied
 
 include flow/btb_way_1ghz/backend.mk
@@ -113,6 +116,7 @@ btb_top_1ghz_LEVEL := $(GRADE_TOP)
 btb_top_1ghz_SYNTH_SCRIPT := tools/synth_1ghz.tcl
 btb_top_1ghz_FLOORPLAN_INPUTS := pins/west.order pins/east.order
 $(eval $(call block_flow,top1g,btb_top_1ghz))
+$(btb_top_1ghz_DIR)/3_place.odb: export SPARE_CELLS := $(GRADE_SPARE_CELLS)
 $(btb_top_1ghz_DIR)/stamps/synth: $(GRADE_SRC)/applied
 
 top1g_stages := $(btb_top_1ghz_DIR)/1_synth.v $(btb_top_1ghz_DIR)/2_floorplan.odb $(btb_top_1ghz_DIR)/3_place.odb report-top1g check-top1g

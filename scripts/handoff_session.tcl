@@ -52,7 +52,12 @@ if {$::env(HANDOFF_CLEAR_ARCS)} {
 # electricals and no flow variable, on the routed tree and its parasitics.
 # As in sign-off the parasitics come first, so that the helper picks its
 # register on them. They are read again after the port loads.
+# HANDOFF_SPEF names other parasitics than the routed database's own, such
+# as the sign-off extraction that the flat timing reads.
 set spef [file rootname $::env(HANDOFF_SOURCE)].spef
+if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
+    set spef $::env(HANDOFF_SPEF)
+}
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -149,5 +154,5 @@ close $rows
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.rpt
-puts [format "session: %s %s %s from %s: setup wns %s ps, hold wns %s ps" $level $mode $corner $sdc \
+puts [format "session: %s %s %s from %s on %s: setup wns %s ps, hold wns %s ps" $level $mode $corner $sdc $spef \
     [ps [sta::worst_slack -max] 1] [ps [sta::worst_slack -min] 1]]

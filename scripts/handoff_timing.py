@@ -14,6 +14,7 @@ SLACK = re.compile(r"^\s*(-?[0-9.]+)\s+slack")
 TIMED_PIN = re.compile(r"^\s*(?:[-0-9.]+\s+)*([-0-9.]+)\s+[\^v] (\S+) \(")
 CLOCK_PIN = re.compile(r'pin\("clk"\)\s*\{[^}]*?capacitance\s*:\s*([0-9.]+)', re.S)
 WAY = re.compile(r"u_way\d+")
+GUARD = re.compile(r'comment\s*:\s*"guard: ([^"]*)"')
 
 SCOPES = (
     ("whole design", lambda name: name == "all"),
@@ -136,67 +137,120 @@ def difference(left, right):
     return None if left is None or right is None else left - right
 
 
-def setup_cause(table, clock_cap, flat_path):
-    own, timer, flat = table[("setup", "ways into the top")]
-    if None in (own, timer, flat):
-        return ["Setup at SS: no path from a way into the top in one of the runs."]
-    into = difference(*table[("setup", "top into the ways")][1:])
-    text = [
-        f"Setup at SS: the paths from the ways into the top have {flat - timer:.1f} ps less slack",
-        "with the views than flat, in the same timer. A way's view holds its clock",
-        f"net and first tree buffer as one capacitance of {clock_cap} fF on its clk pin,",
-        "and its clock-to-output arcs as tables over the slew there. Flat, the",
-        "top's leaf buffer drives that net as an RC network and the launch runs",
-        "through the way's own tree, so both the buffer and the launch come out a",
-        "little earlier.",
-    ]
-    if into is not None:
-        side = "pessimistic" if into < 0 else "optimistic"
-        text += [
-            f"On the paths from the top into the ways the views are {side} by {abs(into):.1f} ps;",
-            "this table does not tell why.",
-        ]
-    whole = table[("setup", "whole design")]
-    if None not in whole:
-        start, end = flat_path[0], flat_path[1]
-        inside = not (WAY.match(start) or WAY.match(end))
-        where = "lies inside the top" if inside else f"runs from {start} to {end}"
-        text += [
-            f"Over the whole design the views give {whole[1]:.1f} ps and flat timing {whole[2]:.1f} ps;",
-            f"the worst flat path {where}.",
-        ]
-    return text
+# Wire capacitance of the nets that two extractions share, in pF.
+def spef_caps(path):
+    names = {}
+    caps = {}
+    scale = None
+    in_map = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * {"PF": 1.0, "FF": 1e-3}[unit.upper()]
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif line.startswith("*D_NET"):
+                in_map = False
+                _, name, cap = line.split()[:3]
+                caps[names.get(name, name)] = float(cap)
+            elif in_map and line.startswith("*") and not line.startswith("*PORTS"):
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1]
+            elif line.startswith("*PORTS"):
+                in_map = False
+    if scale is None or not caps:
+        raise Failure(f"{path}: no nets")
+    return {name: cap * scale for name, cap in caps.items()}
 
 
-def hold_cause(table, references, ports, flat_path):
-    start, end, slack, reference = flat_path
+def compare_caps(flow, signoff):
+    left, right = spef_caps(flow), spef_caps(signoff)
+    common = set(left) & set(right)
+    if not common:
+        raise Failure(f"{flow} and {signoff} share no net")
+    ratios = sorted(left[name] / right[name] for name in common if right[name] > 0)
+    return len(common), sum(left[name] for name in common), sum(right[name] for name in common), ratios[len(ratios) // 2]
+
+
+def parasitics_cause(caps, view_spef):
     text = []
-    if reference and WAY.match(reference[0]) and start in ports:
-        pin, early = references["clk"]
+    if "top" in caps:
+        nets, flow, signoff, median = caps["top"]
         text += [
-            "Hold at FF: the port budgets count from the register nearest the mean clock",
-            "arrival over the registers that the sign-off helper sees. With the views",
-            "those are the top's own, and the inputs on clk count from",
-            f"{pin} at {early:.1f} ps early.",
-            "Flat, the ways' registers count too, and the helper picks",
-            f"{reference[0]} at {reference[1]:.1f} ps.",
-            f"The minimum input delays come {early - reference[1]:.1f} ps earlier, so {start}, which has",
-            f"{ports[start]:.1f} ps with the views, gives the worst flat hold path at {slack:.1f} ps.",
+            "Parasitics. Both sides time the top on the parasitics that the flat run read.",
+            f"Over the {nets} nets of the top that both hold, the flow's own extraction, which",
+            f"the hand-off ships, has {flow:.2f} pF of wire capacitance and sign-off's {signoff:.2f} pF",
+            f"({100 * (flow / signoff - 1):+.1f}% in all, {100 * (median - 1):+.1f}% on the median net).",
+            "On the flow's extraction the views would lose setup slack into the ways that",
+            "is the top's wiring and not the views.",
         ]
-    else:
-        text.append(f"Hold at FF: the worst flat path ({start} -> {end}) is no input counted from a way.")
-    own, timer, flat = table[("hold", "ways into the top")]
-    if None not in (own, timer, flat):
-        views = timer - flat
-        timers = own - timer
-        share = "the two timers' cell delays, not in the views" if abs(timers) > abs(views) \
-            else "the views, not between the two timers"
+    if "way" in caps:
+        nets, flow, signoff, median = caps["way"]
+        source = view_spef if view_spef else "the flow's final.spef"
         text += [
-            f"On the paths from the ways into the top the views give {own:.1f} ps in the",
-            f"place-and-route tool, {timer:.1f} ps in OpenSTA and {flat:.1f} ps flat, so most of the",
-            f"difference there lies in {share}.",
+            f"The ways' views are written from {source}.",
+            f"The flow's extraction of the partition has {flow:.2f} pF and sign-off's {signoff:.2f} pF",
+            f"({100 * (flow / signoff - 1):+.1f}%), which makes the clock-to-output arcs late when",
+            "the views are written from the flow's.",
         ]
     return text
+
+
+def clock_pin_cause(table, clock_cap, guard):
+    text = [
+        "Clock pin. A way's view holds its clock net and first tree buffer as one",
+        f"capacitance of {clock_cap} fF on clk. The top's leaf buffer drives that load more",
+        "slowly than the RC network it is flat, so the way's clock comes late in the",
+        "views: optimistic for setup into the ways and for hold out of them.",
+    ]
+    for check, scope in (("setup", "top into the ways"), ("hold", "ways into the top"), ("hold", "way into way")):
+        views = difference(*table[(check, scope)][1:])
+        if views is not None:
+            text.append(f"  {check} {scope}: views {views:+.1f} ps against flat")
+    if guard:
+        text += [f"The views carry a guard for it ({guard})."]
+    else:
+        text += ["The views carry no guard for it."]
+    return text
+
+
+def reference_cause(table, sources, own):
+    text = []
+    for name, (clock, pin, early, late, source) in sources.items():
+        own_pin, own_early, own_late = own.get(name, ("?", None, None))
+        if source.startswith("flat") and own_early is not None:
+            text += [
+                f"Reference register. The port budgets on {clock} count from the register nearest",
+                "the mean clock arrival. With the views the ways' registers are hidden and the",
+                f"helper picks {own_pin} ({own_early:.1f} ps early, {own_late:.1f} ps late at FF),",
+                f"where flat picks {pin} ({early:.1f} and {late:.1f} ps).",
+                f"The input delays here count from flat's register ({source}), so the",
+                f"views' minimum input delays are {own_early - early:.1f} ps shorter than with the helper.",
+            ]
+        elif source.startswith("own, not"):
+            text.append(f"Reference register of {clock}: not named by the flat reports, the views' own is kept.")
+    whole = table[("hold", "whole design")]
+    if None not in whole:
+        text.append(f"Hold over the whole design: views {whole[1]:.1f} ps, flat {whole[2]:.1f} ps.")
+    return text
+
+
+def bound_check(table, bound):
+    problems = []
+    for (check, scope), (own, timer, flat) in table.items():
+        if scope == "endpoints inside the ways":
+            continue
+        if timer is None or flat is None:
+            problems.append(f"{check} {scope}: no slack with the views or flat")
+            continue
+        views = round(timer - flat, 1)
+        if views > 0:
+            problems.append(f"{check} {scope}: the views read {views:.1f} ps more slack than flat")
+        elif views < -bound:
+            problems.append(f"{check} {scope}: the views read {-views:.1f} ps less slack than flat, over {bound:g} ps")
+    return problems
 
 
 def main():
@@ -205,6 +259,9 @@ def main():
     parser.add_argument("--flat", required=True)
     parser.add_argument("--way-view", required=True)
     parser.add_argument("--routed", nargs="+", required=True)
+    parser.add_argument("--flow-spefs", nargs=2, metavar=("WAY", "TOP"))
+    parser.add_argument("--view-spef", default="")
+    parser.add_argument("--bound", type=float, help="ps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -238,16 +295,28 @@ def main():
                 if os.path.getmtime(file) > stamp:
                     raise Failure(f"{file} is newer than {summary}: run make flat-timing again")
             paths[check] = (worst_path(f"{base}.arcs/{report}"), worst_path(os.path.join(args.flat, run, report)))
-        fast = os.path.join(args.sessions, "btb_top.func.fast.arcs")
-        references = {clock: (pin, float(early)) for clock, (pin, early, late) in
-                      read_table(os.path.join(fast, "arrivals.tsv"), 1, 2).items()}
-        if "clk" not in references:
-            raise Failure(f"{fast}/arrivals.tsv: no reference register of clk")
-        ports = {port: float(fields[2]) for port, fields in read_table(os.path.join(fast, "ports.tsv"), 0, 1).items()
-                 if fields[2] != "none"}
+        base = os.path.join(args.sessions, "btb_top.func.fast")
+        own_references = {name: (pin, float(early), float(late)) for name, (clock, pin, early, late) in
+                          read_table(f"{base}.refs/arrivals.tsv", 0, 1).items()}
+        reference_sources = {name: (clock, pin, float(early), float(late), source)
+                             for name, (clock, pin, early, late, source) in
+                             read_table(f"{base}.compare.references.tsv", 0, 1).items()}
+        if not reference_sources:
+            raise Failure(f"{base}.compare.references.tsv: no reference register")
         with open(args.way_view) as handle:
-            found = CLOCK_PIN.search(handle.read())
+            view_text = handle.read()
+        found = CLOCK_PIN.search(view_text)
         clock_cap = f"{float(found.group(1)):.1f}" if found else "?"
+        found = GUARD.search(view_text)
+        guard = found.group(1) if found else ""
+        caps = {}
+        if args.flow_spefs:
+            flat_spefs = sorted(file for file in sources if file.endswith("SS.spef"))
+            for level, flow_spef in zip(("way", "top"), args.flow_spefs):
+                signoff = [file for file in flat_spefs if os.path.basename(file).startswith(level)]
+                if len(signoff) != 1:
+                    raise Failure(f"the flat run names no single {level} SPEF at SS: {flat_spefs}")
+                caps[level] = compare_caps(flow_spef, signoff[0])
     except (Failure, OSError, ValueError, KeyError) as error:
         print(f"HANDOFF FAIL: timing comparison: {error}")
         return 1
@@ -258,7 +327,8 @@ def main():
         "against the flat timing of the same layout, setup at the slow corner and",
         "hold at the fast corner. The views are timed on the routed database by the",
         "place-and-route tool (own) and on the hand-off netlist by OpenSTA, the flat",
-        f"timing's timer. Flat timing from {args.flat}:",
+        "timing's timer, both on the flat run's parasitics of the top and with the",
+        f"input delays counted from the flat run's reference registers. Flat timing from {args.flat}:",
         f"{', '.join(sorted(sources))}.",
         "",
         f"{'check':5} {'corner':6} {'paths':26} {'own':>7} {'OpenSTA':>8} {'flat':>7} {'own - flat':>11} {'views':>7} {'timers':>7}",
@@ -275,11 +345,17 @@ def main():
         for label, (start, end, slack, reference) in zip(("own", "flat"), paths[check]):
             note = f", input delay from {reference[0]}" if reference else ""
             lines.append(f"worst {check} {label:4} {slack:7.1f} ps  {start} -> {end}{note}")
-    lines += ["", "Cause", ""] + setup_cause(table, clock_cap, paths["setup"][1]) + [""] \
-        + hold_cause(table, references, ports, paths["hold"][1])
+    lines += ["", "Cause", ""] + parasitics_cause(caps, args.view_spef) + [""] \
+        + clock_pin_cause(table, clock_cap, guard) + [""] + reference_cause(table, reference_sources, own_references)
+    problems = []
+    if args.bound is not None:
+        problems = bound_check(table, args.bound)
+        lines += [""] + [f"HANDOFF FAIL: timing comparison: {problem}" for problem in problems]
+        if not problems:
+            lines.append(f"HANDOFF PASS: every class of the views reads no more slack than flat and within {args.bound:g} ps")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    return 0
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":

@@ -38,8 +38,12 @@ set flow_scan_free 1
 
 # The top's views come from the routed database alone, with its tree and
 # its extracted parasitics, so the port budgets count from the tree's mean
-# arrival as in the layout's own timing.
+# arrival as in the layout's own timing. VIEW_SPEF names sign-off's
+# extraction instead, as in the ways' views.
 set spef [file rootname $::env(VIEW_SOURCE)].spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    set spef [string map [list CORNER [dict get {slow SS typical TT fast FF} $corner]] $::env(VIEW_SPEF)]
+}
 if {![file exists $spef]} {
     error "no parasitics $spef beside $::env(VIEW_SOURCE)"
 }
@@ -54,6 +58,11 @@ read_spef $spef
 # arcs untraced, as sign-off does, so the view has no arc from a reset pin
 # to the ready outputs.
 write_timing_model -library_name btb_top_$corner -cell_name btb_top $views/btb_top_$corner.lib
+
+# The same guard as the ways' views, for the same lumped clock pin.
+if {[info exists ::env(VIEW_GUARD_PS)] && $::env(VIEW_GUARD_PS) ne ""} {
+    puts [exec python3 scripts/handoff_view_guard.py --guard $::env(VIEW_GUARD_PS) $views/btb_top_$corner.lib]
+}
 report_checks -path_delay max -group_path_count 5 -digits 1 > $views/btb_top_${corner}_paths.txt
 
 # supply straps of one net and layer, in um

@@ -39,6 +39,17 @@ set flow_scan_free 1
 # budgets then count from the tree's mean arrival, as in the layout's own
 # timing.
 set spef [file rootname $::env(VIEW_SOURCE)].spef
+
+# VIEW_SPEF names the sign-off extraction to read instead, with CORNER for
+# the corner's tag (SS, TT or FF). The flow's own extraction has about 8%
+# more wire capacitance, which makes the clock-to-output arcs up to 10 ps
+# late against the flat timing.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    set spef [string map [list CORNER [dict get {slow SS typical TT fast FF} $corner]] $::env(VIEW_SPEF)]
+    if {![file exists $spef]} {
+        error "no parasitics $spef"
+    }
+}
 if {[file exists $spef]} {
     set ::clock_tree_built 1
 }
@@ -53,6 +64,15 @@ if {[file exists $spef]} {
 
 # VIEWS
 write_timing_model -library_name btb_way_$corner -cell_name btb_way $views/btb_way_$corner.lib
+
+# VIEW_GUARD_PS moves the setup checks later and the early clock-to-output
+# arcs earlier by that many ps. The view holds the clock net as one load on
+# clk, which the top's leaf buffer drives a few ps slower than the RC network
+# it is, so the extracted arcs are a little optimistic for setup into the way
+# and hold out of it. The timing model writer has no margin of its own.
+if {[info exists ::env(VIEW_GUARD_PS)] && $::env(VIEW_GUARD_PS) ne ""} {
+    puts [exec python3 scripts/handoff_view_guard.py --guard $::env(VIEW_GUARD_PS) $views/btb_way_$corner.lib]
+}
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/btb_way.lef.full
 
