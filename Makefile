@@ -41,10 +41,24 @@ vt-final:
 	python3 scripts/vt_report.py --level btb_top --netlist build/btb_top/final.v --def build/btb_top/final.def --gds build/btb_top/final.gds --top btb_top
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on each and
-# the project's own checks.
+# make signoff builds every release from a clean checkout, signs off the
+# four configurations of the 1 GHz grade (releases 2.0 and 2.1), compares the
+# rebuilt layouts of releases 1.0, 1.1 and 2.0 with run 31's, and runs the
+# own checks of release 2.1. make signoff-800 signs off the three
+# configurations of releases 1.0 and 1.1 with their own checks.
 signoff:
 	bash scripts/signoff.sh
+
+signoff-800:
+	bash scripts/signoff_800.sh
+
+# A copy of release 1.1's files whose GDS is release 1.0's top, which the
+# ECO changed in a few cells, must fail the comparison.
+rebuild-check-bad:
+	@rm -rf build/rebuild_bad && mkdir -p build/rebuild_bad/eco
+	@cp build/eco/final.def build/eco/1_synth.v build/rebuild_bad/eco/
+	@cp build/btb_top/final.gds build/rebuild_bad/eco/final.gds
+	$(PYTHON_EXE) scripts/release_hashes.py --build build/rebuild_bad --record runs/release_hashes.tsv --releases 1.1
 
 include flow/handoff.mk
 include eco/eco.mk
@@ -70,5 +84,5 @@ pictures: runs/btb_way_final.png runs/btb_top_final.png
 ci: kit
 	bash scripts/ci.sh
 
-.PHONY: ci pictures vt-report vt-final signoff handoff
+.PHONY: ci pictures vt-report vt-final signoff signoff-800 rebuild-check-bad handoff
 include tools/idle_read.mk

@@ -24,25 +24,37 @@ release_way_eco_function_checks() {
 chain release-top-function release_top_function_check
 chain release-way-eco-function release_way_eco_function_checks
 
-# 1 GHZ PARTITION TO GLOBAL PLACEMENT
+# 1 GHZ PARTITION TO GLOBAL PLACEMENT, RELEASES 2.0 AND 2.1
 step grade-sources make grade-src
 step flow-way1g make place-way1g
 step equiv-way1g make equiv-way1g
 step targets-way1g make check-way1g
 step early-way1g signoff run signoff/btb_way_1ghz.toml --early build/btb_way_1ghz/3_2_global.def -j 8 --out build/signoff/ci_way1g_early
+step lp-sources make lp-grade-src
+step flow-waylp make lp-place-way1g
+step equiv-waylp make lp-equiv-way1g
+step targets-waylp make lp-check-way1g
+step early-waylp signoff run signoff/btb_way_lp.toml --early build/btb_way_lp/3_2_global.def -j 8 --out build/signoff/ci_waylp_early
 
-# FOUR-STATE RESET CHECK
+# FOUR-STATE CHECKS
 step four-state make xcheck
 step four-state-1g make grade-xcheck
+step four-state-lp make lp-grade-xcheck
+step idle-read make idle-read-check
+
+# RELEASE 2.1 AGAINST RELEASE 2.0'S RTL
+step rtl-equiv-lp make lp-equiv
 
 # STATISTICS COUNTERS FROM PRESET COUNTS
 step stats make stats-test
 
-# SIGN-OFF OF THE GRADE: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
-step signoff-top1g-function signoff run signoff/btb_top_1ghz.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top1g_function
-step signoff-way1g-function signoff run signoff/btb_way_1ghz.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_way1g_function
+# SIGN-OFF OF RELEASE 2.1: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
+# Release 2.0's function checks run in make signoff.
+step signoff-toplp-function signoff run signoff/btb_top_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_toplp_function
+step signoff-waylp-function signoff run signoff/btb_way_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_waylp_function
 
 step vt-way1g python3 scripts/vt_report.py --level btb_way_1ghz --netlist build/btb_way_1ghz/1_synth.v --def build/btb_way_1ghz/3_place.def
+step vt-waylp python3 scripts/vt_report.py --level btb_way_lp --netlist build/btb_way_lp/1_synth.v --def build/btb_way_lp/3_place.def
 
 # OWN CHECKS ON BAD INPUTS
 # The bad constraint file of the hand-off stands on the released partition's
@@ -51,6 +63,8 @@ step synth-way make synth-way
 step gates-bad-input must_fail "CHECK FAIL" make check-way1g CHECK_SDC=tests/cases/btb_way_unmatched.sdc
 step equiv-bad-input make equiv-way1g-bad
 step four-state-1g-bad-input make grade-xcheck-bad
+step idle-read-bad-input make idle-read-check-bad
+step rtl-equiv-lp-bad-input make lp-equiv-bad
 step stats-bad-input must_fail "COUNT allocs carry into bit 28: allocs is 0x00000000, expected 0x10000000" make stats-test-mutant
 step targets-bad-input must_fail "FLOORPLAN FAIL" python3 scripts/check_floorplan.py --level btb_way --stage place \
   --def tests/cases/floorplan_bad.def --lef 'build/kit/asap7/lef/*.lef' --flow flow/btb_way/floorplan.tcl

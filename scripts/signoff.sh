@@ -13,96 +13,88 @@ signed_off() {
   tail -1 <<< "$output" | grep -q "^SIGNOFF PASS"
 }
 
-# CHAINS BESIDE THE SIGN-OFF RUNS
-# The sign-off runs take eight threads and go one at a time. Each chain of
-# own checks runs beside them, at four threads or fewer, once the layouts or
-# the sign-off run that it reads exist. A chain runs its steps in order in a
-# subshell, and after_chains adds their counts to the summary.
-# Only the layout chain's targets reach the content stamps of the layouts,
-# and its steps run in order. The timing chains read the sign-off runs'
-# extraction and take turns, so that one flat timing runs at a time.
+# The flat timings read the sign-off runs' extraction and take turns, so that
+# one runs at a time.
 timed() {
   flock "$step_logs/timing.lock" make "$@"
 }
 
 # LAYOUTS
-# Releases 1.0 and 1.1 as released, then the 1 GHz grade, whose top's
-# [frozen] table compares its pins with the routed top of release 1.1.
-step layout-way make gds-way
-step views-way make abstract-way
-step layout-top make gds-top
-step eco-layout make eco-layout eco-gds
-step grade-sources make grade-src
-step layout-way1g make gds-way1g
-step views-way1g make abstract-way1g
-step layout-top1g make gds-top1g
+# Releases 1.0 and 1.1, and release 2.0, are rebuilt in chains of their own
+# and compared with run 31's files. Release 2.1 is laid out meanwhile. Every
+# layout runs at the pinned thread count, on which its result depends.
+releases_1x_layouts() {
+  step layout-way make gds-way
+  step views-way make abstract-way
+  step layout-top make gds-top
+  step eco-layout make eco-layout eco-gds
+  step rebuild-1x $PYTHON_EXE scripts/release_hashes.py --build build --record runs/release_hashes.tsv --releases 1.0 1.1
+  step rebuild-bad must_fail "REBUILD FAIL 1.1 eco/final.gds: geometry hash" make rebuild-check-bad
+}
+
+release_20_layouts() {
+  step grade-sources make grade-src
+  step layout-way1g make gds-way1g
+  step views-way1g make abstract-way1g
+  step layout-top1g make gds-top1g
+  step rebuild-2.0 $PYTHON_EXE scripts/release_hashes.py --build build --record runs/release_hashes.tsv --releases 2.0
+}
+
+chain releases-1x releases_1x_layouts
+chain release-2.0 release_20_layouts
+step lp-sources make lp-grade-src
+step layout-waylp make lp-gds-way1g
+step views-waylp make lp-abstract-way1g
+step layout-toplp make lp-gds-top1g
+join_chain release-2.0
 
 # OWN CHECKS THAT NEED ONLY THE LAYOUTS
+# Release 2.0's layouts equal run 31's, whose own checks passed on them, so
+# only the quick ones run again here. Release 2.1 gets every check.
 layout_checks() {
-  step targets-way make check-way
-  step targets-top make check-top
-  step equiv-way make equiv-way
-  step vt-final make vt-final
-  step scan-shift make scan-sim
-  step four-state make xcheck
-  step eco-check make eco-check
-  step eco-frozen-check make eco-frozen-check
-  step eco-targets make eco-targets
-  step eco-vt make eco-vt
-  step eco-scan-shift make scan-sim-eco
-  step eco-four-state make eco-xcheck
-  step eco-release-bench make gate-bench
   step targets-1g make grade-targets
-  step equiv-way1g make equiv-way1g
   step vt-1g make grade-vt
-  step scan-shift-1g make grade-scan-sim
-  step four-state-1g make grade-xcheck
-  step eco-check-bad must_fail "eco_check: FAIL" make eco-check-bad
-  step eco-release-bench-bad make gate-bench-bad
-  step scan-shift-bad make scan-sim-bad
-  step targets-1g-bad make grade-targets-bad
-  step vt-1g-bad make grade-vt-bad
-  step four-state-1g-bad make grade-xcheck-bad
-  step scan-shift-1g-bad make grade-scan-sim-bad
-  step handoff-sdc-bad must_fail "HANDOFF FAIL: .*port 'no_such_port' not found" make handoff-check HANDOFF_DIR=build/handoff_bad/sdc
-  step handoff-lib-bad must_fail "HANDOFF FAIL: .*fakeram_256x128.lib.*syntax error" make handoff-check HANDOFF_DIR=build/handoff_bad/liberty
+  step equiv-way1g make equiv-way1g
+  step targets-lp make lp-grade-targets
+  step targets-lp-bad make lp-grade-targets-bad
+  step equiv-waylp make lp-equiv-way1g
+  step equiv-waylp-bad make lp-equiv-way1g-bad
+  step vt-lp make lp-grade-vt
+  step vt-lp-bad make lp-grade-vt-bad
+  step spares-lp make lp-spare-check
+  step spares-lp-bad make lp-spare-check-bad
+  step scan-shift-lp make lp-grade-scan-sim
+  step scan-shift-lp-bad make lp-grade-scan-sim-bad
+  step four-state-lp make lp-grade-xcheck
+  step four-state-lp-bad make lp-grade-xcheck-bad
+  step idle-read make idle-read-check
+  step idle-read-bad make idle-read-check-bad
+  step rtl-equiv-lp make lp-equiv
+  step rtl-equiv-lp-bad make lp-equiv-bad
 }
 chain layout layout_checks
 
-# SIGN-OFF RUNS AND THE CHECKS THAT READ THEIR EXTRACTION
-# SIGNOFF_FLAGS passes more flags to every run, such as --record or
-# --release. The grade's top needs its partition's verdict, and each flat
-# timing and hand-off reads the extraction of the sign-off runs before it.
-grade_timing_checks() {
-  step flat-timing-1g timed -j 2 grade-flat-timing
-  step flat-timing-1g-committed timed -j 2 grade-flat-committed
-  step handoff-1g timed grade-handoff
-  step handoff-check-1g timed grade-handoff-check
-  step flat-timing-1g-bad timed grade-flat-timing-bad
-  step handoff-check-1g-bad timed grade-handoff-check-bad
-}
+# SIGN-OFF RUNS
+# The two partitions side by side, then the two tops, since a top takes its
+# partition's verdict. SIGNOFF_FLAGS passes more flags to every run, such
+# as --record or --release.
+chain signoff-way1g step signoff-way1g signed_off signoff/btb_way_1ghz.toml -j 6 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_way_1ghz
+step signoff-waylp signed_off signoff/btb_way_lp.toml -j 6 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_way_lp
+join_chain signoff-way1g
+chain signoff-top1g step signoff-top1g signed_off signoff/btb_top_1ghz.toml -j 6 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top_1ghz
+step signoff-toplp signed_off signoff/btb_top_lp.toml -j 6 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top_lp
+join_chain signoff-top1g
 
-release_timing_checks() {
-  step flat-timing timed flat-timing
-  step handoff timed handoff
-  step handoff-check timed handoff-check
-  step flat-timing-bad timed flat-timing-bad
+# CHECKS THAT READ THE EXTRACTION OF RELEASE 2.1
+lp_timing_checks() {
+  step flat-timing-lp timed -j 2 lp-grade-flat-timing
+  step flat-timing-lp-committed timed -j 2 lp-grade-flat-committed
+  step handoff-lp timed lp-grade-handoff
+  step handoff-check-lp timed lp-grade-handoff-check
+  step flat-timing-lp-bad timed lp-grade-flat-timing-bad
+  step handoff-check-lp-bad timed lp-grade-handoff-check-bad
 }
-
-eco_timing_checks() {
-  step eco-flat-timing timed eco-flat-timing
-  step eco-handoff timed handoff HANDOFF=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work HANDOFF_TOP_DIR=build/eco FLAT_DIR=build/eco/flat
-  step eco-handoff-check timed handoff-check HANDOFF_DIR=build/handoff_eco
-}
-
-step signoff-way1g signed_off signoff/btb_way_1ghz.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_way_1ghz
-step signoff-top1g signed_off signoff/btb_top_1ghz.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top_1ghz
-chain grade-timing grade_timing_checks
-step signoff-way signed_off signoff/btb_way.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_way
-step signoff-top signed_off signoff/btb_top.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top
-chain release-timing release_timing_checks
-step signoff-eco signed_off signoff/btb_top_eco.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top-eco
-chain eco-timing eco_timing_checks
+lp_timing_checks
 
 after_chains
 summary

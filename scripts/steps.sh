@@ -41,11 +41,17 @@ chain() {
   chains+=("$name:$!")
 }
 
-after_chains() {
-  local entry name pid chain_passed chain_failed chain_failures
+# join_chain waits for one chain, so that later steps can use what it built.
+join_chain() {
+  local wanted=$1 entry name pid chain_passed chain_failed chain_failures
+  local remaining=()
   for entry in "${chains[@]}"; do
     name=${entry%%:*}
     pid=${entry#*:}
+    if [ -n "$wanted" ] && [ "$name" != "$wanted" ]; then
+      remaining+=("$entry")
+      continue
+    fi
     wait "$pid"
     cat "$step_logs/chain_$name.out"
     if read -r chain_passed chain_failed chain_failures < "$step_logs/chain_$name.count"; then
@@ -57,6 +63,11 @@ after_chains() {
       failures+=("chain-$name")
     fi
   done
+  chains=("${remaining[@]}")
+}
+
+after_chains() {
+  join_chain ""
 }
 
 # passes when the command fails and prints the phrase
