@@ -1,0 +1,2 @@
+# tb/models/fakeram_*.sv: an idle read keeps the last word instead of x
+s/^\(      rd_out <= \)'x;$/\1rd_out;/
