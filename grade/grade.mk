@@ -19,6 +19,7 @@ GRADE_CHECKS := build/grade_checks
 GRADE_HANDOFF := build/handoff_1ghz
 grade_release_patches :=
 GRADE_SPARE_CELLS :=
+GRADE_SRAM_CLOCK_GATES :=
 GRADE_VIEW_SETTINGS :=
 
 lp-%: FORCE
@@ -31,6 +32,7 @@ GRADE_CHECKS := build/lp_checks
 GRADE_HANDOFF := build/handoff_lp
 grade_release_patches := $(sort $(wildcard lp/*.patch))
 GRADE_SPARE_CELLS := 1
+GRADE_SRAM_CLOCK_GATES := 1
 # views from sign-off's extraction with a 5 ps guard, held to flat within 10 ps
 GRADE_VIEW_SETTINGS := HANDOFF_WAY_VIEW_SPEF=build/signoff/$(GRADE_WAY)/parasitics/CORNER.spef \
   HANDOFF_TOP_VIEW_SPEF=build/signoff/$(GRADE_TOP)/parasitics/CORNER.spef HANDOFF_VIEW_GUARD=5 HANDOFF_TIMING_BOUND=10

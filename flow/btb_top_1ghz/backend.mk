@@ -12,6 +12,7 @@ $(top1g_backend_stages): export DESIGN := btb_top
 $(top1g_backend_stages): export RESULTS := $(top1g_dir)
 $(top1g_backend_stages): export REPORTS := $(top1g_dir)/reports
 $(top1g_backend_stages): export SDC := $(btb_top_1ghz_SDC)
+$(top1g_dir)/4_cts.odb: export SPARE_CELLS := $(GRADE_SPARE_CELLS)
 $(top1g_backend_stages): export WAY_VIEWS := $(WAY1G_VIEWS)
 $(top1g_backend_stages): export MACRO_LEFS := $(foreach macro,$(btb_top_1ghz_MACROS),$(KIT)/lef/$(macro).lef) $(WAY1G_VIEWS)/btb_way.lef
 $(top1g_backend_stages): export MACRO_LIBS := $(foreach macro,$(btb_top_1ghz_MACROS),$(KIT)/lib/NLDM/$(macro).lib)

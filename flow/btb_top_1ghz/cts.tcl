@@ -4,6 +4,13 @@ read_db $results/3_place.odb
 read_top_constraints
 set block [ord::get_db_block]
 
+# SPARE FLOPS
+set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && [string is true -strict $::env(SPARE_CELLS)]}]
+if {$spare_cells} {
+    source flow/common/spares.tcl
+    set spare_clock_pins [detach_spare_flops]
+}
+
 # CLOCK TREES
 # RVT buffers only, with the partition's skew and slew aims from the tool
 # hook. The ways are sinks with the insertion delay of their timing views.
@@ -15,6 +22,9 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 set clock_tree_args [list -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R]
 hook clock_tree_args
 clock_tree_synthesis {*}$clock_tree_args
+if {$spare_cells} {
+    attach_spare_flops $spare_clock_pins clk
+}
 
 # AXI CLOCK DELAY
 # axi_clk has 82 sinks and a tree of three levels, while clk waits for the

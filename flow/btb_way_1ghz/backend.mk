@@ -9,6 +9,8 @@ $(way1g_backend_stages): export DESIGN := btb_way
 $(way1g_backend_stages): export RESULTS := $(way1g_dir)
 $(way1g_backend_stages): export REPORTS := $(way1g_dir)/reports
 $(way1g_backend_stages): export SDC := $(btb_way_1ghz_SDC)
+$(way1g_dir)/4_cts.odb: export SPARE_CELLS := $(GRADE_SPARE_CELLS)
+$(way1g_dir)/4_cts.odb: export SRAM_CLOCK_GATES := $(GRADE_SRAM_CLOCK_GATES)
 $(way1g_backend_stages): export MACRO_LEFS := $(foreach macro,$(btb_way_1ghz_MACROS),$(KIT)/lef/$(macro).lef)
 $(way1g_backend_stages): export MACRO_LIBS := $(foreach macro,$(btb_way_1ghz_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 

@@ -8,13 +8,33 @@ set block [ord::get_db_block]
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the flops. They are taken off the clock net here and hung on
 # the register tree once it is built.
+#
+# With SRAM_CLOCK_GATES set (release 2.1), each SRAM's clock comes from its
+# own clock gate, whose clock pin is taken off instead, and the SRAM's
+# buffer below drives the gate.
+set sram_gates [expr {[info exists ::env(SRAM_CLOCK_GATES)] && [string is true -strict $::env(SRAM_CLOCK_GATES)]}]
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set iterm [$inst findITerm clk]
+        if {$sram_gates} {
+            set gate [[[$iterm getNet] getFirstOutput] getInst]
+            if {![string match "ICG*" [[$gate getMaster] getName]]} {
+                error "[$inst getName]/clk is driven by [$gate getName], not a clock gate"
+            }
+            [$gate findITerm CLK] disconnect
+        } else {
+            $iterm disconnect
+        }
         lappend sram_clock_pins $iterm
-        $iterm disconnect
     }
+}
+
+# SPARE FLOPS
+set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && [string is true -strict $::env(SPARE_CELLS)]}]
+if {$spare_cells} {
+    source flow/common/spares.tcl
+    set spare_clock_pins [detach_spare_flops]
 }
 
 # CLOCK TREE
@@ -63,6 +83,7 @@ proc free_leaf_nets {root} {
 }
 
 set units [$block getDbUnitsPerMicron]
+set sram_gate_cell ICGx4_ASAP7_75t_R
 set leaves [free_leaf_nets [[$block findBTerm clk] getNet]]
 set bank 0
 foreach iterm $sram_clock_pins {
@@ -87,6 +108,17 @@ foreach iterm $sram_clock_pins {
     # legalized with the rest.
     set sram [$iterm getInst]
     set inward [expr {[[$sram getBBox] xMin] == 0 ? 2 * $units : -2 * $units}]
+    if {$sram_gates} {
+        # The buffer drives the gate, sized up, beside the SRAM's pin. The
+        # gate takes about 80 ps at x4 against a buffer's 45, which put the
+        # SRAM's edge 60 ps behind the registers and into the partition's
+        # insertion delay, so the buffer hangs one level above the leaf's
+        # parent. At x1 from its placed spot the gate was 190 ps behind.
+        set upper [[$parent getFirstOutput] getInst]
+        if {[string match "BUF*" [[$upper getMaster] getName]]} {
+            set parent [[$upper findITerm A] getNet]
+        }
+    }
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$bank]
     $buffer setLocation [expr {$x + $inward}] $y
     $buffer setPlacementStatus PLACED
@@ -94,10 +126,21 @@ foreach iterm $sram_clock_pins {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    $iterm connect $net
+    if {$sram_gates} {
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+        $gate setLocation [expr {$x + $inward}] $y
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $net
+    } else {
+        $iterm connect $net
+    }
     puts [format "cts: %s/clk from clkbuf_sram_%d on %s, beside leaf %s %.1f um away" [$sram getName] $bank \
         [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($units)}]]
     incr bank
+}
+if {$spare_cells} {
+    attach_spare_flops $spare_clock_pins clk
 }
 global_connect
 detailed_placement

@@ -252,3 +252,78 @@ proc spare_farthest {registers sites width height} {
     }
     list $worst $far_x $far_y
 }
+
+# SPARE FLOPS AND THE CLOCK TREE
+# The spare flops leave the clock net before the tree is built and go onto
+# its nearest leaf afterwards, so that they neither shape nor deepen the tree.
+# Scattered among the registers as sinks, they took the partition's tree from
+# six levels to eight and its insertion delay up by 33 ps.
+proc detach_spare_flops {} {
+    unset_dont_touch [get_cells spare_*_flop]
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "spare_*_flop" [$inst getName]]} {
+            set pin [$inst findITerm CLK]
+            lappend pins $pin
+            $pin disconnect
+        }
+    }
+    return $pins
+}
+
+# Leaf nets: those that reach the clock port through buffers alone and
+# drive a register's clock pin.
+proc spare_leaf_nets {clock_port} {
+    set leaves {}
+    set nets [list [[[ord::get_db_block] findBTerm $clock_port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set drives_register 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } elseif {[$iterm isClocked]} {
+                set drives_register 1
+            }
+        }
+        if {$drives_register && [$net getFirstOutput] ne "NULL"} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc attach_spare_flops {pins clock_port} {
+    set leaves [spare_leaf_nets $clock_port]
+    if {![llength $leaves]} {
+        error "spares: no leaf of $clock_port's tree"
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set farthest 0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        set best ""
+        set best_distance 1e30
+        foreach net $leaves {
+            lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        $pin connect $best
+        set farthest [expr {max($farthest, $best_distance)}]
+    }
+    set_dont_touch [get_cells spare_*_flop]
+    puts [format "spares: %d spare flops on the leaves of %s, the farthest %.1f um from its leaf buffer" \
+        [llength $pins] $clock_port [expr {$farthest / double($units)}]]
+}
