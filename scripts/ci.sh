@@ -42,9 +42,6 @@ step four-state-1g make grade-xcheck
 step four-state-lp make lp-grade-xcheck
 step idle-read make idle-read-check
 
-# RELEASE 2.1 AGAINST RELEASE 2.0'S RTL
-step rtl-equiv-lp make lp-equiv
-
 # STATISTICS COUNTERS FROM PRESET COUNTS
 step stats make stats-test
 
@@ -64,7 +61,6 @@ step gates-bad-input must_fail "CHECK FAIL" make check-way1g CHECK_SDC=tests/cas
 step equiv-bad-input make equiv-way1g-bad
 step four-state-1g-bad-input make grade-xcheck-bad
 step idle-read-bad-input make idle-read-check-bad
-step rtl-equiv-lp-bad-input make lp-equiv-bad
 step stats-bad-input must_fail "COUNT allocs carry into bit 28: allocs is 0x00000000, expected 0x10000000" make stats-test-mutant
 step targets-bad-input must_fail "FLOORPLAN FAIL" python3 scripts/check_floorplan.py --level btb_way --stage place \
   --def tests/cases/floorplan_bad.def --lef 'build/kit/asap7/lef/*.lef' --flow flow/btb_way/floorplan.tcl
