@@ -7,7 +7,8 @@ requirements and the plan, and who worked concrete cases through it. Rows 1 to
 later reading. Rows 19 to 23 come from the review of the way-disable change
 of release 1.1, made before its RTL. Rows 24 to 26 come from the review of the
 plan and the draft limits of the 1 GHz grade (release 2.0), made before its
-layout. Each fix is part of the specification,
+layout. Rows 27 to 31 come from the review of the plan and the draft limits
+of the grade's power recovery (release 2.1). Each fix is part of the specification,
 and testbench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -293,3 +294,59 @@ and testbench runs are named by their ``+test`` argument.
        stays in release 1.0's.
      - Sign-off ``bench`` of both grade configurations
        (``designs/btb_way_1ghz.json``, ``designs/btb_top_1ghz.json``)
+   * - 27
+     - Spare flops with every input tied have a constant on their clock pin.
+       The timer reports them as unclocked registers, so sign-off's
+       ``constrained`` check fails at both levels, and a spare scan flop on
+       no chain fails the floorplan, pin and scan check.
+     - high
+     - Each spare flop is a non-scan flop with its clock pin on ``clk``,
+       which the clock tree hangs on its nearest leaf, and its data input
+       tied.
+     - Sign-off ``constrained`` and ``structure`` of ``btb_way_lp`` and
+       ``btb_top_lp``, the spare check (``make lp-grade-spare-check``) and
+       the scan targets and shift of the 2.1 layouts (``make
+       lp-grade-targets``, ``make lp-grade-scan-sim``)
+   * - 28
+     - The view fix is made in the abstract script that the grade's releases
+       share. Release 2.0's top reads the partition's views in every stage,
+       so corrected views change its tree and repair, and its final DEF no
+       longer rebuilds byte for byte.
+     - high
+     - The fix is a setting of release 2.1, made where the hand-off writes
+       the views. Release 2.0 keeps its views as released, and the
+       integration notes give the cause.
+     - The byte-for-byte rebuild of release 2.0 in ``make signoff``, and the
+       2.1 hand-off's comparison of the views with flat timing (``make
+       lp-grade-handoff-bound``)
+   * - 29
+     - A load enable on the partition's L4 and return registers, which load
+       in every cycle, makes them hold where release 2.0 loads, which
+       changes their next state and the ``ret_*`` pins in idle cycles, so
+       the equivalence proof fails.
+     - medium
+     - Power mending keeps every register's next-state function and every
+       pin's value in every cycle. The goals are met with the SRAM clock
+       gates alone.
+     - The proof of each patched module against release 2.0's RTL (``make
+       lp-equiv``)
+   * - 30
+     - Seven sign-offs in a row and two flat timings take about six hours.
+       A comparison of the 800 MHz GDS by file hash fails on every run,
+       since the structures carry the time they were written.
+     - medium
+     - ``make signoff`` signs off the grade's four configurations and
+       compares the rebuilt releases 1.0, 1.1 and 2.0 with run 31's files,
+       DEFs and netlists by hash and GDS by a hash of their geometry.
+       ``make signoff-800`` signs off the 800 MHz configurations.
+     - The run time and the comparison of the release run of 2.1, and the
+       comparison's bad case (``make rebuild-check-bad``)
+   * - 31
+     - The equivalence proof matches an unknown of release 2.0's SRAM model
+       to either value, so a design that used the word that a stopped SRAM
+       holds would pass too, and the bench runs in two states.
+     - medium
+     - A four-state run of the workload on release 2.0's RTL shows that no
+       unknown from an SRAM read reaches a register or a pin.
+     - ``make idle-read-check``, which fails on a copy whose lookup takes
+       every bank's parity check (``make idle-read-check-bad``)

@@ -594,6 +594,47 @@ the ways the views are pessimistic for setup by 49.0 ps and optimistic for
 hold by 7.2 ps, against 81.6 ps of flat hold slack there. Between the ways
 they are 22.6 ps pessimistic for setup and 0.8 ps for hold.
 
+Views of the 1 GHz grade
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0's hand-off read 6.6 ps more hold slack with the views than flat
+on the paths from the ways into the top, and 39.4 ps less setup slack on the
+paths from the top into the ways (run 31). The causes, found on release
+2.0's layouts, are four, and two of them lie in the views:
+
+- The comparison timed the top on the flow's own extraction, and flat
+  timing reads sign-off's, which holds 8.8% less wire capacitance on the
+  top's nets (45.90 against 49.94 pF). This made most of the 39.4 ps.
+- The partition's views were written from the flow's extraction (8.1% more
+  wire capacitance than sign-off's), which makes their clock-to-output arcs
+  late, by 5.4 ps on average at SS.
+- A view holds the partition's clock net as one lumped load on ``clk``,
+  which the top's leaf buffer drives a few ps slower than the RC network
+  that it is, so the views are optimistic for setup into the ways and for
+  hold out of them.
+- The port budgets count from the register nearest the mean clock arrival.
+  The views hide the ways' registers, so the whole-design hold row counted
+  from a top register 10.1 ps later than flat timing's and gained about
+  7.5 ps, whatever the views held.
+
+Release 2.0's top reads its partition's views in every stage, so release
+2.0 keeps its views as released. The comparison now times the views on the
+extraction that flat timing reads and counts the input delays from flat
+timing's reference register, for every release.
+
+Release 2.1's hand-off writes the partition's and the top's views from
+sign-off's extraction, and adds a 5 ps guard to the partition's views: its
+setup checks are 5 ps longer and its early clock-to-output arcs 5 ps
+shorter, since the timing model writer has no margin of its own
+(``scripts/handoff_view_guard.py``). The hand-off then fails unless every
+path class of the top with the views reads no more slack than flat timing
+and is within 10 ps of it. On release 2.0's layouts those settings gave
+between 0.0 and 7.3 ps less slack than flat in every class.
+
+Release 2.1's hand-off also holds ``btb_way_spares.tsv`` and
+``btb_top_spares.tsv``, which list every spare cell with its cell, position
+and orientation.
+
 Fetch and branch units
 ----------------------
 

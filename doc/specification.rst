@@ -1236,3 +1236,113 @@ The Vt rule is release 1.1's: no SLVT cell, and at least 30% RVT among the
 standard cells at each level. Synthesis maps the logic to RVT and LVT at
 high effort, with flops, clock gates and clock buffers RVT, and the
 recovery after routing keeps setup at the slow corner above its floor.
+
+Release 2.1: power recovery of the 1 GHz grade
+-----------------------------------------------
+
+Release 2.1 is the 1 GHz grade with its power recovered, as a drop-in for
+release 2.0: the same function cycle for cycle at the pins, the same
+outlines, top pins and pin order, SRAMs, clocks, port budgets, clock-offset
+window and Vt rule. Both levels are laid out afresh in build folders of their
+own (``build/btb_way_lp``, ``build/btb_top_lp``), and the layout is the
+grade's next base, so it carries spare cells. Release 2.0 keeps its layouts
+as released.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's power figures of release 2.0 in the workload at 1.0 ns:
+
+==========================================  =========  ================  ========
+figure                                      partition  top without ways  block
+==========================================  =========  ================  ========
+total                                       24.75 mW   22.38 mW          121.37 mW
+SRAMs, counted figure                       10.00 mW   6.00 mW           46.0 mW
+SRAMs, Liberty clock pin                    11.85 mW   11.41 mW          58.8 mW
+clock tree                                  0.81 mW    1.28 mW           4.5 mW
+registers                                   1.31 mW    2.20 mW           7.4 mW
+combinational                               0.78 mW    1.50 mW           4.6 mW
+==========================================  =========  ================  ========
+
+Each SRAM's Liberty charges 2.70 pJ on every edge of its clock pin, enabled
+or not, and release 2.0 clocks every SRAM on every cycle. A lookup enables
+one bank of four, so each partition bank is enabled in 25% to 29% of the
+cycles and each direction-table bank in 22% to 23%. About three quarters of
+the SRAMs' clock energy buys nothing, and the standard cells draw less than
+15% of the block's power.
+
+SRAM clock gates
+^^^^^^^^^^^^^^^^
+
+Each of the twenty SRAM wrappers (``btb_sram_256x128``,
+``btb_sram_256x64``) holds an integrated clock gate that clocks its macro,
+enabled by the SRAM's own enable, with ``scan_en`` as its test enable like
+every other gate of the block. The change is the patch ``lp/rtl.patch`` on
+the grade's sources (``make lp-grade-src``, in ``build/lp/src``). No
+register's next-state function and no pin changes, and no stage is added.
+With its gate closed, an SRAM sees no clock edge and holds the word it last
+read, where release 2.0's SRAM read unknown data after an idle edge. In
+the four-state run of the workload on release 2.0's RTL no unknown from an
+idle read reaches a register or a pin (idle-read check, verification), so
+the held word is not used in that run either.
+
+The gate's enable meets setup at the gate's clock pin, which the partition's
+clock tree drives at the level of the leaves. The SRAM's clock then arrives
+one gate delay after the leaves. The bank enable cone is short against the
+lookup's L4, so the enable paths do not bind. At the top the tree builder
+balances the gates with the registers.
+
+The gates were expected to bring the partition to 16.8 mW, the top without
+its ways to 14.1 mW and the block to 81.4 mW. The goals are at most 18.0 mW
+for the partition and at most 88.0 mW for the block, from sign-off's figure,
+which counts each partition from its own sign-off report. The counted SRAM
+figure of 10 mW and 46 mW is a floor that no design change can go under.
+A compiled SRAM spends less in a cycle without enable than in a read, so the
+saving on silicon is smaller than this analysis shows.
+
+Logic that toggles for nothing was to be mended only where the power report
+shows it among the largest, and only by changes that keep every register's
+next state and every pin's value in every cycle. A load enable on a register
+that loads idle data would change both, so none is used. The goals are met
+with the SRAM gates alone, and no other logic changed.
+
+Spare cells
+^^^^^^^^^^^
+
+Clusters of spare cells are spread over the standard-cell area of each level
+for metal-only changes. Each cluster holds two NAND2, two NOR2, two
+inverters, an AO21, a buffer and a non-scan flop, all RVT, with a tie-high
+and a tie-low cell for their inputs. Outputs are open, and every instance and
+net name starts with ``spare_``. The flop's clock pin is on ``clk``, so the
+clock tree hangs it on its nearest leaf, and its data input is tied, since a
+flop with a tied clock is an unclocked register. The clusters are inserted
+after the place stage's timing repair on a grid whose pitch gives about 1%
+of the level's standard-cell area, with every register within 30 um of a
+cluster, and they are kept from repair and Vt recovery. They come after
+synthesis, so the partition's starting utilization does not count them. The
+hand-off lists every spare with its cell and position.
+
+Views of the partition
+^^^^^^^^^^^^^^^^^^^^^^
+
+The hand-off writes the partition's timing views of release 2.1 from
+sign-off's extraction, with a 5 ps guard, and holds every path class of the
+top with the views to no more slack than flat timing and within 10 ps of it.
+The flow's own extraction holds about 8% more wire capacitance than
+sign-off's, and the views hold the partition's clock net as one load on its
+clock pin, which the top's leaf buffer drives a few ps slower than the RC
+network that it is. Both made the views' arcs slightly optimistic for setup
+into the partition and for hold out of it. The guard lengthens the setup
+checks and makes the early clock-to-output arcs earlier. The views that the
+top's flow reads stay those of the flow's extraction, as in release 2.0.
+
+Flow
+^^^^
+
+Releases 2.0 and 2.1 share every flow script and make rule of the grade.
+``GRADE_RELEASE`` picks a release's sources, build folders and settings, and
+``make lp-TARGET`` runs a grade target for release 2.1. The settings of
+release 2.1 are the patches of ``lp/``, the spare cells in the place stage,
+the partition's SRAMs behind their gates in its clock tree stage, and the
+views of its hand-off. With them unset the scripts run release 2.0's
+commands, and release 2.0's final DEFs rebuild byte for byte.

@@ -673,3 +673,57 @@ What the runs do not check
 - ``DROPPED`` is checked within the 8 cycles of a counter read, not at u+4
   exactly, and hold-off only from 16 cycles after a write that disables a
   way.
+
+Release 2.1: SRAM clock gates
+-----------------------------
+
+Release 2.1 runs release 1.1's bench unchanged at both levels
+(``designs/btb_way_lp.json``, ``designs/btb_top_lp.json``). Its RTL differs
+from release 2.0's only in the SRAM wrappers, which gate their macro's clock
+with the SRAM's enable, and in the two modules that pass ``scan_en`` to
+them. Two checks stand beside the bench.
+
+Proofs against release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make lp-equiv`` proves each patched module (``btb_sram_256x128``,
+``btb_sram_256x64``, ``btb_way`` and ``btb_dir_table``) equal to release
+2.0's with the SRAM models, from any start state and with ``scan_en`` held
+at 0. With its gate closed a 2.1 SRAM holds its word, and release 2.0's model
+reads unknown data after an idle edge. The equivalence tool gave no answer
+across both differences at once, so each proof goes through a bridge,
+release 2.0's RTL with a model that holds its word, in four steps that must
+each pass (tools/README.rst). In the last step an unknown of release 2.0 may
+take either value, so the proofs cannot show that a held word is never used.
+A copy whose gate opens on writes alone fails (``make lp-equiv-bad``, on
+``read_data[0]``). ``btb_top`` is not proved as a whole: its only patched
+module is ``btb_dir_table``. Scan mode (``scan_en`` high) is not compared.
+
+Idle reads
+^^^^^^^^^^
+
+``make idle-read-check`` runs the workload of release 2.0's RTL twice in the
+four-state simulator: once with the kit's SRAM models, which read unknown
+data after an edge without enable, and once with models that hold their last
+word. All else is equal, so a register or output pin that is unknown in the
+first run where it is known in the second has taken an unknown from an idle
+read. The check compares every flip-flop and latch of the RTL and every
+output pin of ``btb_top`` at every sampled time after reset, and also fails
+where the two runs hold different known values. Bits that are unknown in
+both runs, such as buffer entries that the run never fills, are counted but
+do not fail it.
+
+========================================  ===============================
+run                                       result
+========================================  ===============================
+release 2.0's RTL                         passes: 18,790 register bits,
+                                          125 latch bits, 560 array bits
+                                          and 143 pin bits over 10,622
+                                          cycles
+lookup parity taken from every bank       fails on ``ret_perr`` of each
+(``make idle-read-check-bad``)            way at 274.5 ns; the bench
+                                          passes on this copy
+========================================  ===============================
+
+The check covers the workload alone. A read that the workload never makes
+idle is not checked.
