@@ -62,6 +62,27 @@ btb_top_1ghz,setup_slack_ns,0.015171
 btb_top_1ghz,synth_cells,12056
 btb_top_1ghz,timed_endpoints,12606
 btb_top_1ghz,wire_length_um,260969
+btb_top_lp,bench_allocations_per_cycle,0.004
+btb_top_lp,bench_cycles,10628
+btb_top_lp,bench_holdoff_pct,0
+btb_top_lp,bench_lookup_latency_cycles,5
+btb_top_lp,bench_update_stall_pct,0
+btb_top_lp,bench_updates_per_cycle,0.119
+btb_top_lp,bench_window_end_ns,10268.1
+btb_top_lp,bench_window_start_ns,2268.12
+btb_top_lp,cell_area_um2,2548.13
+btb_top_lp,core_area_um2,86252.9
+btb_top_lp,die_area_um2,86252.9
+btb_top_lp,excepted_endpoints,12
+btb_top_lp,exceptions,8
+btb_top_lp,hold_slack_ns,0.01659
+btb_top_lp,max_delays_ns,2.92
+btb_top_lp,period_ns,1
+btb_top_lp,power_mw,77.8407
+btb_top_lp,setup_slack_ns,0.004459
+btb_top_lp,synth_cells,12112
+btb_top_lp,timed_endpoints,12614
+btb_top_lp,wire_length_um,255832
 btb_way,bench_allocations_per_cycle,0.004
 btb_way,bench_cycles,10628
 btb_way,bench_holdoff_pct,0
@@ -102,3 +123,23 @@ btb_way_1ghz,setup_slack_ns,0.037825
 btb_way_1ghz,synth_cells,19530
 btb_way_1ghz,timed_endpoints,18098
 btb_way_1ghz,wire_length_um,303135
+btb_way_lp,bench_allocations_per_cycle,0.004
+btb_way_lp,bench_cycles,10628
+btb_way_lp,bench_holdoff_pct,0
+btb_way_lp,bench_lookup_latency_cycles,5
+btb_way_lp,bench_update_stall_pct,0
+btb_way_lp,bench_updates_per_cycle,0.119
+btb_way_lp,bench_window_end_ns,10268.1
+btb_way_lp,bench_window_start_ns,2268.12
+btb_way_lp,cell_area_um2,4142.29
+btb_way_lp,core_area_um2,16250.3
+btb_way_lp,die_area_um2,16250.3
+btb_way_lp,excepted_endpoints,0
+btb_way_lp,exceptions,2
+btb_way_lp,hold_slack_ns,0.013714
+btb_way_lp,period_ns,1
+btb_way_lp,power_mw,16.0524
+btb_way_lp,setup_slack_ns,0.042149
+btb_way_lp,synth_cells,19460
+btb_way_lp,timed_endpoints,18106
+btb_way_lp,wire_length_um,334613
