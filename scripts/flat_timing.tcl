@@ -296,10 +296,22 @@ foreach side {max min} check {setup hold} {
         foreach endpoint [dict keys $worst] {
             dict set timed [string range $endpoint 0 [string last / $endpoint]-1] 1
         }
-        set untimed [lmap cell [all_registers -edge_triggered -cells] {
-            if {[dict exists $timed [get_full_name $cell]]} continue
-            get_full_name $cell
-        }]
+        # Spare flops have their data input tied, so no path ends at them.
+        # They are counted apart and fail nothing.
+        set untimed {}
+        set spares 0
+        foreach cell [all_registers -edge_triggered -cells] {
+            set name [get_full_name $cell]
+            if {[dict exists $timed $name]} {
+                continue
+            }
+            if {[string match "spare_*_flop" [lindex [split $name /] end]]} {
+                incr spares
+                continue
+            }
+            lappend untimed $name
+        }
+        puts $out "spares   $spares spare flops with a tied data input, without a setup check"
         puts $out "regs     [llength $untimed] registers without a setup check"
         foreach name [lrange $untimed 0 19] {
             puts $out "         $name"
