@@ -4,9 +4,9 @@ cd "$(dirname "$0")/.."
 
 source scripts/steps.sh
 
-# The layouts of releases 1.0 and 1.1 are frozen. Their flow steps and early
-# checks run in make signoff, which signs off all five configurations, so
-# that this run stays near 20 minutes. Their function checks stay here, since
+# The layouts of releases 1.0, 1.1 and 2.0 are frozen. Their flow steps and
+# early checks run in make signoff and make signoff-800, so that this run
+# stays near 20 minutes. Their function checks stay here, since
 # the bench script and the sign-off configurations that they read are shared
 # with the grade. They run in two chains at three threads each beside the
 # grade's steps at eight, the top's check alone in one, since it takes about
@@ -24,12 +24,10 @@ release_way_eco_function_checks() {
 chain release-top-function release_top_function_check
 chain release-way-eco-function release_way_eco_function_checks
 
-# 1 GHZ PARTITION TO GLOBAL PLACEMENT, RELEASES 2.0 AND 2.1
+# RELEASE 2.1 PARTITION TO GLOBAL PLACEMENT
+# Release 2.0's layouts are frozen, and make signoff rebuilds them byte for
+# byte from the same scripts, so only release 2.1's flow runs here.
 step grade-sources make grade-src
-step flow-way1g make place-way1g
-step equiv-way1g make equiv-way1g
-step targets-way1g make check-way1g
-step early-way1g signoff run signoff/btb_way_1ghz.toml --early build/btb_way_1ghz/3_2_global.def -j 8 --out build/signoff/ci_way1g_early
 step lp-sources make lp-grade-src
 step flow-waylp make lp-place-way1g
 step equiv-waylp make lp-equiv-way1g
@@ -46,19 +44,18 @@ step idle-read make idle-read-check
 step stats make stats-test
 
 # SIGN-OFF OF RELEASE 2.1: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
-# Release 2.0's function checks run in make signoff.
+# Release 2.0's function checks run in its sign-off runs in make signoff.
 step signoff-toplp-function signoff run signoff/btb_top_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_toplp_function
 step signoff-waylp-function signoff run signoff/btb_way_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_waylp_function
 
-step vt-way1g python3 scripts/vt_report.py --level btb_way_1ghz --netlist build/btb_way_1ghz/1_synth.v --def build/btb_way_1ghz/3_place.def
 step vt-waylp python3 scripts/vt_report.py --level btb_way_lp --netlist build/btb_way_lp/1_synth.v --def build/btb_way_lp/3_place.def
 
 # OWN CHECKS ON BAD INPUTS
 # The bad constraint file of the hand-off stands on the released partition's
 # synthesized netlist.
 step synth-way make synth-way
-step gates-bad-input must_fail "CHECK FAIL" make check-way1g CHECK_SDC=tests/cases/btb_way_unmatched.sdc
-step equiv-bad-input make equiv-way1g-bad
+step gates-bad-input must_fail "CHECK FAIL" make lp-check-way1g CHECK_SDC=tests/cases/btb_way_unmatched.sdc
+step equiv-bad-input make lp-equiv-way1g-bad
 step four-state-1g-bad-input make grade-xcheck-bad
 step idle-read-bad-input make idle-read-check-bad
 step stats-bad-input must_fail "COUNT allocs carry into bit 28: allocs is 0x00000000, expected 0x10000000" make stats-test-mutant
