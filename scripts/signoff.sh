@@ -61,8 +61,8 @@ layout_checks() {
   step equiv-waylp-bad make lp-equiv-way1g-bad
   step vt-lp make lp-grade-vt
   step vt-lp-bad make lp-grade-vt-bad
-  step spares-lp make lp-spare-check
-  step spares-lp-bad make lp-spare-check-bad
+  step spares-lp make lp-grade-spare-check
+  step spares-lp-bad make lp-grade-spare-check-bad
   step scan-shift-lp make lp-grade-scan-sim
   step scan-shift-lp-bad make lp-grade-scan-sim-bad
   step four-state-lp make lp-grade-xcheck
