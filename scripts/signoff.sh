@@ -20,8 +20,9 @@ timed() {
 }
 
 # LAYOUTS
-# Releases 1.0 and 1.1, and release 2.0, are rebuilt in chains of their own
-# and compared with run 31's files. Release 2.1 is laid out meanwhile. Every
+# The kit copy comes first, since the chains would each start one. Releases
+# 1.0 and 1.1, and release 2.0, are rebuilt in chains of their own and
+# compared with run 31's files. Release 2.1 is laid out meanwhile. Every
 # layout runs at the pinned thread count, on which its result depends.
 releases_1x_layouts() {
   step layout-way make gds-way
@@ -40,6 +41,7 @@ release_20_layouts() {
   step rebuild-2.0 $PYTHON_EXE scripts/release_hashes.py --build build --record runs/release_hashes.tsv --releases 2.0
 }
 
+step kit make kit
 chain releases-1x releases_1x_layouts
 chain release-2.0 release_20_layouts
 step lp-sources make lp-grade-src

@@ -18,6 +18,7 @@ timed() {
 }
 
 # LAYOUTS OF RELEASES 1.0 AND 1.1
+step kit make kit
 step layout-way make gds-way
 step views-way make abstract-way
 step layout-top make gds-top
