@@ -17,6 +17,24 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
+// The x4 gate that drives each of release 2.1's partition SRAMs.
+module ICGx4_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open;
+
+  always_latch
+    if (!CLK)
+      open = ENA | SE;
+
+  assign GCLK = CLK & open;
+
+endmodule
+
 // SRAMS
 // Read and write as the macros do. Shift leaves them idle.
 module fakeram_256x128 (
