@@ -54,6 +54,8 @@ run  commit   level    stage      WNS (ps)  TNS    hold   overflow  DRC  area (u
 31   c71dd36  way 1g   release    +37.8     0      +14.5  1 edge    0    4,097       `015_release_2_0.rst`
 31   c71dd36  top 1g   release    +15.2     0      +15.6  22 edges  0    2,511       `015_release_2_0.rst`
 32   9a0a3cc  800 MHz  GDS        --        --     --     --        --   --          `015_release_2_0.rst`
+33   ef6f153  way lp   sign-off   +42.1     0      +13.7  6 edges   0    4,142       `016_release_2_1.rst`
+34   ef6f153  top lp   sign-off   +4.5      0      +16.6  12 edges  0    2,548       `016_release_2_1.rst`
 ===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are
@@ -99,8 +101,10 @@ layout.
 Pictures of the routed layout of each level are kept here
 (``btb_way_final.png``, ``btb_top_final.png``, and ``btb_top_eco_final.png``
 for the ECO top of release 1.1, drawn by ``make runs/btb_top_eco_final.png``,
-and ``btb_way_1ghz_final.png`` and ``btb_top_1ghz_final.png`` for the 1 GHz
-grade, drawn by ``make grade-pictures``),
+``btb_way_1ghz_final.png`` and ``btb_top_1ghz_final.png`` for the 1 GHz
+grade, drawn by ``make grade-pictures``, and ``btb_way_lp_final.png`` and
+``btb_top_lp_final.png`` for release 2.1, drawn by ``make
+lp-grade-pictures``),
 drawn from the final DEF by ``make pictures``, with excerpts of each level's
 release run (``signoff_btb_way.txt``, ``signoff_btb_top.txt``, run 15;
 ``signoff_btb_top_eco.txt``, run 19; ``signoff_btb_way_1ghz.txt``,

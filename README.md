@@ -9,9 +9,26 @@ buffer) placed four times under the top (`btb_top`), which adds a
 correlating direction table in four SRAMs, the global history with
 checkpoint repair, the update queue, victim choice and AXI4-Lite control
 registers. It is built on ASAP7 without SLVT cells at SS, 0.63 V, 100 C,
-in two speed grades: 800 MHz (releases 1.0 and 1.1) and 1 GHz (release 2.0).
+in two speed grades: 800 MHz (releases 1.0 and 1.1) and 1 GHz (release 2.0,
+and release 2.1 with its power recovered).
 
-![Routed top level of the 1 GHz grade](runs/btb_top_1ghz_final.png)
+![Routed top level of release 2.1](runs/btb_top_lp_final.png)
+
+**Release 2.1** is the 1 GHz grade with its power recovered, a drop-in for
+release 2.0: the same function cycle for cycle, outlines, top pins and pin
+order, SRAMs, clocks, budgets, clock-offset window and Vt rule, with both
+levels laid out afresh (doc/specification.rst, Release 2.1). Each of the
+twenty SRAMs sits behind its own clock gate, enabled by the SRAM's enable,
+which brings the block's power in the sustained workload from 121.37 to
+77.84 mW and the partition's from 24.75 to 16.05 mW, within the goals of
+88.0 and 18.0 mW (runs 33 and 34; estimates, since the SRAM views are
+typical only, and a compiled SRAM spends less in an idle cycle than this
+analysis charges, so the saving on silicon is smaller). Both levels carry
+spare cells for metal-only changes, and the hand-off lists them. Both
+levels gave `SIGNOFF PASS` on the layouts of commit `ef6f153` (runs 33 and
+34). Release 2.1 is not yet signed off from a clean checkout: `make
+signoff` with the release bars has not finished on a release commit, so
+release 2.1 is not declared.
 
 **Release 2.0** is the 1 GHz grade, a drop-in for release 1.1: the same
 function cycle for cycle, outlines, top pins and pin order, SRAMs and Vt
@@ -187,6 +204,59 @@ with the clock rate: the workload's switching scales with it, and the SRAM
 power of the analysis alone goes from 36.8 to 46 mW. Leakage is sign-off's,
 at TT, and moves by under 2 uW at each level.
 
+### Release 2.1: power recovery of the grade
+
+Sign-off figures of runs 33 (`btb_way_lp`) and 34 (`btb_top_lp`), `signoff
+run --record` on the layouts of commit `ef6f153`, and own checks on the same
+layouts. The SRAM views are typical only, so timing, power and IR
+are estimates.
+
+| figure | target | measured | from |
+|---|---|---|---|
+| power in the workload, partition | at most 18.0 mW | 16.05 mW | sign-off `power`, `goals` |
+| power in the workload, block | at most 88.0 mW, each partition from its own report | 77.84 mW | sign-off `power`, `goals` |
+| setup at SS, release 2.0's constraints | no negative slack | `btb_way_lp` +42.1 ps, `btb_top_lp` +4.5 ps | sign-off `slack` |
+| hold at FF, func and shift | no negative slack | +13.7 ps, +16.6 ps | sign-off `slack` |
+| flat timing, SS and FF, both modes, both clock offsets | no negative slack | func SS setup +8.9 ps, FF hold +12.7 ps at `axi_clk` 39.5 ps late; the other sessions have not run on these layouts | `make lp-grade-flat-timing` |
+| clock-offset window at the pins | release 2.0's, held at both ends | not yet confirmed on these layouts | `make lp-grade-flat-timing` |
+| function | release 2.0's, cycle for cycle | the twelve runs of release 1.1's bench pass at both levels; each patched module proved equal to release 2.0's; no unknown from an idle SRAM read reaches a register or pin of release 2.0 in the workload | sign-off `bench`, `make lp-equiv`, `make idle-read-check` |
+| outlines, top pins and pin order | release 2.0's | equal to release 2.0's routed top | sign-off `goals`, `frozen` |
+| partition cell area | 3,076 to 3,238 um2 synthesized, spares not counted | 3,197.5 um2, 54.25% | `make lp-grade-targets` |
+| SLVT cells, RVT share | none, at least 30% at each level | none; RVT 97.4% (partition, 688 LVT of 26,065), 92.2% (top, 1,487 LVT of 19,144) | `make lp-grade-vt` |
+| static IR drop | 1% partition, 2% top | 0.61%, 0.87% with the partitions' power | sign-off `ir` |
+| leakage (TT) | reported | 0.521 mW, 0.520 mW | sign-off `power` |
+| spare cells | clusters within about 30 um of every register, about 1% of the cell area | partition 35 clusters, 385 cells, 34.2 um2 (0.90% of the cells at placement, 0.83% of the final cells), every register within 18.5 um; top 22 clusters, 242 cells, 21.5 um2 (1.01%, 0.85%), within 21.0 um | `make lp-grade-spare-check` |
+| hand-off views against flat timing | no more slack than flat in any path class, within 10 ps | not yet run on these layouts; on release 2.0's layouts the settings gave 0.0 to 7.3 ps less slack than flat in every class | `make lp-grade-handoff-bound` |
+| global route | no edge over the reserved capacity | partition 6 edges over by 6 tracks, top 12 edges by 12 tracks, none short of real tracks (open) | flow log |
+| synthesized, placed cells | reported | 19,460 and 26,065 (partition), 12,112 and 19,144 (top), 89,905 synthesized over all levels | sign-off `size`, `placement`, `levels` |
+| DRC, LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+| coverage, mutants | 90%; 85% of the whole draw, 70% of the control draw | 100% lines and branches; the bars are met at both levels (survivors in `doc/verification.rst`) | sign-off `coverage`, `mutants` |
+
+Sign-off's power in the workload by kind, beside release 2.0's (run 31). The
+counted SRAM figure is the limits' 2.5 mW for each 256x128 SRAM and 1.5 mW
+for each 256x64 SRAM; the SRAMs' Liberty charges their clock pins on every
+edge that reaches them.
+
+| figure | partition 2.0 | partition 2.1 | top without ways 2.0 | top without ways 2.1 | block 2.0 | block 2.1 |
+|---|---|---|---|---|---|---|
+| total | 24.75 mW | 16.05 mW | 22.38 mW | 13.63 mW | 121.37 mW | 77.84 mW |
+| SRAMs, counted figure | 10.00 mW | 10.00 mW | 6.00 mW | 6.00 mW | 46.0 mW | 46.0 mW |
+| SRAMs, Liberty | 11.85 mW | 3.42 mW | 11.41 mW | 2.99 mW | 58.8 mW | 16.7 mW |
+| clock tree and clock gates | 0.81 mW | 0.90 mW | 1.28 mW | 1.23 mW | 4.5 mW | 4.8 mW |
+| registers | 1.31 mW | 1.36 mW | 2.20 mW | 2.20 mW | 7.4 mW | 7.6 mW |
+| combinational | 0.78 mW | 0.38 mW | 1.50 mW | 1.21 mW | 4.6 mW | 2.7 mW |
+
+The clock gates bring the SRAMs' clock energy to their enabled cycles, which
+is most of the saving. The partition's combinational power also falls, from
+0.78 to 0.38 mW. A stopped SRAM's read data hold their last word, where
+release 2.0's SRAM model changed them after every edge, which is the likely
+cause, but it was not traced. A compiled SRAM
+spends less in a cycle without enable than the Liberty here charges, so the
+saving on silicon is smaller than this analysis shows (specification,
+Release 2.1). No logic was mended for power: after the SRAMs, the largest
+instances of the partition's power report are clock buffers of 10 to 17 uW,
+and its largest register draws 3.8 uW.
+
 ## What is open
 
 - Releases 1.0 and 1.1, top global route: one gcell edge under the clock pin of `u_way2` stays
@@ -239,19 +309,46 @@ at TT, and moves by under 2 uW at each level.
   placement density in the strip) left between 12 and 29 edges; the cause and the
   trials are in `runs/014_grade_closure.rst`, and both items stand in
   `signoff/pending`.
-- The grade's flow scripts in `flow/btb_way_1ghz` and `flow/btb_top_1ghz`
-  began as copies of release 1.1's. Ten of them (the abstract, grid, scan
-  and stream scripts of both levels, the partition's finish and the top's
-  pins) still differ from release 1.1's only in the names of folders and
-  levels, so a change to one of those steps has to be made in both.
-- The flow steps and early checks of the frozen 800 MHz layouts run in
-  `make signoff`, not in CI (Using it).
-- The grade's hand-off compares the top's timing with the partition's
-  views against flat timing (`timing_comparison.txt`, run 31): the views
-  read hold on the paths from the ways into the top 6.6 ps better than
-  flat timing (68.4 against 61.8 ps at FF), and setup on the paths from the
-  top into the ways 39.4 ps worse, for a cause that the comparison does
-  not name. Flat timing passes on both.
+- The grade's releases 2.0 and 2.1 share one script for each flow step in
+  `flow/btb_way_1ghz` and `flow/btb_top_1ghz`, with release 2.1's
+  differences as settings, and release 2.0's final DEFs rebuild byte for
+  byte from them. Those scripts began as copies of release 1.1's in
+  `flow/btb_way` and `flow/btb_top`, and ten of them still differ from
+  release 1.1's only in the names of folders and levels, so a change to one
+  of those steps has to be made in both.
+- The flow steps and early checks of the frozen layouts of releases 1.0,
+  1.1 and 2.0 run in `make signoff` and `make signoff-800`, not in CI
+  (Using it).
+- Release 2.0's hand-off keeps its views as released, which read up to
+  6.6 ps more hold slack than flat timing on the paths from the ways into the
+  top (run 31). The causes are in doc/integration.rst (Views of the 1 GHz
+  grade); release 2.1's views are held within 10 ps of flat timing and
+  never above it.
+- Release 2.1, global route: the partition leaves 6 gcell edges over the
+  reserve by one track each, and the top 12, none short of real tracks, with
+  detailed routing clean (flow logs of the layouts of runs 33 and 34). The
+  target stays missed, and both rows stand in `signoff/pending`. The top's
+  edges lie in the strip beside the M5 straps, as in release 2.0, so no new
+  cause was seen and no further trial was made.
+- Release 2.1's top keeps 4.5 ps of setup slack at SS in sign-off, against
+  15.2 ps in release 2.0. The partition's insertion delay is 327 ps, against
+  305 ps in release 2.0, since its SRAMs now sit behind their gates, and the
+  top's clock tree and hold repair follow it (runs/016_release_2_1.rst).
+- The proofs of release 2.1 against release 2.0 go through a bridge model
+  that holds its word, since the equivalence tool gave no answer across the
+  clock gate and the unknown idle read at once; `btb_top` is proved through
+  `btb_dir_table`, its only patched module, and not as a whole, and scan
+  mode is not compared (doc/verification.rst). The idle-read check covers
+  the workload run alone.
+- Release 2.1's mutant draws hold two survivors of the partition's control
+  draw that release 2.0's draw did not hold, 94 and 103, in the reset of
+  `timer_q` in `btb_way_pub.sv`, the statement whose mutant 99 was proved
+  equivalent in release 2.0. They were neither proved nor answered by a new
+  test in this release (18 of 20 against a bar of 14; doc/verification.rst).
+- The spare cells are 0.90% (partition) and 1.01% (top) of the cell area at
+  placement and 0.83% and 0.85% of the final cells, after the clock tree and
+  hold buffers. The repair steps warn that the tie cells drive several pins,
+  which the spares' dont-touch keeps as they are.
 - No item of the locked bench needed listing for the grade, so the
   project has no `tb/pending`.
 - The kit has no LVS deck, so sign-off's LVS traces metal to the cells'
@@ -271,7 +368,8 @@ at TT, and moves by under 2 uW at each level.
 | `make flat-timing` | the top and its four partitions timed flat, both modes, SS and FF |
 | `make scan-sim` | a pattern flushed through every scan chain of the routed netlists |
 | `make xcheck` | the reset runs in four-state simulation |
-| `make signoff` | both levels and the ECO of release 1.1 and both levels of the 1 GHz grade from a clean checkout to GDS, the sign-off command on `btb_way`, `btb_top`, `btb_top-eco`, `btb_way_1ghz` and `btb_top_1ghz`, the own checks and the three hand-offs (`SIGNOFF_FLAGS` passes flags such as `--record` or `--release` to the sign-off runs) |
+| `make signoff` | every release from a clean checkout to GDS, the sign-off command on the grade's four configurations (`btb_way_1ghz`, `btb_top_1ghz`, `btb_way_lp`, `btb_top_lp`), the comparison of releases 1.0, 1.1 and 2.0 with run 31's files, and release 2.1's own checks and hand-off (`SIGNOFF_FLAGS` passes flags such as `--record` or `--release` to the sign-off runs) |
+| `make signoff-800` | releases 1.0 and 1.1 to GDS, the sign-off command on `btb_way`, `btb_top` and `btb_top-eco`, their own checks and hand-offs |
 | `make handoff`, `make handoff-check` | every view of both levels in build/handoff with a manifest, and their read-back; the hand-off needs the routed layouts and the flat timing, which `make signoff` builds first |
 | `make eco-src`, `make eco-synth` | the patched RTL and testbench of release 1.1 in build/eco/src, and its synthesis |
 | `make eco-layout`, `make eco-gds` | the way-disable ECO on the released routed top, and its GDS |
@@ -284,29 +382,34 @@ at TT, and moves by under 2 uW at each level.
 | `make grade-targets`, `grade-vt`, `grade-xcheck`, `grade-scan-sim` | floorplan, pin and scan targets, Vt shares, four-state reset check and scan shift of the grade's layouts |
 | `make grade-flat-timing`, `grade-flat-committed` | the grade's top and its four partitions timed flat, both modes, SS and FF, at both ends of the clock-offset window, and with the committed constraints |
 | `make grade-handoff`, `grade-handoff-check` | the grade's hand-off in build/handoff_1ghz and its read-back |
+| `make lp-TARGET` | any grade target above for release 2.1, in its own build folders (`make lp-gds-way1g`, `make lp-grade-handoff`, say) |
+| `make lp-grade-spare-check` | the spare cells of release 2.1 at both levels, with the list of each |
+| `make lp-grade-handoff-bound` | release 2.1's hand-off views against flat timing, every path class within 10 ps and never above |
+| `make lp-equiv` | each module that release 2.1 patches proved equal to release 2.0's |
+| `make idle-read-check` | the workload of release 2.0's RTL in four-state simulation: no unknown from an SRAM read reaches a register or a pin |
 | `make stats-test` | the statistics counters from preset counts |
 | `bash scripts/size_buffer.sh` | the pending-update buffer's depth table |
 | `python3 scripts/cell_breakdown.py DEF` | a layout's cells by the step that added them |
 | `bash tests/run_bench.sh` | the twelve testbench runs of `design.json` |
 | `make ci` | the test command that `.ci/run` calls |
 
-CI (`.ci/run`, which calls `make ci`, `scripts/ci.sh`) runs the 1 GHz
-partition's flow to placement with its gate checks, equivalence and early
-sign-off checks, the four-state reset check of both RTLs, the statistics
-unit test, sign-off's function checks (lock, design, bench, coverage and
-mutants) of both levels of the grade, the grade partition's Vt report, and
-the bad inputs of the own checks. Beside those, in two chains at three threads
-each, it runs sign-off's function checks of `btb_way`, `btb_top` and
-`btb_top-eco`, since the bench script and the configurations are shared
-with the grade.
-The layouts of releases 1.0 and 1.1 are frozen, so their flow steps, early
-checks and gate checks moved from CI to `make signoff`, which rebuilds them
-from a clean checkout. On a clean clone of commit `92d75ae` with an
-empty `HOME` it passed 24 of 24 steps in 1,205 s (20.1 minutes) with
-nothing else running; on `c292e8f` it passed the same 24 in 1,164 s beside
-the last half hour of run 31. The routing, sign-off's layout checks, flat
-timing, scan shift, the gate-level bench and the hand-offs run in
-`make signoff`, not in CI.
+CI (`.ci/run`, which calls `make ci`, `scripts/ci.sh`) runs release 2.1's
+partition flow to global placement with its gate checks, equivalence and
+early sign-off checks, the four-state reset check of all three RTLs, the
+idle-read check, the statistics unit test, sign-off's function checks
+(lock, design, bench, coverage and mutants) of both levels of release 2.1,
+its partition's Vt report, and the bad inputs of the own checks. Beside
+those, in two chains at three threads each, it runs sign-off's function
+checks of `btb_way`, `btb_top` and `btb_top-eco`, since the bench script and
+the configurations are shared with the grade. The layouts of releases 1.0,
+1.1 and 2.0 are frozen, so their flow steps and early checks run in `make
+signoff` and `make signoff-800`, which rebuild them from a clean checkout,
+and release 2.0's function checks run within its sign-off runs there.
+On a clean clone of commit `571d9c9` with an empty `HOME` it passed 33 of
+33 steps in 1,567 s beside a sign-off run; the release 2.0 flow steps have
+left it since. The routing, sign-off's layout checks, flat timing, scan shift,
+the gate-level bench, the proofs of release 2.1 against release 2.0 and the
+hand-offs run in `make signoff`, not in CI.
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in [tools/README.rst](tools/README.rst),
