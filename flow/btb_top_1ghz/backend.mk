@@ -13,13 +13,14 @@ $(top1g_backend_stages): export RESULTS := $(top1g_dir)
 $(top1g_backend_stages): export REPORTS := $(top1g_dir)/reports
 $(top1g_backend_stages): export SDC := $(btb_top_1ghz_SDC)
 $(top1g_dir)/4_cts.odb: export SPARE_CELLS := $(GRADE_SPARE_CELLS)
+$(top1g_backend_stages): export TOP_INPUT_HOLD_MARGIN := $(GRADE_TOP_INPUT_HOLD_MARGIN)
 $(top1g_backend_stages): export WAY_VIEWS := $(WAY1G_VIEWS)
 $(top1g_backend_stages): export MACRO_LEFS := $(foreach macro,$(btb_top_1ghz_MACROS),$(KIT)/lef/$(macro).lef) $(WAY1G_VIEWS)/btb_way.lef
 $(top1g_backend_stages): export MACRO_LIBS := $(foreach macro,$(btb_top_1ghz_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 
 # clock trees, hold repair
 $(top1g_dir)/stamps/cts: FORCE $(top1g_dir)/3_place.odb
-	$(call content_stamp,$@,$(top1g_dir)/3_place.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/cts.tcl,$(btb_top_1ghz_MACROS))
+	$(call content_stamp,$@,$(top1g_dir)/3_place.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/cts.tcl,$(btb_top_1ghz_MACROS)$(if $(GRADE_TOP_INPUT_HOLD_MARGIN), input hold margin $(GRADE_TOP_INPUT_HOLD_MARGIN)))
 
 $(top1g_dir)/4_cts.odb: $(top1g_dir)/stamps/cts
 	@echo "clock trees of btb_top_1ghz"
@@ -32,7 +33,7 @@ cts-top1g: $(top1g_dir)/4_cts.odb
 
 # global route, repair, antennas, detailed route, fill
 $(top1g_dir)/stamps/route: FORCE $(top1g_dir)/4_cts.odb
-	$(call content_stamp,$@,$(top1g_dir)/4_cts.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/route.tcl,$(btb_top_1ghz_MACROS))
+	$(call content_stamp,$@,$(top1g_dir)/4_cts.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/route.tcl,$(btb_top_1ghz_MACROS)$(if $(GRADE_TOP_INPUT_HOLD_MARGIN), input hold margin $(GRADE_TOP_INPUT_HOLD_MARGIN)))
 
 $(top1g_dir)/5_route.odb: $(top1g_dir)/stamps/route
 	@echo "routing of btb_top_1ghz"
@@ -45,7 +46,7 @@ route-top1g: $(top1g_dir)/5_route.odb
 
 # Vt recovery and the final database, DEF and netlist
 $(top1g_dir)/stamps/finish: FORCE $(top1g_dir)/5_route.odb
-	$(call content_stamp,$@,$(top1g_dir)/5_route.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/finish.tcl,$(btb_top_1ghz_MACROS))
+	$(call content_stamp,$@,$(top1g_dir)/5_route.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/finish.tcl,$(btb_top_1ghz_MACROS)$(if $(GRADE_TOP_INPUT_HOLD_MARGIN), input hold margin $(GRADE_TOP_INPUT_HOLD_MARGIN)))
 
 $(top1g_dir)/final.odb: $(top1g_dir)/stamps/finish
 	@echo "final views of btb_top_1ghz"
