@@ -21,7 +21,7 @@ grade_release_patches :=
 GRADE_SPARE_CELLS :=
 GRADE_SRAM_CLOCK_GATES :=
 GRADE_VIEW_SETTINGS :=
-GRADE_TOP_INPUT_HOLD_MARGIN :=
+GRADE_TOP_SCAN_HOLD_MARGIN :=
 
 lp-%: FORCE
 	+$(MAKE) --no-print-directory GRADE_RELEASE=2.1 $*
@@ -34,8 +34,8 @@ GRADE_HANDOFF := build/handoff_lp
 grade_release_patches := $(sort $(wildcard lp/*.patch))
 GRADE_SPARE_CELLS := 1
 GRADE_SRAM_CLOCK_GATES := 1
-# 15 ps more hold padding on the top's inputs timed against clk (flow/btb_top_1ghz/corners.tcl)
-GRADE_TOP_INPUT_HOLD_MARGIN := 15
+# the top's scan input hold ECO, for budgets 15 ps earlier (flow/btb_top_1ghz/scan_hold_eco.tcl)
+GRADE_TOP_SCAN_HOLD_MARGIN := 15
 # views from sign-off's extraction with a 5 ps guard, held to flat within 10 ps
 GRADE_VIEW_SETTINGS := HANDOFF_WAY_VIEW_SPEF=build/signoff/$(GRADE_WAY)/parasitics/CORNER.spef \
   HANDOFF_TOP_VIEW_SPEF=build/signoff/$(GRADE_TOP)/parasitics/CORNER.spef HANDOFF_VIEW_GUARD=5 HANDOFF_TIMING_BOUND=10

@@ -13,14 +13,13 @@ $(top1g_backend_stages): export RESULTS := $(top1g_dir)
 $(top1g_backend_stages): export REPORTS := $(top1g_dir)/reports
 $(top1g_backend_stages): export SDC := $(btb_top_1ghz_SDC)
 $(top1g_dir)/4_cts.odb: export SPARE_CELLS := $(GRADE_SPARE_CELLS)
-$(top1g_backend_stages): export TOP_INPUT_HOLD_MARGIN := $(GRADE_TOP_INPUT_HOLD_MARGIN)
 $(top1g_backend_stages): export WAY_VIEWS := $(WAY1G_VIEWS)
 $(top1g_backend_stages): export MACRO_LEFS := $(foreach macro,$(btb_top_1ghz_MACROS),$(KIT)/lef/$(macro).lef) $(WAY1G_VIEWS)/btb_way.lef
 $(top1g_backend_stages): export MACRO_LIBS := $(foreach macro,$(btb_top_1ghz_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 
 # clock trees, hold repair
 $(top1g_dir)/stamps/cts: FORCE $(top1g_dir)/3_place.odb
-	$(call content_stamp,$@,$(top1g_dir)/3_place.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/cts.tcl,$(btb_top_1ghz_MACROS)$(if $(GRADE_TOP_INPUT_HOLD_MARGIN), input hold margin $(GRADE_TOP_INPUT_HOLD_MARGIN)))
+	$(call content_stamp,$@,$(top1g_dir)/3_place.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/cts.tcl,$(btb_top_1ghz_MACROS))
 
 $(top1g_dir)/4_cts.odb: $(top1g_dir)/stamps/cts
 	@echo "clock trees of btb_top_1ghz"
@@ -33,7 +32,7 @@ cts-top1g: $(top1g_dir)/4_cts.odb
 
 # global route, repair, antennas, detailed route, fill
 $(top1g_dir)/stamps/route: FORCE $(top1g_dir)/4_cts.odb
-	$(call content_stamp,$@,$(top1g_dir)/4_cts.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/route.tcl,$(btb_top_1ghz_MACROS)$(if $(GRADE_TOP_INPUT_HOLD_MARGIN), input hold margin $(GRADE_TOP_INPUT_HOLD_MARGIN)))
+	$(call content_stamp,$@,$(top1g_dir)/4_cts.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/route.tcl,$(btb_top_1ghz_MACROS))
 
 $(top1g_dir)/5_route.odb: $(top1g_dir)/stamps/route
 	@echo "routing of btb_top_1ghz"
@@ -45,15 +44,29 @@ $(top1g_dir)/5_route.odb: $(top1g_dir)/stamps/route
 route-top1g: $(top1g_dir)/5_route.odb
 
 # Vt recovery and the final database, DEF and netlist
+# With GRADE_TOP_SCAN_HOLD_MARGIN set (release 2.1), the scan input hold ECO
+# (flow/btb_top_1ghz/scan_hold_eco.tcl) follows on the final stage's
+# database, kept as 6_1_finish.odb, and writes the final views again.
+top1g_eco_files := $(if $(GRADE_TOP_SCAN_HOLD_MARGIN),flow/btb_top_1ghz/scan_hold_eco.tcl)
+top1g_eco_setting := $(if $(GRADE_TOP_SCAN_HOLD_MARGIN), scan hold margin $(GRADE_TOP_SCAN_HOLD_MARGIN))
 $(top1g_dir)/stamps/finish: FORCE $(top1g_dir)/5_route.odb
-	$(call content_stamp,$@,$(top1g_dir)/5_route.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/finish.tcl,$(btb_top_1ghz_MACROS)$(if $(GRADE_TOP_INPUT_HOLD_MARGIN), input hold margin $(GRADE_TOP_INPUT_HOLD_MARGIN)))
+	$(call content_stamp,$@,$(top1g_dir)/5_route.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/finish.tcl $(top1g_eco_files),$(btb_top_1ghz_MACROS)$(top1g_eco_setting))
 
+$(top1g_dir)/final.odb: export TOP_SCAN_HOLD_MARGIN := $(GRADE_TOP_SCAN_HOLD_MARGIN)
 $(top1g_dir)/final.odb: $(top1g_dir)/stamps/finish
 	@echo "final views of btb_top_1ghz"
 	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(top1g_dir)/logs/6_finish.time $(PNR_RUN) flow/btb_top_1ghz/finish.tcl > $(top1g_dir)/logs/6_finish.log 2>&1 \
 	  || { tail -20 $(top1g_dir)/logs/6_finish.log; exit 1; }
 	@grep -h "^vt:" $(top1g_dir)/logs/6_finish.log
 	@cat $(top1g_dir)/reports/6_final_corners.txt
+ifneq ($(GRADE_TOP_SCAN_HOLD_MARGIN),)
+	@echo "scan input hold ECO of btb_top_1ghz"
+	@for ext in odb def v spef; do mv $(top1g_dir)/final.$$ext $(top1g_dir)/6_1_finish.$$ext || exit 1; done
+	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(top1g_dir)/logs/6_2_eco.time $(PNR_RUN) flow/btb_top_1ghz/scan_hold_eco.tcl > $(top1g_dir)/logs/6_2_eco.log 2>&1 \
+	  || { tail -20 $(top1g_dir)/logs/6_2_eco.log; exit 1; }
+	@grep -h "^eco:\|^route:" $(top1g_dir)/logs/6_2_eco.log
+	@cat $(top1g_dir)/reports/6_final_corners.txt
+endif
 	@python3 scripts/cell_counts.py $(top1g_dir)/final.def | tee $(top1g_dir)/reports/final_cells.txt
 
 # GDS

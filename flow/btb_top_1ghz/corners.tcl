@@ -27,21 +27,5 @@ proc read_top_constraints {} {
     unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
     set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
     set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
-
-    # TOP_INPUT_HOLD_MARGIN, in ps, moves the least input delay of the
-    # inputs timed against clk that much earlier, so that hold repair pads
-    # their paths by that much more than its margin. The top alone counts the
-    # port budgets from the mean clock arrival of its own registers, the flat
-    # timing from that of all registers, the ways' included. On release 2.1's
-    # first layout a path from scan_in[7] that hold repair had left at its
-    # 20 ps margin here missed hold at FF by 0.4 ps in the flat timing
-    # (run 35, runs/016_release_2_1.rst). Release 2.0 sets none, which keeps
-    # its layout as released. The flow alone reads it, never sign-off.
-    if {[info exists ::env(TOP_INPUT_HOLD_MARGIN)] && $::env(TOP_INPUT_HOLD_MARGIN) ne ""} {
-        set inputs [get_ports {fetch_valid fetch_addr[*] fetch_redirect fetch_redirect_* scan_in[0] scan_in[1]
-            scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-        set inputs [concat $inputs [get_ports upd_* -filter "direction == input"]]
-        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(TOP_INPUT_HOLD_MARGIN)}] $inputs
-    }
 }
 
