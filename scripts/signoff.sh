@@ -93,6 +93,7 @@ lp_timing_checks() {
   step flat-timing-lp-committed timed -j 2 lp-grade-flat-committed
   step handoff-lp timed lp-grade-handoff
   step handoff-check-lp timed lp-grade-handoff-check
+  step handoff-bound-lp timed lp-grade-handoff-bound
   step flat-timing-lp-bad timed lp-grade-flat-timing-bad
   step handoff-check-lp-bad timed lp-grade-handoff-check-bad
 }
