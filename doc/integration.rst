@@ -631,6 +631,29 @@ path class of the top with the views reads no more slack than flat timing
 and is within 10 ps of it. On release 2.0's layouts those settings gave
 between 0.0 and 7.3 ps less slack than flat in every class.
 
+On release 2.1's layouts (``timing_comparison.txt``, runs 37 and 38), the
+top with the partition's views against flat timing of the same layout, worst
+slack in ps:
+
+=====================  ========  ========  ========  ========
+paths                  setup SS  setup SS  hold FF   hold FF
+                       views     flat      views     flat
+=====================  ========  ========  ========  ========
+whole design           10.0      8.9       8.0       8.0
+ways into the top      12.9      18.5      87.5      90.4
+top into the ways      28.9      31.2      64.4      66.3
+way into way           237.3     244.8     126.6     130.3
+=====================  ========  ========  ========  ========
+
+Every class that crosses a view reads 1.9 to 7.5 ps less slack with the
+views than flat. Over the whole design the views read 1.1 ps more setup
+slack than flat, which misses the hand-off's bound: flat timing's worst
+path runs from ``u_predict.pred_target[11]`` to its output at the top and
+crosses no view, and the comparison counts output budgets from the top's
+own reference register, 37.9 ps later at SS than flat timing's in
+``u_way3``, so that path reads 46.8 ps with the views. Input budgets the
+comparison already counts from flat timing's register.
+
 Release 2.1's hand-off also holds ``btb_way_spares.tsv`` and
 ``btb_top_spares.tsv``, which list every spare cell with its cell, position
 and orientation.

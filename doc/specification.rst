@@ -1343,6 +1343,31 @@ Releases 2.0 and 2.1 share every flow script and make rule of the grade.
 ``GRADE_RELEASE`` picks a release's sources, build folders and settings, and
 ``make lp-TARGET`` runs a grade target for release 2.1. The settings of
 release 2.1 are the patches of ``lp/``, the spare cells in the place stage,
-the partition's SRAMs behind their gates in its clock tree stage, and the
-views of its hand-off. With them unset the scripts run release 2.0's
-commands, and release 2.0's final DEFs rebuild byte for byte.
+the partition's SRAMs behind their gates in its clock tree stage, the top's
+scan input hold ECO after its final stage, and the views of its hand-off.
+With them unset the scripts run release 2.0's commands, and release 2.0's
+final DEFs rebuild byte for byte.
+
+Scan input hold ECO
+^^^^^^^^^^^^^^^^^^^
+
+The port budgets count from the register nearest the mean clock arrival.
+The top alone sees only its own registers, flat timing sees the ways' too,
+whose mean comes earlier, so an input's path reads less hold slack flat than
+at the top. The paths from ``scan_in[0]`` to ``scan_in[7]`` run from the
+port's buffer through a hold buffer straight to a chain's first register,
+so hold repair leaves them at its 20 ps margin, and on the first layout of
+release 2.1 the one from ``scan_in[7]`` missed hold at FF by 0.4 ps in flat
+timing (run 35). Moving those budgets earlier for the clock-tree and route
+stages moved those stages' whole outcome and left the top 16.5 to 20.1 ps
+short of setup in the flow's figures (run 36 and a trial). A scripted ECO on
+the routed top (``flow/btb_top_1ghz/scan_hold_eco.tcl``) now follows the
+final stage: each such path whose hold slack at FF, with the port's least
+input delay 15 ps earlier, is under 20 ps takes an RVT buffer ahead of its
+register's scan input for each 10 ps short, the fillers and decaps leave the
+rows and come back, and only the nets of those paths are routed again. It
+added four buffers, on the paths from ``scan_in[2]``, ``scan_in[3]``,
+``scan_in[4]`` and ``scan_in[7]``, whose hold at FF in the top's own timing
+went from 26.8 to 33.0 ps to 38.4 to 44.6 ps; the rest of the layout is as
+the final stage left it. The functional inputs keep the slack that hold
+repair gives them, which flat timing checks.

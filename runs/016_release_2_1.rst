@@ -102,12 +102,119 @@ the M5 straps, as in release 2.0 (22 edges there), so the layout showed no
 new cause, and no further trial was made. Detailed routing is clean at both
 levels.
 
-What was not run
-----------------
+The flat hold miss and the scan input ECO
+-----------------------------------------
 
-The flat timing of these layouts ran its functional session at SS with
-``axi_clk`` 39.5 ps late (setup +8.9 ps, hold +12.7 ps, reset to ready
-+10.0 ps); its first run stopped on the 162 spare flops, whose tied data
-input leaves them without a setup check, which the check now counts apart.
-The other flat sessions and the hand-off had not run on these layouts when
-this record was written.
+Run 35 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+``33f39bb``. Its layouts of release 2.1 equalled those of runs 33 and 34,
+and it rebuilt releases 1.0, 1.1 and 2.0 byte for byte. All four
+configurations of the grade gave ``SIGNOFF PASS`` with the release bars,
+and every own check on the layouts passed but the scan shift of release
+2.1, which stopped on the x4 clock gate that it had no model for (added in
+``5de2567``, after which the same netlists shifted all chains). Flat timing
+passed its functional session at SS (setup +8.9 ps, hold +12.7 ps, reset to
+ready +10.0 ps) and failed those at FF by 0.4 ps of hold at both clock
+offsets, on the path from ``scan_in[7]`` through its port buffer and one hold
+buffer to the scan input of ``u_predict.pred_target[0]``. The machine was
+shut down before the rest of the run, and its logs went with it; these
+figures are those read from its reports while it ran.
+
+The port budgets count from the register nearest the mean clock arrival.
+Flat, that register was one of ``u_way2`` at 224.8 ps at FF, and the top alone
+counts from one of its own, at 239.9 ps on the flow's extraction, so an
+input's path reads less hold slack flat. Hold repair had left the scan path at its own 20 ps margin
+in the flow (24.7 ps in the top's own timing of the final database, on the
+flow's extraction).
+
+Run 36, on ``512a45b``, moved the least input delay of every input timed
+against ``clk`` 15 ps earlier in the clock-tree and route stages of the top.
+The route stage then put hold buffers on the crossings from ``axi_clk``
+into the prediction registers, and the top's final stage ended 20.1 ps short
+of setup at SS in the flow's figure (``u_csr.lookup_en`` to
+``u_predict.pred_target[41]``, eight hold buffers on the path). The run was
+stopped during the top's sign-off. A trial with the scan inputs alone moved
+left the clock-tree stage as it was but changed the route stage's whole
+outcome, and the final stage ended 16.5 ps short (``u_csr.dir_en`` to
+``u_predict.pred_target[6]``), against +0.5 ps without it. The top's setup
+after routing rests on the final stage's Vt swap, and any change in the route
+stage moves it.
+
+The fix is a scripted ECO on the routed top, after the final stage
+(``flow/btb_top_1ghz/scan_hold_eco.tcl``, commit ``b6f01a4``; specification,
+Scan input hold ECO). It added one RVT buffer ahead of the scan input of the
+first register of each of four chains:
+
+===============  ====================================  ==============  ==============
+port             first register                        hold at FF,     hold at FF,
+                                                       before          after
+===============  ====================================  ==============  ==============
+``scan_in[2]``   ``u_dir_table.entry_counter[5]``      30.3 ps         42.0 ps
+``scan_in[3]``   ``u_dir_table.entry_dirty[2]``        33.0 ps         44.6 ps
+``scan_in[4]``   ``u_dir_table.dir_row[27]``           30.7 ps         42.4 ps
+``scan_in[7]``   ``u_predict.pred_target[0]``          26.8 ps         38.4 ps
+===============  ====================================  ==============  ==============
+
+These are the top's own timing on the flow's extraction. The other four scan
+inputs kept 37.4 to 54.4 ps. The ECO took 56,905 fillers and decaps out of
+the rows and put them back after placing the buffers, and routed the four
+nets again with no router violation, in about 6 s. The final stage's figures
+are unchanged (setup +0.5 ps at SS, hold +12.7 ps at FF in the flow).
+Timing-only sign-off runs of both levels on these layouts (``--only slack``)
+gave the figures of runs 33 and 34 (partition +42.1 and +13.7 ps, top +4.5 and
++16.6 ps), and flat timing at FF on their extraction passed at both offsets
+with 8.0 ps of hold, now on the path from ``upd_pc[39]`` to
+``u_update_queue.gen_entry[0].pc[39]``, a functional input.
+
+Flat timing of runs 33 and 34
+-----------------------------
+
+Before the release runs, the flat timing of the layouts of runs 33 and 34
+ran its functional session at SS with ``axi_clk`` 39.5 ps late (setup
++8.9 ps, hold +12.7 ps, reset to ready +10.0 ps); its first run stopped on
+the 162 spare flops, whose tied data input leaves them without a setup
+check, which the check now counts apart.
+
+Run 37: the release run that the hand-off bound stopped
+-------------------------------------------------------
+
+Run 37 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+``b6f01a4``, with the scan input hold ECO. Its layouts of releases 1.0, 1.1
+and 2.0 equalled run 31's files, all four configurations of the grade gave
+``SIGNOFF PASS`` with the release bars, every own check on the layouts of
+release 2.1 passed, and so did the flat timing in all eight sessions
+(``OFFSET PASS``: setup 8.9 ps at SS and hold 8.0 ps at FF, both with
+``axi_clk`` 39.5 ps late). The hand-off then stopped on its bound against
+flat timing before it wrote its manifest, so its read-back and that
+read-back's bad case failed too (42 steps passed, 3 failed, 5,427 s):
+
+::
+
+   setup SS     whole design                   6.4     10.0     8.9        -2.5    +1.1    -3.6
+   setup SS     endpoints in the top           6.4     10.0     8.9        -2.5    +1.1    -3.6
+   setup SS     top into the ways             28.9     28.9    31.2        -2.3    -2.3    +0.0
+   setup SS     ways into the top              6.9     12.9    18.5       -11.6    -5.6    -6.0
+   setup SS     way into way                 237.5    237.3   244.8        -7.3    -7.5    +0.2
+   hold  FF     whole design                   7.9      8.0     8.0        -0.1    -0.0    -0.0
+   hold  FF     endpoints in the top           7.9      8.0     8.0        -0.1    -0.0    -0.0
+   hold  FF     top into the ways             64.4     64.4    66.3        -1.9    -1.9    -0.0
+   hold  FF     ways into the top             82.1     87.5    90.4        -8.3    -2.9    -5.4
+   hold  FF     way into way                 126.6    126.6   130.3        -3.7    -3.7    +0.0
+   HANDOFF FAIL: timing comparison: setup whole design: the views read 1.1 ps more slack than flat
+   HANDOFF FAIL: timing comparison: setup endpoints in the top: the views read 1.1 ps more slack than flat
+
+The columns are the routed database's own timing with the views, the flat
+timer with the views, flat timing, and their differences. With the views,
+the worst setup path at SS is ``rst_n`` through the core reset
+synchronizer's clear to ``upd_ready`` (10.0 ps, a bound of 460 ps). Flat
+timing's worst is the top's own path from ``u_predict.pred_target[11]`` to
+its output (8.9 ps), which no view takes part in. With the views that path
+reads 46.8 ps: the comparison counts the input budgets from flat timing's
+reference register, but the output budgets still from the top's own
+(``u_dir_table.entry_older[23]``, 519.3 ps at SS), where flat timing counts
+from one in ``u_way3`` (481.4 ps in that path's capture). The classes that
+cross a view all read less slack with the views than flat, by 1.9 to 7.5
+ps. The bound is now a step of its own after the hand-off (``2b6f5a8``), so
+that the hand-off is written and read back, and its miss stands in
+``signoff/pending``. No attempt was made in this release to count the
+output budgets of the comparison from flat timing's register.
+

@@ -56,6 +56,11 @@ run  commit   level    stage      WNS (ps)  TNS    hold   overflow  DRC  area (u
 32   9a0a3cc  800 MHz  GDS        --        --     --     --        --   --          `015_release_2_0.rst`
 33   ef6f153  way lp   sign-off   +42.1     0      +13.7  6 edges   0    4,142       `016_release_2_1.rst`
 34   ef6f153  top lp   sign-off   +4.5      0      +16.6  12 edges  0    2,548       `016_release_2_1.rst`
+35   33f39bb  top lp   flat       +8.9      0      -0.4   --        --   --          `016_release_2_1.rst`
+36   512a45b  top lp   final      -20.1     -294   +15.1  --        --   --          `016_release_2_1.rst`
+37   b6f01a4  way lp   release    +42.1     0      +13.7  6 edges   0    4,142       `016_release_2_1.rst`
+37   b6f01a4  top lp   release    +4.5      0      +16.6  12 edges  0    2,548       `016_release_2_1.rst`
+37   b6f01a4  top lp   flat       +8.9      0      +8.0   --        --   --          `016_release_2_1.rst`
 ===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are
@@ -98,6 +103,20 @@ from a clean checkout of ``9a0a3cc`` without sign-off: its final DEFs and
 netlists are byte-identical to run 31's, and its GDS files equal them in
 layout.
 
+Runs 35, 37 and 38 are ``make signoff SIGNOFF_FLAGS=--release`` on clean
+checkouts of ``33f39bb``, ``b6f01a4`` and ``2b6f5a8``. Run 35 was cut off
+when its machine was shut down, after the grade's sign-off runs had passed
+and its flat timing had missed hold at FF by 0.4 ps; its row gives the flat
+timing's functional sessions (setup at SS, hold at FF). Run 36 laid out the
+top of ``512a45b``, whose earlier input budgets in the route stage cost
+setup, and its row gives the flow's own figures after Vt recovery; it was
+stopped during the top's sign-off. Run 37 passed every sign-off and own
+check of release 2.1 but the hand-off, which the bound of its views against
+flat timing stopped. Run 38 is the release run of release 2.1, and run 39
+is ``make signoff-800 SIGNOFF_FLAGS=--release`` on the same commit. The
+``flat`` rows give the worst setup at SS and hold at FF over all flat
+sessions of release 2.1's top with its four partitions.
+
 Pictures of the routed layout of each level are kept here
 (``btb_way_final.png``, ``btb_top_final.png``, and ``btb_top_eco_final.png``
 for the ECO top of release 1.1, drawn by ``make runs/btb_top_eco_final.png``,
@@ -108,5 +127,6 @@ lp-grade-pictures``),
 drawn from the final DEF by ``make pictures``, with excerpts of each level's
 release run (``signoff_btb_way.txt``, ``signoff_btb_top.txt``, run 15;
 ``signoff_btb_top_eco.txt``, run 19; ``signoff_btb_way_1ghz.txt``,
-``signoff_btb_top_1ghz.txt``, run 31) and the worst paths of run 14
+``signoff_btb_top_1ghz.txt``, run 31; ``signoff_btb_way_lp.txt``,
+``signoff_btb_top_lp.txt``, run 38) and the worst paths of run 14
 (``paths_run14.txt``).
