@@ -46,15 +46,19 @@ def read_levels(path, check):
     return rows
 
 
+# The flat run's summary: the rows of one check, the files it read, and the
+# level of each of its parasitics files (the top's line or the blocks').
 def read_flat(path, wanted):
     rows = {}
     sources = []
+    levels = {}
     check = None
     with open(path) as handle:
         for line in handle:
             match = SOURCES.match(line)
             if match:
                 sources += [match.group(2), match.group(3)]
+                levels[match.group(3)] = "top" if match.group(1) == "top" else "way"
                 continue
             match = CHECK.match(line)
             if match:
@@ -67,7 +71,7 @@ def read_flat(path, wanted):
                 rows[match.group(1)] = float(match.group(2))
     if "all" not in rows or not sources:
         raise Failure(f"{path}: no {wanted} summary")
-    return rows, sources
+    return rows, sources, levels
 
 
 def check_copies(listing, summary):
@@ -272,6 +276,7 @@ def main():
         flat = {}
         paths = {}
         sources = set()
+        spef_levels = {}
         for check, (corner, run, report) in runs.items():
             base = os.path.join(args.sessions, f"btb_top.func.{corner}")
             own[check] = read_levels(f"{base}.arcs/levels.tsv", check)
@@ -279,8 +284,9 @@ def main():
             summary = os.path.join(args.flat, run, "summary.txt")
             if not os.path.isfile(summary):
                 raise Failure(f"no {summary}: run make flat-timing first")
-            flat[check], named = read_flat(summary, check)
+            flat[check], named, levels = read_flat(summary, check)
             sources.update(named)
+            spef_levels.update(levels)
             stamp = os.path.getmtime(summary)
             # A flat run that timed copies of the layout lists them in
             # sources.txt: the layout must still be what was copied.
@@ -313,7 +319,7 @@ def main():
         if args.flow_spefs:
             flat_spefs = sorted(file for file in sources if file.endswith("SS.spef"))
             for level, flow_spef in zip(("way", "top"), args.flow_spefs):
-                signoff = [file for file in flat_spefs if os.path.basename(file).startswith(level)]
+                signoff = [file for file in flat_spefs if spef_levels.get(file) == level]
                 if len(signoff) != 1:
                     raise Failure(f"the flat run names no single {level} SPEF at SS: {flat_spefs}")
                 caps[level] = compare_caps(flow_spef, signoff[0])
