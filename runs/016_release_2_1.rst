@@ -218,3 +218,109 @@ that the hand-off is written and read back, and its miss stands in
 ``signoff/pending``. No attempt was made in this release to count the
 output budgets of the comparison from flat timing's register.
 
+Run 38: the release run of release 2.1
+--------------------------------------
+
+Run 38 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+``2b6f5a8`` with an empty build folder. Its final DEFs of release 2.1 equal
+run 37's (partition ``242386ef116b4efb``, top ``8e5bc2c0a36f63e5``), and
+those of releases 1.0, 1.1 and 2.0 equal run 31's files (``make
+rebuild-check``'s comparison, with its bad case failing as it should).
+
+::
+
+   SIGNOFF PASS btb_way_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS btb_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS btb_way_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS btb_top_lp: 31 passed; not applicable: antenna, rebuilt, faults
+
+=================  ============  ============  ============  ============
+figure             btb_way_1ghz  btb_way_lp    btb_top_1ghz  btb_top_lp
+=================  ============  ============  ============  ============
+setup at SS        +37.8 ps      +42.1 ps      +15.2 ps      +4.5 ps
+hold at FF         +14.5 ps      +13.7 ps      +15.6 ps      +16.6 ps
+IR drop            0.57%         0.61%         1.42%         0.87%
+power (estimate)   24.75 mW      16.05 mW      121.37 mW     77.84 mW
+leakage (TT)       0.522 mW      0.521 mW      0.520 mW      0.520 mW
+synthesized cells  19,530        19,460        12,056        12,112
+placed cells       25,745        26,065        18,696        19,148
+cell area          4,097.4 um2   4,142.3 um2   2,511.2 um2   2,548.4 um2
+wire length        303,135 um    334,613 um    260,969 um    255,835 um
+=================  ============  ============  ============  ============
+
+The top's power and slacks are those of run 34, and its cell area and wire
+length grew by the ECO's four buffers. The excerpts are in
+``signoff_btb_way_lp.txt`` and ``signoff_btb_top_lp.txt``.
+
+Flat timing of release 2.1 from sign-off's extraction, with ``axi_clk``
+applied 39.5 ps after and 86.3 ps before ``clk`` at the pins and the
+uncertainty between the clocks unset. Worst slack in ps:
+
+=====  ======  ======  ======  =====  =========  ========  =========  ========
+mode   corner  offset  setup   hold   setup c>a  hold c>a  setup a>c  hold a>c
+=====  ======  ======  ======  =====  =========  ========  =========  ========
+func   SS      +39.5   8.9     37.0   512.7      88.8      12.4       398.3
+func   SS      -86.3   8.9     37.0   386.9      214.6     138.2      272.5
+func   FF      +39.5   246.7   8.0    752.3      25.0      463.3      192.1
+func   FF      -86.3   246.7   8.0    626.5      150.8     589.1      66.3
+shift  SS      +39.5   1537.2  40.0   5440.3     88.8      9012.4     398.3
+shift  SS      -86.3   1537.2  40.0   5314.5     214.6     9138.2     272.5
+shift  FF      +39.5   1745.8  12.5   5723.6     25.0      9463.3     192.1
+shift  FF      -86.3   1745.8  12.5   5597.8     150.8     9589.1     66.3
+=====  ======  ======  ======  =====  =========  ========  =========  ========
+
+The worst setup path at SS is the top's own path from
+``u_predict.pred_target[11]`` to its output, and the reset-to-ready paths
+keep 10.0 ps. The worst hold path at FF runs from ``upd_pc[39]`` into
+``u_update_queue.gen_entry[0].pc[39]``; the scan inputs, which missed in run
+35, now keep more. The least low pulse on the reset pins is 97.4 ps on
+``rst_n`` and 89.4 ps on ``axi_rst_n``, within release 1.1's 111.0 ps and
+92.0 ps. With the committed constraints, without an offset, func SS setup
+is +8.9 ps and func FF hold +8.0 ps.
+
+Own checks on release 2.1's layouts, all passed but one: floorplan, pin and
+scan targets and their bad case; equivalence of the routed partition with
+its RTL and its bad case; Vt (no SLVT in netlist, DEF and GDS) and its bad
+cases; the spare check and its bad case; scan shift of all chains and a cut
+chain; the four-state reset check and its bad case; the idle-read check and
+its bad case; the proofs of each patched module against release 2.0 and
+their bad case; flat timing, with the committed constraints and its bad
+cases; the hand-off (34 files) and its read-back of 20 views, with both bad
+copies refused. The one that fails is the hand-off's bound against flat
+timing, with the figures of run 37 to the digit; it stands in
+``signoff/pending``.
+
+45 of 46 steps passed in 6,876 s (1 hour 55 minutes), with run 39 and CI
+beside it: the layouts took 116 to 179 s each, the partitions' sign-off
+runs 1,885 s and 1,998 s side by side, the tops' 2,596 s and 2,604 s, the
+flat timing 1,209 s (eight sessions, two at a time), and the proofs
+against release 2.0 2,222 s in the chain of own checks.
+
+Run 39: make signoff-800 on the release commit
+----------------------------------------------
+
+Run 39 is ``make signoff-800 SIGNOFF_FLAGS=--release`` on a clean checkout
+of ``2b6f5a8``, beside run 38. It built releases 1.0 and 1.1 and gave:
+
+::
+
+   SIGNOFF PASS btb_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS btb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS btb_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the figures of run 31 (setup at SS +43.1, +26.3 and +21.9 ps, hold at
+FF +13.2, +13.2 and +12.9 ps, 19.94, 97.76 and 97.80 mW). Every own check
+of the two releases passed, flat timing of release 1.0's top and of the ECO
+top included, but the two hand-offs: the timing comparison took each flat
+run's parasitics file for the partition's or the top's by its file name,
+which release 2.1's copies carry (``way_SS.spef``) and sign-off's
+extraction files do not (``SS.spef`` in each level's folder), so it
+stopped, and each hand-off's read-back then had no manifest. 29 of 33 steps
+passed in 7,479 s. The comparison now takes each file's level from the flat
+summary's lines (``de84dec``), and on release 2.1's sessions it writes the
+same comparison as before. On run 39's build, with that commit, ``make
+handoff`` and ``make handoff-check`` passed (20 of 20 views read back), the
+flat timing's bad cases failed as they should, and the ECO top's hand-off
+was built and read back too (20 of 20 views), 817 s for the five steps. In its comparison, release 1.0's
+top with its views reads 8.1 ps less setup slack than flat over the whole
+design (26.3 against 34.4 ps) and the same hold slack (13.2 ps).

@@ -61,6 +61,14 @@ run  commit   level    stage      WNS (ps)  TNS    hold   overflow  DRC  area (u
 37   b6f01a4  way lp   release    +42.1     0      +13.7  6 edges   0    4,142       `016_release_2_1.rst`
 37   b6f01a4  top lp   release    +4.5      0      +16.6  12 edges  0    2,548       `016_release_2_1.rst`
 37   b6f01a4  top lp   flat       +8.9      0      +8.0   --        --   --          `016_release_2_1.rst`
+38   2b6f5a8  way lp   release    +42.1     0      +13.7  6 edges   0    4,142       `016_release_2_1.rst`
+38   2b6f5a8  top lp   release    +4.5      0      +16.6  12 edges  0    2,548       `016_release_2_1.rst`
+38   2b6f5a8  top lp   flat       +8.9      0      +8.0   --        --   --          `016_release_2_1.rst`
+38   2b6f5a8  way 1g   release    +37.8     0      +14.5  1 edge    0    4,097       `016_release_2_1.rst`
+38   2b6f5a8  top 1g   release    +15.2     0      +15.6  22 edges  0    2,511       `016_release_2_1.rst`
+39   2b6f5a8  btb_way  release    +43.1     0      +13.2  --        0    4,067       `016_release_2_1.rst`
+39   2b6f5a8  btb_top  release    +26.3     0      +13.2  --        0    2,461       `016_release_2_1.rst`
+39   2b6f5a8  ECO top  release    +21.9     0      +12.9  --        0    2,489       `016_release_2_1.rst`
 ===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are

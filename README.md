@@ -21,14 +21,32 @@ levels laid out afresh (doc/specification.rst, Release 2.1). Each of the
 twenty SRAMs sits behind its own clock gate, enabled by the SRAM's enable,
 which brings the block's power in the sustained workload from 121.37 to
 77.84 mW and the partition's from 24.75 to 16.05 mW, within the goals of
-88.0 and 18.0 mW (runs 33 and 34; estimates, since the SRAM views are
-typical only, and a compiled SRAM spends less in an idle cycle than this
-analysis charges, so the saving on silicon is smaller). Both levels carry
-spare cells for metal-only changes, and the hand-off lists them. Both
-levels gave `SIGNOFF PASS` on the layouts of commit `ef6f153` (runs 33 and
-34). Release 2.1 is not yet signed off from a clean checkout: `make
-signoff` with the release bars has not finished on a release commit, so
-release 2.1 is not declared.
+88.0 and 18.0 mW (estimates, since the SRAM views are typical only, and a
+compiled SRAM spends less in an idle cycle than this analysis charges, so
+the saving on silicon is smaller). Both levels carry spare cells for
+metal-only changes, and the hand-off lists them. From a clean checkout of
+commit `2b6f5a8`, `make signoff SIGNOFF_FLAGS=--release` built releases 1.0,
+1.1, 2.0 and 2.1, gave `SIGNOFF PASS` with the release bars for the grade's
+four configurations (`btb_way_1ghz`, `btb_top_1ghz`, `btb_way_lp`,
+`btb_top_lp`), rebuilt releases 1.0, 1.1 and 2.0 byte for byte, and ran
+every own check on release 2.1's layouts, with its hand-off built and read
+back (run 38, `runs/016_release_2_1.rst`). **Release 2.1 is commit
+`2b6f5a8`**, signed off there. One own check of it fails and stands in
+`signoff/pending`: the top timed with the partition's views reads 1.1 ps
+more setup slack than flat timing over the whole design, on a top-only path
+to an output whose budget the comparison counts from the top's own
+register; every path class that crosses a view reads 1.9 to 7.5 ps less
+slack than flat. Its global-route target is missed as in release 2.0 (What is
+open). `make signoff-800` on the same commit gave `SIGNOFF PASS` with the
+release bars for `btb_way`, `btb_top` and `btb_top-eco` and passed their own
+checks but the two hand-offs, which the timing comparison stopped on the
+names of the 800 MHz extraction files; with that parser mended (`de84dec`,
+release 2.1's comparison unchanged) both hand-offs were built and read back
+on the same build (run 39). The commits after `2b6f5a8` add records and
+documents and that parser fix. The top's flow ends with a scripted ECO that
+pads the paths from four scan inputs for hold, since flat timing counts
+their budgets from an earlier register than the top alone does
+(doc/specification.rst, Scan input hold ECO).
 
 **Release 2.0** is the 1 GHz grade, a drop-in for release 1.1: the same
 function cycle for cycle, outlines, top pins and pin order, SRAMs and Vt
@@ -206,10 +224,11 @@ at TT, and moves by under 2 uW at each level.
 
 ### Release 2.1: power recovery of the grade
 
-Sign-off figures of runs 33 (`btb_way_lp`) and 34 (`btb_top_lp`), `signoff
-run --record` on the layouts of commit `ef6f153`, and own checks on the same
-layouts. The SRAM views are typical only, so timing, power and IR
-are estimates.
+Sign-off figures of run 38, `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit `2b6f5a8`, and own checks on the same layouts. The
+partition's layout and figures equal those of run 33; the top's equal run
+34's but for the four buffers of its scan input hold ECO. The SRAM views are
+typical only, so timing, power and IR are estimates.
 
 | figure | target | measured | from |
 |---|---|---|---|
@@ -217,18 +236,18 @@ are estimates.
 | power in the workload, block | at most 88.0 mW, each partition from its own report | 77.84 mW | sign-off `power`, `goals` |
 | setup at SS, release 2.0's constraints | no negative slack | `btb_way_lp` +42.1 ps, `btb_top_lp` +4.5 ps | sign-off `slack` |
 | hold at FF, func and shift | no negative slack | +13.7 ps, +16.6 ps | sign-off `slack` |
-| flat timing, SS and FF, both modes, both clock offsets | no negative slack | func SS setup +8.9 ps, FF hold +12.7 ps at `axi_clk` 39.5 ps late; the other sessions have not run on these layouts | `make lp-grade-flat-timing` |
-| clock-offset window at the pins | release 2.0's, held at both ends | not yet confirmed on these layouts | `make lp-grade-flat-timing` |
+| flat timing, SS and FF, both modes, both clock offsets | no negative slack | func SS setup +8.9 ps, func FF hold +8.0 ps, shift FF hold +12.5 ps, reset to ready +10.0 ps (run 38) | `make lp-grade-flat-timing` |
+| clock-offset window at the pins | release 2.0's, held at both ends | held: with `axi_clk` 39.5 ps late the crossings keep 12.4 ps of setup into `clk` and 25.0 ps of hold into `axi_clk`, with it 86.3 ps early 66.3 ps of hold into `clk` (run 38) | `make lp-grade-flat-timing` |
 | function | release 2.0's, cycle for cycle | the twelve runs of release 1.1's bench pass at both levels; each patched module proved equal to release 2.0's; no unknown from an idle SRAM read reaches a register or pin of release 2.0 in the workload | sign-off `bench`, `make lp-equiv`, `make idle-read-check` |
 | outlines, top pins and pin order | release 2.0's | equal to release 2.0's routed top | sign-off `goals`, `frozen` |
 | partition cell area | 3,076 to 3,238 um2 synthesized, spares not counted | 3,197.5 um2, 54.25% | `make lp-grade-targets` |
-| SLVT cells, RVT share | none, at least 30% at each level | none; RVT 97.4% (partition, 688 LVT of 26,065), 92.2% (top, 1,487 LVT of 19,144) | `make lp-grade-vt` |
+| SLVT cells, RVT share | none, at least 30% at each level | none; RVT 97.4% (partition, 688 LVT of 26,065), 92.2% (top, 1,487 LVT of 19,148) | `make lp-grade-vt` |
 | static IR drop | 1% partition, 2% top | 0.61%, 0.87% with the partitions' power | sign-off `ir` |
 | leakage (TT) | reported | 0.521 mW, 0.520 mW | sign-off `power` |
 | spare cells | clusters within about 30 um of every register, about 1% of the cell area | partition 35 clusters, 385 cells, 34.2 um2 (0.90% of the cells at placement, 0.83% of the final cells), every register within 18.5 um; top 22 clusters, 242 cells, 21.5 um2 (1.01%, 0.85%), within 21.0 um | `make lp-grade-spare-check` |
-| hand-off views against flat timing | no more slack than flat in any path class, within 10 ps | not yet run on these layouts; on release 2.0's layouts the settings gave 0.0 to 7.3 ps less slack than flat in every class | `make lp-grade-handoff-bound` |
+| hand-off views against flat timing | no more slack than flat in any path class, within 10 ps | missed by 1.1 ps: setup over the whole design and at the top's endpoints reads 10.0 ps with the views against 8.9 ps flat, on a top-only output path (pending); the classes that cross a view read 1.9 to 7.5 ps less than flat | `make lp-grade-handoff-bound` |
 | global route | no edge over the reserved capacity | partition 6 edges over by 6 tracks, top 12 edges by 12 tracks, none short of real tracks (open) | flow log |
-| synthesized, placed cells | reported | 19,460 and 26,065 (partition), 12,112 and 19,144 (top), 89,905 synthesized over all levels | sign-off `size`, `placement`, `levels` |
+| synthesized, placed cells | reported | 19,460 and 26,065 (partition), 12,112 and 19,148 (top), 89,905 synthesized over all levels | sign-off `size`, `placement`, `levels` |
 | DRC, LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
 | coverage, mutants | 90%; 85% of the whole draw, 70% of the control draw | 100% lines and branches; the bars are met at both levels (survivors in `doc/verification.rst`) | sign-off `coverage`, `mutants` |
 
@@ -326,10 +345,30 @@ and its largest register draws 3.8 uW.
   never above it.
 - Release 2.1, global route: the partition leaves 6 gcell edges over the
   reserve by one track each, and the top 12, none short of real tracks, with
-  detailed routing clean (flow logs of the layouts of runs 33 and 34). The
+  detailed routing clean (flow logs of the layouts of runs 33, 34 and 38). The
   target stays missed, and both rows stand in `signoff/pending`. The top's
   edges lie in the strip beside the M5 straps, as in release 2.0, so no new
   cause was seen and no further trial was made.
+- Release 2.1's hand-off misses its bound against flat timing: the top
+  timed with the partition's views reads 10.0 ps of setup slack at SS over
+  the whole design and at the top's own endpoints, flat timing 8.9 ps (runs
+  37 and 38). Flat timing's worst path runs from `u_predict.pred_target[11]`
+  to its output, crosses no view, and reads 46.8 ps with the views, since
+  the comparison counts output budgets from the top's own reference register
+  (519.3 ps at SS) and flat timing from one in `u_way3` (481.4 ps); input
+  budgets it already counts from flat timing's register. Every class that
+  crosses a view reads 1.9 to 7.5 ps less than flat. The item stands in
+  `signoff/pending`; it was found in the release run, and no attempt to
+  count the output budgets alike was made in this release. The same cause,
+  the top's later reference register, made the scan input hold miss that
+  the top's ECO mends (specification, Scan input hold ECO).
+- Release 2.1's flat hold at FF is 8.0 ps, on the path from `upd_pc[39]`
+  into the update queue, where the top's own sign-off reads 16.6 ps at its
+  worst: the functional inputs keep the slack that hold repair gives them at
+  the top, and flat timing counts their budgets from an earlier register.
+- Run 35, the first release run of release 2.1, was cut off when its machine
+  was shut down, and its logs went with it; its figures in
+  `runs/016_release_2_1.rst` are those read from its reports while it ran.
 - Release 2.1's top keeps 4.5 ps of setup slack at SS in sign-off, against
   15.2 ps in release 2.0. The partition's insertion delay is 327 ps, against
   305 ps in release 2.0, since its SRAMs now sit behind their gates, and the
@@ -405,11 +444,16 @@ the configurations are shared with the grade. The layouts of releases 1.0,
 1.1 and 2.0 are frozen, so their flow steps and early checks run in `make
 signoff` and `make signoff-800`, which rebuild them from a clean checkout,
 and release 2.0's function checks run within its sign-off runs there.
-On a clean clone of commit `571d9c9` with an empty `HOME` it passed 33 of
-33 steps in 1,567 s beside a sign-off run; the release 2.0 flow steps have
-left it since. The routing, sign-off's layout checks, flat timing, scan shift,
+On a clean clone of commit `1e936eb` with an empty `HOME` it passed 28 of
+28 steps in 1,524 s, beside the release runs 38 and 39 (with the release
+2.0 flow steps, which have left it since, 33 of 33 in 1,567 s at `571d9c9`). The routing, sign-off's layout checks, flat timing, scan shift,
 the gate-level bench, the proofs of release 2.1 against release 2.0 and the
 hand-offs run in `make signoff`, not in CI.
+
+`make signoff` took 6,876 s (1 hour 55 minutes) on a clean checkout of
+`2b6f5a8` (run 38), with `make signoff-800` and CI beside it; `make
+signoff-800` took 7,479 s there (run 39), and the rerun of its hand-off
+steps with the mended comparison 817 s.
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in [tools/README.rst](tools/README.rst),
