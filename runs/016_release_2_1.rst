@@ -215,8 +215,13 @@ from one in ``u_way3`` (481.4 ps in that path's capture). The classes that
 cross a view all read less slack with the views than flat, by 1.9 to 7.5
 ps. The bound is now a step of its own after the hand-off (``2b6f5a8``), so
 that the hand-off is written and read back, and its miss stands in
-``signoff/pending``. No attempt was made in this release to count the
-output budgets of the comparison from flat timing's register.
+``signoff/pending``. After run 38, a trial on its build counted the comparison's output budgets
+at SS from flat timing's register as numbers (481.4 ps, read off flat
+timing's worst output path, with the scripts changed in the working copy
+only). The views then read 12.4 ps over the whole design, 3.5 ps more than
+flat, and the path to ``pred_target[11]`` read 528.2 ps, so with the
+propagated clocks the numbers did not stand for the register's arrival in
+that timer. The trial was not kept, and its other paths were not read.
 
 Run 38: the release run of release 2.1
 --------------------------------------

@@ -358,8 +358,10 @@ and its largest register draws 3.8 uW.
   (519.3 ps at SS) and flat timing from one in `u_way3` (481.4 ps); input
   budgets it already counts from flat timing's register. Every class that
   crosses a view reads 1.9 to 7.5 ps less than flat. The item stands in
-  `signoff/pending`; it was found in the release run, and no attempt to
-  count the output budgets alike was made in this release. The same cause,
+  `signoff/pending`; it was found in the release run. One trial counted
+  the comparison's output budgets at SS from flat timing's register as
+  numbers, and the views then read 3.5 ps more than flat, so it was not
+  kept (`runs/016_release_2_1.rst`). The same cause,
   the top's later reference register, made the scan input hold miss that
   the top's ECO mends (specification, Scan input hold ECO).
 - Release 2.1's flat hold at FF is 8.0 ps, on the path from `upd_pc[39]`
