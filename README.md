@@ -446,9 +446,10 @@ the configurations are shared with the grade. The layouts of releases 1.0,
 1.1 and 2.0 are frozen, so their flow steps and early checks run in `make
 signoff` and `make signoff-800`, which rebuild them from a clean checkout,
 and release 2.0's function checks run within its sign-off runs there.
-On a clean clone of commit `1e936eb` with an empty `HOME` it passed 28 of
-28 steps in 1,524 s, beside the release runs 38 and 39 (with the release
-2.0 flow steps, which have left it since, 33 of 33 in 1,567 s at `571d9c9`). The routing, sign-off's layout checks, flat timing, scan shift,
+On a clean clone of commit `c2817d7` with an empty `HOME` it passed 28 of
+28 steps in 749 s with nothing beside it, and on `1e936eb` in 1,524 s
+beside the release runs 38 and 39 (with the release 2.0 flow steps, which
+have left it since, 33 of 33 in 1,567 s at `571d9c9`). The routing, sign-off's layout checks, flat timing, scan shift,
 the gate-level bench, the proofs of release 2.1 against release 2.0 and the
 hand-offs run in `make signoff`, not in CI.
 
