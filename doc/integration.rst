@@ -626,9 +626,10 @@ Release 2.1's hand-off writes the partition's and the top's views from
 sign-off's extraction, and adds a 5 ps guard to the partition's views: its
 setup checks are 5 ps longer and its early clock-to-output arcs 5 ps
 shorter, since the timing model writer has no margin of its own
-(``scripts/handoff_view_guard.py``). The hand-off then fails unless every
-path class of the top with the views reads no more slack than flat timing
-and is within 10 ps of it. On release 2.0's layouts those settings gave
+(``scripts/handoff_view_guard.py``). A step of its own after the hand-off
+(``make lp-grade-handoff-bound``) then fails unless every path class of the
+top with the views reads no more slack than flat timing and is within 10 ps
+of it. On release 2.0's layouts those settings gave
 between 0.0 and 7.3 ps less slack than flat in every class.
 
 On release 2.1's layouts (``timing_comparison.txt``, runs 37 and 38), the

@@ -341,8 +341,8 @@ and its largest register draws 3.8 uW.
 - Release 2.0's hand-off keeps its views as released, which read up to
   6.6 ps more hold slack than flat timing on the paths from the ways into the
   top (run 31). The causes are in doc/integration.rst (Views of the 1 GHz
-  grade); release 2.1's views are held within 10 ps of flat timing and
-  never above it.
+  grade); release 2.1's views read 1.9 to 7.5 ps less slack than flat
+  timing in every class that crosses a view (its bound's miss is above).
 - Release 2.1, global route: the partition leaves 6 gcell edges over the
   reserve by one track each, and the top 12, none short of real tracks, with
   detailed routing clean (flow logs of the layouts of runs 33, 34 and 38). The
