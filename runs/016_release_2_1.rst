@@ -223,6 +223,19 @@ flat, and the path to ``pred_target[11]`` read 528.2 ps, so with the
 propagated clocks the numbers did not stand for the register's arrival in
 that timer. The trial was not kept, and its other paths were not read.
 
+A second trial kept the output budgets on the top's own reference register,
+as sign-off's helper sets them, and moved them 37.9 ps later at SS, the
+difference between that register's arrival (519.3 ps) and that of flat
+timing's register in the path's capture (481.4 ps). Then the views read
+27.9 ps over the whole design, 36.8 ps less than flat, on the path from
+``u_way3``'s ``scan_out[0]`` to the top's ``scan_out[0]``: flat timing
+counts that path's budget from a register inside ``u_way3`` and gives it the
+credit of the clock path they share, which the views cannot hold. A path
+from the top and a path from a way to an output so want different shifts,
+and no one number serves both. The trial was not kept either. Both trials
+ran on run 38's build with the comparison's script changed in a working
+copy only.
+
 Run 38: the release run of release 2.1
 --------------------------------------
 

@@ -358,10 +358,14 @@ and its largest register draws 3.8 uW.
   (519.3 ps at SS) and flat timing from one in `u_way3` (481.4 ps); input
   budgets it already counts from flat timing's register. Every class that
   crosses a view reads 1.9 to 7.5 ps less than flat. The item stands in
-  `signoff/pending`; it was found in the release run. One trial counted
-  the comparison's output budgets at SS from flat timing's register as
-  numbers, and the views then read 3.5 ps more than flat, so it was not
-  kept (`runs/016_release_2_1.rst`). The same cause,
+  `signoff/pending`; it was found in the release run. Two trials on the
+  comparison were not kept (`runs/016_release_2_1.rst`): output budgets
+  counted from flat timing's register as numbers read 3.5 ps more than
+  flat, and output budgets moved 37.9 ps later on the top's own register
+  read 36.8 ps less, on a path from a way to an output, whose budget flat
+  timing counts from a register in the same way with the credit of their
+  shared clock path. A top path and a way path to an output want different
+  shifts, so no single output budget in the comparison serves both. The same cause,
   the top's later reference register, made the scan input hold miss that
   the top's ECO mends (specification, Scan input hold ECO).
 - Release 2.1's flat hold at FF is 8.0 ps, on the path from `upd_pc[39]`
