@@ -196,9 +196,12 @@ HANDOFF_TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
 # The views are timed on the top's parasitics that the flat run read, which
 # its summary names, because the flow's own extraction of the top has more
 # wire capacitance and would make most of the difference.
-# The input delays count from the register that the flat run picks, which
+# The port budgets count from the register that the flat run picks, which
 # is inside a way as a rule and hidden by the views. Its arrivals come from
-# the flat reports and stand as numbers in the comparison's constraints.
+# the flat reports: the input delays stand as numbers from them, and the
+# output delays keep the top's own register and move by the difference of
+# the two arrivals, with the max delays to those outputs raised by as much
+# (scripts/handoff_reference.py, tested by tests/handoff_reference/run.sh).
 handoff_flat_spef = $(word 3,$(shell grep -m1 "^top " $(FLAT_DIR)/func_$1/summary.txt 2>/dev/null))
 
 # $(call handoff_timer_session,LEVEL,MODE,CORNER,SDC,NAME[,SPEF])

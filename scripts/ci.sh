@@ -62,6 +62,7 @@ step stats-bad-input must_fail "COUNT allocs carry into bit 28: allocs is 0x0000
 step targets-bad-input must_fail "FLOORPLAN FAIL" python3 scripts/check_floorplan.py --level btb_way --stage place \
   --def tests/cases/floorplan_bad.def --lef 'build/kit/asap7/lef/*.lef' --flow flow/btb_way/floorplan.tcl
 step vt-bad-input must_fail "VT FAIL" python3 scripts/vt_report.py --level case --netlist tests/cases/vt_slvt_netlist.v
+step handoff-reference bash tests/handoff_reference/run.sh
 step handoff-sdc-bad-input must_fail "HANDOFF FAIL: .*port 'no_such_port' not found" make handoff-check HANDOFF_DIR=build/handoff_bad/sdc
 step handoff-lib-bad-input must_fail "HANDOFF FAIL: .*fakeram_256x128.lib.*syntax error" make handoff-check HANDOFF_DIR=build/handoff_bad/liberty
 

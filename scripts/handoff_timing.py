@@ -220,21 +220,38 @@ def clock_pin_cause(table, clock_cap, guard):
     return text
 
 
-def reference_cause(table, sources, own):
+def reference_cause(table, corners):
     text = []
-    for name, (clock, pin, early, late, source) in sources.items():
-        own_pin, own_early, own_late = own.get(name, ("?", None, None))
-        if source.startswith("flat") and own_early is not None:
-            text += [
-                f"Reference register. The port budgets on {clock} count from the register nearest",
-                "the mean clock arrival. With the views the ways' registers are hidden and the",
-                f"helper picks {own_pin} ({own_early:.1f} ps early, {own_late:.1f} ps late at FF),",
-                f"where flat picks {pin} ({early:.1f} and {late:.1f} ps).",
-                f"The input delays here count from flat's register ({source}), so the",
-                f"views' minimum input delays are {own_early - early:.1f} ps shorter than with the helper.",
-            ]
-        elif source.startswith("own, not"):
-            text.append(f"Reference register of {clock}: not named by the flat reports, the views' own is kept.")
+    named = False
+    for corner, (sources, own) in corners.items():
+        for name, (clock, pin, early, late, source) in sources.items():
+            own_pin, own_early, own_late = own.get(name, ("?", None, None))
+            if source.startswith("flat") and own_early is not None:
+                if not named:
+                    text += [
+                        f"Reference register. The port budgets on {clock} count from the register nearest",
+                        "the mean clock arrival. With the views the ways' registers are hidden and the",
+                        "helper picks one of the top's; flat timing picks one in a way. Here the input",
+                        "delays are numbers from flat's register's arrival, and the output delays keep",
+                        "the helper's register and move by the difference of the two arrivals on their",
+                        "side, with each max delay to those outputs raised by the same amount, so that",
+                        "every port budget is flat's.",
+                    ]
+                    named = True
+                text += [
+                    f"  {corner}: helper {own_pin} ({own_early:.1f} ps early, {own_late:.1f} ps late),",
+                    f"  flat {pin} ({early:.1f} and {late:.1f} ps; {source}):",
+                    f"  output delays {own_early - early:+.1f} ps (min) and {own_late - late:+.1f} ps (max).",
+                ]
+            elif source.startswith("own, not"):
+                text.append(f"Reference register of {clock} at {corner}: not named by the flat reports, the views' own is kept.")
+    if named:
+        text += [
+            "The place-and-route tool captures an output at its reference register's early",
+            "arrival with the credit of the clock path that they share, where OpenSTA and",
+            "flat timing take the late arrival, so its column reads less setup slack on",
+            "outputs; the bound is on OpenSTA's column.",
+        ]
     whole = table[("hold", "whole design")]
     if None not in whole:
         text.append(f"Hold over the whole design: views {whole[1]:.1f} ps, flat {whole[2]:.1f} ps.")
@@ -301,14 +318,17 @@ def main():
                 if os.path.getmtime(file) > stamp:
                     raise Failure(f"{file} is newer than {summary}: run make flat-timing again")
             paths[check] = (worst_path(f"{base}.arcs/{report}"), worst_path(os.path.join(args.flat, run, report)))
-        base = os.path.join(args.sessions, "btb_top.func.fast")
-        own_references = {name: (pin, float(early), float(late)) for name, (clock, pin, early, late) in
-                          read_table(f"{base}.refs/arrivals.tsv", 0, 1).items()}
-        reference_sources = {name: (clock, pin, float(early), float(late), source)
-                             for name, (clock, pin, early, late, source) in
-                             read_table(f"{base}.compare.references.tsv", 0, 1).items()}
-        if not reference_sources:
-            raise Failure(f"{base}.compare.references.tsv: no reference register")
+        references = {}
+        for corner, tag in (("slow", "SS"), ("fast", "FF")):
+            base = os.path.join(args.sessions, f"btb_top.func.{corner}")
+            own_references = {name: (pin, float(early), float(late)) for name, (clock, pin, early, late) in
+                              read_table(f"{base}.refs/arrivals.tsv", 0, 1).items()}
+            reference_sources = {name: (clock, pin, float(early), float(late), source)
+                                 for name, (clock, pin, early, late, source) in
+                                 read_table(f"{base}.compare.references.tsv", 0, 1).items()}
+            if not reference_sources:
+                raise Failure(f"{base}.compare.references.tsv: no reference register")
+            references[tag] = (reference_sources, own_references)
         with open(args.way_view) as handle:
             view_text = handle.read()
         found = CLOCK_PIN.search(view_text)
@@ -334,7 +354,7 @@ def main():
         "hold at the fast corner. The views are timed on the routed database by the",
         "place-and-route tool (own) and on the hand-off netlist by OpenSTA, the flat",
         "timing's timer, both on the flat run's parasitics of the top and with the",
-        f"input delays counted from the flat run's reference registers. Flat timing from {args.flat}:",
+        f"port budgets counted from the flat run's reference registers. Flat timing from {args.flat}:",
         f"{', '.join(sorted(sources))}.",
         "",
         f"{'check':5} {'corner':6} {'paths':26} {'own':>7} {'OpenSTA':>8} {'flat':>7} {'own - flat':>11} {'views':>7} {'timers':>7}",
@@ -352,7 +372,7 @@ def main():
             note = f", input delay from {reference[0]}" if reference else ""
             lines.append(f"worst {check} {label:4} {slack:7.1f} ps  {start} -> {end}{note}")
     lines += ["", "Cause", ""] + parasitics_cause(caps, args.view_spef) + [""] \
-        + clock_pin_cause(table, clock_cap, guard) + [""] + reference_cause(table, reference_sources, own_references)
+        + clock_pin_cause(table, clock_cap, guard) + [""] + reference_cause(table, references)
     problems = []
     if args.bound is not None:
         problems = bound_check(table, args.bound)
