@@ -319,9 +319,10 @@ and testbench runs are named by their ``+test`` argument.
      - The byte-for-byte rebuild of release 2.0 in ``make signoff``, and the
        2.1 hand-off's comparison of the views with flat timing (``make
        lp-grade-handoff-bound``), whose classes that cross a view read 1.9
-       to 7.5 ps less slack than flat; it misses its bound by 1.1 ps over
-       the whole design, on a top-only output path whose budget it counts
-       from the top's own register (run 38, ``signoff/pending``)
+       to 7.5 ps less slack than flat and whose whole design reads flat's
+       8.9 ps, within its bound (run 40; run 38 missed it by 1.1 ps while
+       the comparison counted output budgets from the top's own register),
+       with its bad case, the views as released, failing the bound
    * - 29
      - A load enable on the partition's L4 and return registers, which load
        in every cycle, makes them hold where release 2.0 loads, which

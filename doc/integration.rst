@@ -619,7 +619,7 @@ paths from the top into the ways (run 31). The causes, found on release
 
 Release 2.0's top reads its partition's views in every stage, so release
 2.0 keeps its views as released. The comparison now times the views on the
-extraction that flat timing reads and counts the input delays from flat
+extraction that flat timing reads and counts the port budgets from flat
 timing's reference register, for every release.
 
 Release 2.1's hand-off writes the partition's and the top's views from
@@ -632,28 +632,35 @@ top with the views reads no more slack than flat timing and is within 10 ps
 of it. On release 2.0's layouts those settings gave
 between 0.0 and 7.3 ps less slack than flat in every class.
 
-On release 2.1's layouts (``timing_comparison.txt``, runs 37 and 38), the
-top with the partition's views against flat timing of the same layout, worst
-slack in ps:
+The comparison counts every port budget as flat timing does: the input
+delays as numbers from the arrival of flat timing's reference register,
+which lies in a way, and the output delays on the top's own register, moved
+by the difference of the two registers' arrivals on their side, with each
+max delay to those outputs raised by as much, since a max delay counts no
+clock. Until ``24269e6`` it moved only the input budgets, and release
+2.1's views then read 1.1 ps more setup slack than flat over the whole
+design (run 38), on the top's own path to ``pred_target[11]``.
+
+On release 2.1's layouts (``timing_comparison.txt``, run 40), the top with
+the partition's views against flat timing of the same layout, worst slack
+in ps:
 
 =====================  ========  ========  ========  ========
 paths                  setup SS  setup SS  hold FF   hold FF
                        views     flat      views     flat
 =====================  ========  ========  ========  ========
-whole design           10.0      8.9       8.0       8.0
+whole design           8.9       8.9       8.0       8.0
 ways into the top      12.9      18.5      87.5      90.4
 top into the ways      28.9      31.2      64.4      66.3
 way into way           237.3     244.8     126.6     130.3
 =====================  ========  ========  ========  ========
 
-Every class that crosses a view reads 1.9 to 7.5 ps less slack with the
-views than flat. Over the whole design the views read 1.1 ps more setup
-slack than flat, which misses the hand-off's bound: flat timing's worst
-path runs from ``u_predict.pred_target[11]`` to its output at the top and
-crosses no view, and the comparison counts output budgets from the top's
-own reference register, 37.9 ps later at SS than flat timing's in
-``u_way3``, so that path reads 46.8 ps with the views. Input budgets the
-comparison already counts from flat timing's register.
+No class reads more slack with the views than flat, and none more than
+7.5 ps less, so the bound holds. The place-and-route tool's own column in
+that file reads less setup slack on the outputs (-30.9 ps from ``u_way3``
+to ``scan_out[0]``), since that timer captures an output at its reference
+register's early arrival with the credit of their shared clock path, where
+flat timing takes the late arrival; it is shown, not bounded.
 
 Release 2.1's hand-off also holds ``btb_way_spares.tsv`` and
 ``btb_top_spares.tsv``, which list every spare cell with its cell, position

@@ -1328,9 +1328,9 @@ Views of the partition
 The hand-off writes the partition's timing views of release 2.1 from
 sign-off's extraction, with a 5 ps guard, and holds every path class of the
 top with the views to no more slack than flat timing and within 10 ps of it.
-On release 2.1's layouts that bound is missed by 1.1 ps over the whole
-design, on a top-only path to an output whose budget the comparison counts
-from the top's own register (integration notes, run 38).
+On release 2.1's layouts the bound holds: the views read 8.9 ps of setup
+at SS over the whole design, as flat timing does, and every class that
+crosses a view 1.9 to 7.5 ps less than flat (integration notes, run 40).
 The flow's own extraction holds about 8% more wire capacitance than
 sign-off's, and the views hold the partition's clock net as one load on its
 clock pin, which the top's leaf buffer drives a few ps slower than the RC

@@ -219,22 +219,67 @@ that the hand-off is written and read back, and its miss stands in
 at SS from flat timing's register as numbers (481.4 ps, read off flat
 timing's worst output path, with the scripts changed in the working copy
 only). The views then read 12.4 ps over the whole design, 3.5 ps more than
-flat, and the path to ``pred_target[11]`` read 528.2 ps, so with the
-propagated clocks the numbers did not stand for the register's arrival in
-that timer. The trial was not kept, and its other paths were not read.
+flat, and the path to ``pred_target[11]`` read 528.2 ps, which is its 46.8 ps
+plus the 481.4 ps, as if its budget still counted from the top's own
+register. The trial's constraints were overwritten by the next trial and
+not read again, so that cause is not confirmed, and its other paths were not
+read. The trial was not kept.
 
 A second trial kept the output budgets on the top's own reference register,
 as sign-off's helper sets them, and moved them 37.9 ps later at SS, the
 difference between that register's arrival (519.3 ps) and that of flat
 timing's register in the path's capture (481.4 ps). Then the views read
-27.9 ps over the whole design, 36.8 ps less than flat, on the path from
-``u_way3``'s ``scan_out[0]`` to the top's ``scan_out[0]``: flat timing
-counts that path's budget from a register inside ``u_way3`` and gives it the
-credit of the clock path they share, which the views cannot hold. A path
-from the top and a path from a way to an output so want different shifts,
-and no one number serves both. The trial was not kept either. Both trials
-ran on run 38's build with the comparison's script changed in a working
-copy only.
+-27.9 ps over the whole design, 36.8 ps less than flat. The first record of
+this trial named the path from ``u_way3``'s ``scan_out[0]`` to the top's
+``scan_out[0]`` as the worst; its report, read again for the third trial,
+shows ``rst_n`` to ``upd_ready`` instead, a path under the reset's max delay
+of 960 ps, which counts no clock and so took the moved output budget as it
+was (960 - 537.9 = 422.1 ps required, 450.0 ps arrival). The path from
+``scan_out[0]`` of ``u_way3`` reads 59.6 ps with the views and 25.7 ps flat
+before the move, and is not the cause. The trial was not kept.
+
+The third trial, kept (``24269e6``), moves the output budgets as the second
+did, on each side and at each corner (at SS +37.9 ps for the maximum delays
+and +37.0 ps for the minimum; at FF +21.3 and +24.1 ps), and raises each max
+delay to the moved outputs by the same amount, so that those paths keep the
+committed budget (997.9 ps from ``rst_n``, 1,997.9 ps from ``axi_rst_n``).
+The input delays stand as numbers from flat timing's register as before; at
+SS its late arrival now also comes from an output's capture in the flat
+report, where before only the early one was found, so the maximum input
+delays at SS count from it as well. Two readings of the register's arrival
+that disagree stop the comparison, and ``tests/handoff_reference/run.sh``
+checks the rewritten constraints on hand-written reports and fails on two bad
+inputs (CI runs it). On run 38's build, with the working copy at that
+commit:
+
+::
+
+   check corner paths                        own   OpenSTA    flat  own - flat   views  timers
+   setup SS     whole design                 -30.9      8.9     8.9       -39.8    -0.0   -39.8
+   setup SS     endpoints in the top         -30.9      8.9     8.9       -39.8    -0.0   -39.8
+   setup SS     top into the ways             28.9     28.9    31.2        -2.3    -2.3    +0.0
+   setup SS     ways into the top            -30.9     12.9    18.5       -49.4    -5.6   -43.9
+   setup SS     way into way                 237.5    237.3   244.8        -7.3    -7.5    +0.2
+   hold  FF     whole design                   7.9      8.0     8.0        -0.1    -0.0    -0.0
+   hold  FF     endpoints in the top           7.9      8.0     8.0        -0.1    -0.0    -0.0
+   hold  FF     top into the ways             64.4     64.4    66.3        -1.9    -1.9    -0.0
+   hold  FF     ways into the top             82.4     87.5    90.4        -8.0    -2.9    -5.1
+   hold  FF     way into way                 126.6    126.6   130.3        -3.7    -3.7    +0.0
+   HANDOFF PASS: every class of the views reads no more slack than flat and within 10 ps
+
+The views now read flat timing's 8.9 ps on its worst path, and every class
+within 7.5 ps below flat. The bound is on OpenSTA's column. The
+place-and-route tool's column reads -30.9 ps on ``u_way3`` to
+``scan_out[0]``: that timer captures an output at its reference register's
+early arrival with the credit of the clock path that they share (1,450.4 ps
+and 16.2 ps there, on ``u_dir_table.entry_older[5]``, which it picks), where
+OpenSTA and flat timing take the late arrival (1,519.3 ps on
+``u_dir_table.entry_older[23]``, no credit), so the move that makes
+OpenSTA's budgets flat's makes that column's tighter; it is shown, not
+bounded. The bound's bad case, the views as released, still fails it (setup
+ways into the top 14.0 ps below flat; hold ways into the top 4.9 ps and way
+into way 2.5 ps above). The row ``flow:btb_top_lp:handoff_bound`` left
+``signoff/pending`` with that commit.
 
 Run 38: the release run of release 2.1
 --------------------------------------
@@ -342,3 +387,59 @@ flat timing's bad cases failed as they should, and the ECO top's hand-off
 was built and read back too (20 of 20 views), 817 s for the five steps. In its comparison, release 1.0's
 top with its views reads 8.1 ps less setup slack than flat over the whole
 design (26.3 against 34.4 ps) and the same hold slack (13.2 ps).
+
+Run 40: the release run of release 2.1
+--------------------------------------
+
+Run 40 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+``24269e6`` with an empty build folder, beside run 41 and CI for its last
+minutes. All 46 steps passed in 6,913 s:
+
+::
+
+   SIGNOFF PASS btb_way_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS btb_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS btb_way_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS btb_top_lp: 31 passed; not applicable: antenna, rebuilt, faults
+   HANDOFF PASS: every class of the views reads no more slack than flat and within 10 ps
+
+Release 2.1's final DEFs and netlists equal run 38's by hash (partition
+``242386ef116b4efb``, top ``8e5bc2c0a36f63e5``), and every file of its
+hand-off equals run 38's but the timing comparison and the top's GDS, whose
+layout is equal and whose time stamps differ. The sign-off results, check by
+check, and the figures equal run 38's (setup at SS +42.1 and +4.5 ps, hold
+at FF +13.7 and +16.6 ps, 16.05 and 77.84 mW; release 2.0 +37.8/+14.5 ps and
++15.2/+15.6 ps, 24.75 and 121.37 mW), as do the flat timing's eight
+sessions (func SS setup +8.9 ps, func FF hold +8.0 ps, shift FF hold
++12.5 ps, the window's 12.4, 25.0 and 66.3 ps). Releases 1.0, 1.1 and 2.0
+rebuilt byte for byte, and the rebuild comparison's bad case failed as it
+should. The hand-off's
+comparison is the third trial's table above, to the digit, and its bound
+passes. The bound's bad case (``make lp-grade-handoff-bound-bad``), which is
+not a step of ``make signoff``, was run on run 40's build afterwards and
+failed the bound as it should (setup ways into the top 14.0 ps below flat,
+hold ways into the top 4.9 ps and way into way 2.5 ps above; 152 s).
+
+Run 41: make signoff-800 on the release commit
+----------------------------------------------
+
+Run 41 is ``make signoff-800 SIGNOFF_FLAGS=--release`` on a clean checkout
+of ``24269e6``, beside run 40. All 33 steps passed in 7,802 s, both
+hand-offs of releases 1.0 and 1.1 and their read-backs included (the first
+full run with the comparison's parser of ``de84dec``):
+
+::
+
+   SIGNOFF PASS btb_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS btb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS btb_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the figures of run 31 (setup at SS +43.1, +26.3 and +21.9 ps, hold at
+FF +13.2, +13.2 and +12.9 ps, 19.94, 97.76 and 97.80 mW). The 800 MHz
+constraints set no max delay, so the comparison's change moves only their
+output budgets. Release 1.0's top with its views reads 26.3 ps of setup at
+SS over the whole design against 34.4 ps flat, and 13.2 ps of hold at FF as
+flat; the ECO top 21.9 against 30.0 ps, and 12.9 ps of hold as flat. These
+hand-offs carry no bound; their views read up to 3.0 ps more hold slack
+than flat on the paths from the top into the ways, where release 1.0's own
+record (run 14) read 7.2 ps more (integration notes).

@@ -69,6 +69,14 @@ run  commit   level    stage      WNS (ps)  TNS    hold   overflow  DRC  area (u
 39   2b6f5a8  btb_way  release    +43.1     0      +13.2  --        0    4,067       `016_release_2_1.rst`
 39   2b6f5a8  btb_top  release    +26.3     0      +13.2  --        0    2,461       `016_release_2_1.rst`
 39   2b6f5a8  ECO top  release    +21.9     0      +12.9  --        0    2,489       `016_release_2_1.rst`
+40   24269e6  way lp   release    +42.1     0      +13.7  6 edges   0    4,142       `016_release_2_1.rst`
+40   24269e6  top lp   release    +4.5      0      +16.6  12 edges  0    2,548       `016_release_2_1.rst`
+40   24269e6  top lp   flat       +8.9      0      +8.0   --        --   --          `016_release_2_1.rst`
+40   24269e6  way 1g   release    +37.8     0      +14.5  1 edge    0    4,097       `016_release_2_1.rst`
+40   24269e6  top 1g   release    +15.2     0      +15.6  22 edges  0    2,511       `016_release_2_1.rst`
+41   24269e6  btb_way  release    +43.1     0      +13.2  --        0    4,067       `016_release_2_1.rst`
+41   24269e6  btb_top  release    +26.3     0      +13.2  --        0    2,461       `016_release_2_1.rst`
+41   24269e6  ECO top  release    +21.9     0      +12.9  --        0    2,489       `016_release_2_1.rst`
 ===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are
@@ -120,8 +128,13 @@ top of ``512a45b``, whose earlier input budgets in the route stage cost
 setup, and its row gives the flow's own figures after Vt recovery; it was
 stopped during the top's sign-off. Run 37 passed every sign-off and own
 check of release 2.1 but the hand-off, which the bound of its views against
-flat timing stopped. Run 38 is the release run of release 2.1, and run 39
-is ``make signoff-800 SIGNOFF_FLAGS=--release`` on the same commit. The
+flat timing stopped. Run 38 passed all but the bound of the hand-off's views
+against flat timing, and run 39 is ``make signoff-800
+SIGNOFF_FLAGS=--release`` on the same commit. Run 40 is the release run of
+release 2.1 on ``24269e6``, whose hand-off comparison counts the output
+budgets from flat timing's register too, with the same layouts as run 38
+by hash, and run 41 is ``make signoff-800 SIGNOFF_FLAGS=--release`` on that
+commit. The
 ``flat`` rows give the worst setup at SS and hold at FF over all flat
 sessions of release 2.1's top with its four partitions.
 

@@ -25,28 +25,26 @@ which brings the block's power in the sustained workload from 121.37 to
 compiled SRAM spends less in an idle cycle than this analysis charges, so
 the saving on silicon is smaller). Both levels carry spare cells for
 metal-only changes, and the hand-off lists them. From a clean checkout of
-commit `2b6f5a8`, `make signoff SIGNOFF_FLAGS=--release` built releases 1.0,
+commit `24269e6`, `make signoff SIGNOFF_FLAGS=--release` built releases 1.0,
 1.1, 2.0 and 2.1, gave `SIGNOFF PASS` with the release bars for the grade's
 four configurations (`btb_way_1ghz`, `btb_top_1ghz`, `btb_way_lp`,
-`btb_top_lp`), rebuilt releases 1.0, 1.1 and 2.0 byte for byte, and ran
-every own check on release 2.1's layouts, with its hand-off built and read
-back (run 38, `runs/016_release_2_1.rst`). **Release 2.1 is commit
-`2b6f5a8`**, signed off there. One own check of it fails and stands in
-`signoff/pending`: the top timed with the partition's views reads 1.1 ps
-more setup slack than flat timing over the whole design, on a top-only path
-to an output whose budget the comparison counts from the top's own
-register; every path class that crosses a view reads 1.9 to 7.5 ps less
-slack than flat. Its global-route target is missed as in release 2.0 (What is
-open). `make signoff-800` on the same commit gave `SIGNOFF PASS` with the
-release bars for `btb_way`, `btb_top` and `btb_top-eco` and passed their own
-checks but the two hand-offs, which the timing comparison stopped on the
-names of the 800 MHz extraction files; with that parser mended (`de84dec`,
-release 2.1's comparison unchanged) both hand-offs were built and read back
-on the same build (run 39). The commits after `2b6f5a8` add records and
-documents and that parser fix. The top's flow ends with a scripted ECO that
-pads the paths from four scan inputs for hold, since flat timing counts
-their budgets from an earlier register than the top alone does
-(doc/specification.rst, Scan input hold ECO).
+`btb_top_lp`), rebuilt releases 1.0, 1.1 and 2.0 byte for byte, and passed
+every own check on release 2.1's layouts, with its hand-off built, read
+back and held to its bound against flat timing (run 40, 46 of 46 steps,
+`runs/016_release_2_1.rst`). **Release 2.1 is commit `24269e6`**, signed
+off there. Its final DEFs and netlists equal by hash those of `2b6f5a8`
+(run 38), which missed only that bound by 1.1 ps, since the comparison
+counted the top's output budgets from the top's own register; `24269e6`
+counts them from flat timing's, as it already did the input budgets, and
+the views then read 8.9 ps of setup at SS over the whole design, as flat.
+Its global-route target is missed as in release 2.0 (What is open).
+`make signoff-800 SIGNOFF_FLAGS=--release` on the same commit gave `SIGNOFF
+PASS` with the release bars for `btb_way`, `btb_top` and `btb_top-eco` and
+passed their own checks, both hand-offs included (run 41). The commits
+after `24269e6` add records and documents. The top's flow
+ends with a scripted ECO that pads the paths from four scan inputs for
+hold, since flat timing counts their budgets from an earlier register than
+the top alone does (doc/specification.rst, Scan input hold ECO).
 
 **Release 2.0** is the 1 GHz grade, a drop-in for release 1.1: the same
 function cycle for cycle, outlines, top pins and pin order, SRAMs and Vt
@@ -225,7 +223,9 @@ at TT, and moves by under 2 uW at each level.
 ### Release 2.1: power recovery of the grade
 
 Sign-off figures of run 38, `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of commit `2b6f5a8`, and own checks on the same layouts. The
+clean checkout of commit `2b6f5a8`, and own checks on the same layouts.
+Run 40 on `24269e6` built the same final DEFs and netlists, by hash, and
+gave the same sign-off results; the hand-off bound's row is its figure. The
 partition's layout and figures equal those of run 33; the top's equal run
 34's but for the four buffers of its scan input hold ECO. The SRAM views are
 typical only, so timing, power and IR are estimates.
@@ -245,7 +245,7 @@ typical only, so timing, power and IR are estimates.
 | static IR drop | 1% partition, 2% top | 0.61%, 0.87% with the partitions' power | sign-off `ir` |
 | leakage (TT) | reported | 0.521 mW, 0.520 mW | sign-off `power` |
 | spare cells | clusters within about 30 um of every register, about 1% of the cell area | partition 35 clusters, 385 cells, 34.2 um2 (0.90% of the cells at placement, 0.83% of the final cells), every register within 18.5 um; top 22 clusters, 242 cells, 21.5 um2 (1.01%, 0.85%), within 21.0 um | `make lp-grade-spare-check` |
-| hand-off views against flat timing | no more slack than flat in any path class, within 10 ps | missed by 1.1 ps: setup over the whole design and at the top's endpoints reads 10.0 ps with the views against 8.9 ps flat, on a top-only output path (pending); the classes that cross a view read 1.9 to 7.5 ps less than flat | `make lp-grade-handoff-bound` |
+| hand-off views against flat timing | no more slack than flat in any path class, within 10 ps | met: setup at SS over the whole design 8.9 ps with the views and flat; every class 0.0 to 7.5 ps below flat (run 40) | `make lp-grade-handoff-bound` |
 | global route | no edge over the reserved capacity | partition 6 edges over by 6 tracks, top 12 edges by 12 tracks, none short of real tracks (open) | flow log |
 | synthesized, placed cells | reported | 19,460 and 26,065 (partition), 12,112 and 19,148 (top), 89,905 synthesized over all levels | sign-off `size`, `placement`, `levels` |
 | DRC, LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
@@ -342,32 +342,22 @@ and its largest register draws 3.8 uW.
   6.6 ps more hold slack than flat timing on the paths from the ways into the
   top (run 31). The causes are in doc/integration.rst (Views of the 1 GHz
   grade); release 2.1's views read 1.9 to 7.5 ps less slack than flat
-  timing in every class that crosses a view (its bound's miss is above).
+  timing in every class that crosses a view, and no more than flat over the
+  whole design (run 40).
 - Release 2.1, global route: the partition leaves 6 gcell edges over the
   reserve by one track each, and the top 12, none short of real tracks, with
   detailed routing clean (flow logs of the layouts of runs 33, 34 and 38). The
   target stays missed, and both rows stand in `signoff/pending`. The top's
   edges lie in the strip beside the M5 straps, as in release 2.0, so no new
   cause was seen and no further trial was made.
-- Release 2.1's hand-off misses its bound against flat timing: the top
-  timed with the partition's views reads 10.0 ps of setup slack at SS over
-  the whole design and at the top's own endpoints, flat timing 8.9 ps (runs
-  37 and 38). Flat timing's worst path runs from `u_predict.pred_target[11]`
-  to its output, crosses no view, and reads 46.8 ps with the views, since
-  the comparison counts output budgets from the top's own reference register
-  (519.3 ps at SS) and flat timing from one in `u_way3` (481.4 ps); input
-  budgets it already counts from flat timing's register. Every class that
-  crosses a view reads 1.9 to 7.5 ps less than flat. The item stands in
-  `signoff/pending`; it was found in the release run. Two trials on the
-  comparison were not kept (`runs/016_release_2_1.rst`): output budgets
-  counted from flat timing's register as numbers read 3.5 ps more than
-  flat, and output budgets moved 37.9 ps later on the top's own register
-  read 36.8 ps less, on a path from a way to an output, whose budget flat
-  timing counts from a register in the same way with the credit of their
-  shared clock path. A top path and a way path to an output want different
-  shifts, so no single output budget in the comparison serves both. The same cause,
-  the top's later reference register, made the scan input hold miss that
-  the top's ECO mends (specification, Scan input hold ECO).
+- The bound's bad case (`make lp-grade-handoff-bound-bad`: the partition's
+  views as released, which must fail the bound) is not a step of `make
+  signoff`; it was run by hand on the build of run 40 and failed the bound
+  as it should (runs/016_release_2_1.rst, Run 40). The place-and-route
+  tool's own column of the hand-off's comparison reads less setup slack on
+  the outputs than OpenSTA's and flat timing's, since it captures an output
+  at its reference register's early arrival; that column is shown and not
+  bounded.
 - Release 2.1's flat hold at FF is 8.0 ps, on the path from `upd_pc[39]`
   into the update queue, where the top's own sign-off reads 16.6 ps at its
   worst: the functional inputs keep the slack that hold repair gives them at
@@ -450,17 +440,17 @@ the configurations are shared with the grade. The layouts of releases 1.0,
 1.1 and 2.0 are frozen, so their flow steps and early checks run in `make
 signoff` and `make signoff-800`, which rebuild them from a clean checkout,
 and release 2.0's function checks run within its sign-off runs there.
-On a clean clone of commit `c2817d7` with an empty `HOME` it passed 28 of
-28 steps in 749 s with nothing beside it, and on `1e936eb` in 1,524 s
-beside the release runs 38 and 39 (with the release 2.0 flow steps, which
+On a clean clone of commit `24269e6` with an empty `HOME` it passed 29 of
+29 steps in 938 s with nothing beside it (the hand-off comparison's test
+of its constraints is the new step); on `c2817d7` 28 of 28 in 749 s, and
+on `1e936eb` in 1,524 s beside the release runs 38 and 39 (with the release 2.0 flow steps, which
 have left it since, 33 of 33 in 1,567 s at `571d9c9`). The routing, sign-off's layout checks, flat timing, scan shift,
 the gate-level bench, the proofs of release 2.1 against release 2.0 and the
 hand-offs run in `make signoff`, not in CI.
 
-`make signoff` took 6,876 s (1 hour 55 minutes) on a clean checkout of
-`2b6f5a8` (run 38), with `make signoff-800` and CI beside it; `make
-signoff-800` took 7,479 s there (run 39), and the rerun of its hand-off
-steps with the mended comparison 817 s.
+`make signoff` took 6,913 s (1 hour 55 minutes) on a clean checkout of
+`24269e6` (run 40), with `make signoff-800` beside it, which took 7,802 s
+there (2 hours 10 minutes, run 41).
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in [tools/README.rst](tools/README.rst),
