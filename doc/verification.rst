@@ -731,32 +731,39 @@ idle is not checked.
 Coverage and mutants of release 2.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Sign-off's function checks of ``btb_way_lp`` and ``btb_top_lp`` (runs 33
-and 34) reach 100% of lines and branches at both levels and meet the mutant
-bars:
+Sign-off's function checks of ``btb_way_lp`` and ``btb_top_lp`` (runs 38
+and 40, and CI on ``24269e6``) reach 100% of lines and branches at both
+levels and meet the mutant bars:
 
 =========  =======  ===========  =================================================
 level      draw     caught       survivors
 =========  =======  ===========  =================================================
 btb_way    all      30 of 30
-btb_way    control  18 of 20     94 and 103: the reset value of ``timer_q`` in
-                                 ``btb_way_pub.sv`` held at 0 or inverted
+btb_way    control  20 of 20     none; 94 and 103 (the reset value of
+                                 ``timer_q`` in ``btb_way_pub.sv`` held at 0 or
+                                 inverted) proved equivalent by sign-off and
+                                 drawn again
 btb_top    all      30 of 30
 btb_top    control  17 of 20     91 (a bit of the lookup row held at 1),
                                  98 (as 94 of the partition, in ``u_way3``)
                                  and 107 (bit 28 of ``ALLOCS``)
 =========  =======  ===========  =================================================
 
-The partition's two survivors are new in this draw, which release 2.0's
-partition draw did not hold. Survivors 94, 98 and 103 all change the reset
-of ``timer_q`` at ``btb_way_pub.sv:404``, the statement whose mutant 99 of
-the earlier releases (its reset lost) was proved equivalent at
-``btb_way_pub``. The same argument holds for them: an entry's timer is
-read only through ``timer_next``, which is zero while the entry needs no
-bank, and no entry is active in the cycle after a reset, so the timer's
-reset value reaches nothing. These three were argued, not proved, and no
-test was added for them in this release. The bench is locked, so a test for them would be an
-own unit test, like the statistics test for bit 28 of ``ALLOCS``. Mutant 92 of the top's control draw was set aside by the
-sign-off command's rule for a RAM's idle pins, without a proof. The top's
-survivor 91 holds one bit of ``u_way1``'s lookup row at 1, in the same
-expression as the mutant 91 of the earlier releases.
+Mutants 94, 98 and 103 all change the reset of ``timer_q`` at
+``btb_way_pub.sv:404``, the statement whose mutant 99 of the earlier
+releases (its reset lost) was proved equivalent at ``btb_way_pub``. At the
+partition, sign-off's mutant check proves 94 and 103 equivalent
+(``mutants/mutants.csv``: ``equivalent``) and draws others in their place;
+at the top its proof of 98 does not close within its time, so 98 stays a
+survivor. The argument is the same for all three: an entry's timer is read
+only through ``timer_next``, which is zero while the entry needs no bank,
+and no entry is active in the cycle after a reset, so the timer's reset
+value reaches nothing. The records of runs 33 and 34 counted 94 and 103 as
+survivors of the partition (18 of 20); their mutant files were not kept, so
+why sign-off's proofs did not close there is not known. No test was added
+for 98, and the bench is locked, so a test for it would be an own unit
+test, like the statistics test for bit 28 of ``ALLOCS``. Mutant 92 of the
+top's control draw was set aside by the sign-off command's rule for a RAM's
+idle pins, without a proof. The top's survivor 91 holds one bit of
+``u_way1``'s lookup row at 1, in the same expression as the mutant 91 of the
+earlier releases.

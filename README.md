@@ -375,11 +375,15 @@ and its largest register draws 3.8 uW.
   `btb_dir_table`, its only patched module, and not as a whole, and scan
   mode is not compared (doc/verification.rst). The idle-read check covers
   the workload run alone.
-- Release 2.1's mutant draws hold two survivors of the partition's control
-  draw that release 2.0's draw did not hold, 94 and 103, in the reset of
-  `timer_q` in `btb_way_pub.sv`, the statement whose mutant 99 was proved
-  equivalent in release 2.0. They were neither proved nor answered by a new
-  test in this release (18 of 20 against a bar of 14; doc/verification.rst).
+- Release 2.1's top-level control draw keeps survivor 98, which holds the
+  reset value of `timer_q` in `u_way3`'s `btb_way_pub.sv` at 0, the
+  statement whose mutant 99 was proved equivalent in release 2.0; at the
+  partition, sign-off's mutant check proves the same change (94, and 103
+  with the value inverted) equivalent and draws others in their place, so
+  the partition's control draw is 20 of 20 (runs 38 and 40, and CI). The
+  records of runs 33 and 34 counted 94 and 103 as survivors (18 of 20);
+  those runs' mutant files were not kept, so why their proofs did not
+  close there is not known (doc/verification.rst).
 - The spare cells are 0.90% (partition) and 1.01% (top) of the cell area at
   placement and 0.83% and 0.85% of the final cells, after the clock tree and
   hold buffers. The repair steps warn that the tie cells drive several pins,
