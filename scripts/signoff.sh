@@ -96,6 +96,7 @@ lp_timing_checks() {
   step handoff-bound-lp timed lp-grade-handoff-bound
   step flat-timing-lp-bad timed lp-grade-flat-timing-bad
   step handoff-check-lp-bad timed lp-grade-handoff-check-bad
+  step handoff-bound-lp-bad timed lp-grade-handoff-bound-bad
 }
 lp_timing_checks
 
