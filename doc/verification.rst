@@ -755,7 +755,11 @@ releases (its reset lost) was proved equivalent at ``btb_way_pub``. At the
 partition, sign-off's mutant check proves 94 and 103 equivalent
 (``mutants/mutants.csv``: ``equivalent``) and draws others in their place;
 at the top its proof of 98 does not close within its time, so 98 stays a
-survivor. The argument is the same for all three: an entry's timer is read
+survivor. Mutant 98 is the change of 94 (the same statement and the same
+description in ``mutants.csv``) in ``u_way3``; since the partition's proof
+holds with its inputs free, the change reaches no pin of ``u_way3`` and so
+none of the top either, under the same start from zeros. That is a
+reasoning from the partition's proof, not a proof at the top. The argument is the same for all three: an entry's timer is read
 only through ``timer_next``, which is zero while the entry needs no bank,
 and no entry is active in the cycle after a reset, so the timer's reset
 value reaches nothing. The records of runs 33 and 34 counted 94 and 103 as
