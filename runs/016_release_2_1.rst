@@ -277,8 +277,8 @@ OpenSTA and flat timing take the late arrival (1,519.3 ps on
 ``u_dir_table.entry_older[23]``, no credit), so the move that makes
 OpenSTA's budgets flat's makes that column's tighter; it is shown, not
 bounded. The bound's bad case, the views as released, still fails it (setup
-ways into the top 14.0 ps below flat; hold ways into the top 4.9 ps and way
-into way 2.5 ps above). The row ``flow:btb_top_lp:handoff_bound`` left
+top into the ways 4.1 ps above flat and ways into the top 14.0 ps below;
+hold ways into the top 4.9 ps and way into way 2.5 ps above). The row ``flow:btb_top_lp:handoff_bound`` left
 ``signoff/pending`` with that commit.
 
 Run 38: the release run of release 2.1
@@ -415,10 +415,11 @@ sessions (func SS setup +8.9 ps, func FF hold +8.0 ps, shift FF hold
 rebuilt byte for byte, and the rebuild comparison's bad case failed as it
 should. The hand-off's
 comparison is the third trial's table above, to the digit, and its bound
-passes. The bound's bad case (``make lp-grade-handoff-bound-bad``), which is
-not a step of ``make signoff``, was run on run 40's build afterwards and
-failed the bound as it should (setup ways into the top 14.0 ps below flat,
-hold ways into the top 4.9 ps and way into way 2.5 ps above; 152 s).
+passes. The bound's bad case (``make lp-grade-handoff-bound-bad``), which was
+not yet a step of ``make signoff``, was run on run 40's build afterwards and
+failed the bound as it should (setup top into the ways 4.1 ps above flat
+and ways into the top 14.0 ps below, hold ways into the top 4.9 ps and way
+into way 2.5 ps above; 152 s).
 
 Run 41: make signoff-800 on the release commit
 ----------------------------------------------
@@ -443,3 +444,21 @@ flat; the ECO top 21.9 against 30.0 ps, and 12.9 ps of hold as flat. These
 hand-offs carry no bound; their views read up to 3.0 ps more hold slack
 than flat on the paths from the top into the ways, where release 1.0's own
 record (run 14) read 7.2 ps more (integration notes).
+
+Run 42: the bound's bad case as a step
+--------------------------------------
+
+``e3150f7`` makes the bound's bad case a step of ``make signoff`` after the
+hand-off's read-back. Run 42 is ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean checkout of it, with nothing beside it: 47 of 47 steps passed in
+4,397 s, with the four ``SIGNOFF PASS`` of run 40 and release 2.1's final
+DEFs and netlists equal to run 40's by hash. Its hand-off comparison equals
+run 40's to the digit, and the bad case failed the bound as it should:
+
+::
+
+   HANDOFF FAIL: timing comparison: setup top into the ways: the views read 4.1 ps more slack than flat
+   HANDOFF FAIL: timing comparison: setup ways into the top: the views read 14.0 ps less slack than flat, over 10 ps
+   HANDOFF FAIL: timing comparison: hold ways into the top: the views read 4.9 ps more slack than flat
+   HANDOFF FAIL: timing comparison: hold way into way: the views read 2.5 ps more slack than flat
+   HANDOFF PASS: the views as released fail the bound of the timing comparison

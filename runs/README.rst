@@ -77,6 +77,8 @@ run  commit   level    stage      WNS (ps)  TNS    hold   overflow  DRC  area (u
 41   24269e6  btb_way  release    +43.1     0      +13.2  --        0    4,067       `016_release_2_1.rst`
 41   24269e6  btb_top  release    +26.3     0      +13.2  --        0    2,461       `016_release_2_1.rst`
 41   24269e6  ECO top  release    +21.9     0      +12.9  --        0    2,489       `016_release_2_1.rst`
+42   e3150f7  way lp   release    +42.1     0      +13.7  6 edges   0    4,142       `016_release_2_1.rst`
+42   e3150f7  top lp   release    +4.5      0      +16.6  12 edges  0    2,548       `016_release_2_1.rst`
 ===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are
@@ -134,7 +136,8 @@ SIGNOFF_FLAGS=--release`` on the same commit. Run 40 is the release run of
 release 2.1 on ``24269e6``, whose hand-off comparison counts the output
 budgets from flat timing's register too, with the same layouts as run 38
 by hash, and run 41 is ``make signoff-800 SIGNOFF_FLAGS=--release`` on that
-commit. The
+commit. Run 42 is ``make signoff SIGNOFF_FLAGS=--release`` on ``e3150f7``,
+which adds the hand-off bound's bad case as a step. The
 ``flat`` rows give the worst setup at SS and hold at FF over all flat
 sessions of release 2.1's top with its four partitions.
 

@@ -40,8 +40,12 @@ the views then read 8.9 ps of setup at SS over the whole design, as flat.
 Its global-route target is missed as in release 2.0 (What is open).
 `make signoff-800 SIGNOFF_FLAGS=--release` on the same commit gave `SIGNOFF
 PASS` with the release bars for `btb_way`, `btb_top` and `btb_top-eco` and
-passed their own checks, both hand-offs included (run 41). The commits
-after `24269e6` add records and documents. The top's flow
+passed their own checks, both hand-offs included (run 41). Commit
+`e3150f7` makes the bound's bad case (the partition's views as released,
+which must fail the bound) a step of `make signoff`, and `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of it passed 47 of 47 steps
+with the same layouts by hash (run 42). The other commits after `24269e6`
+add records and documents. The top's flow
 ends with a scripted ECO that pads the paths from four scan inputs for
 hold, since flat timing counts their budgets from an earlier register than
 the top alone does (doc/specification.rst, Scan input hold ECO).
@@ -350,14 +354,10 @@ and its largest register draws 3.8 uW.
   target stays missed, and both rows stand in `signoff/pending`. The top's
   edges lie in the strip beside the M5 straps, as in release 2.0, so no new
   cause was seen and no further trial was made.
-- The bound's bad case (`make lp-grade-handoff-bound-bad`: the partition's
-  views as released, which must fail the bound) is not a step of `make
-  signoff`; it was run by hand on the build of run 40 and failed the bound
-  as it should (runs/016_release_2_1.rst, Run 40). The place-and-route
-  tool's own column of the hand-off's comparison reads less setup slack on
-  the outputs than OpenSTA's and flat timing's, since it captures an output
-  at its reference register's early arrival; that column is shown and not
-  bounded.
+- The place-and-route tool's own column of the hand-off's comparison reads
+  less setup slack on the outputs than OpenSTA's and flat timing's, since it
+  captures an output at its reference register's early arrival; that column
+  is shown and not bounded.
 - Release 2.1's flat hold at FF is 8.0 ps, on the path from `upd_pc[39]`
   into the update queue, where the top's own sign-off reads 16.6 ps at its
   worst: the functional inputs keep the slack that hold repair gives them at
@@ -452,9 +452,10 @@ have left it since, 33 of 33 in 1,567 s at `571d9c9`). The routing, sign-off's l
 the gate-level bench, the proofs of release 2.1 against release 2.0 and the
 hand-offs run in `make signoff`, not in CI.
 
-`make signoff` took 6,913 s (1 hour 55 minutes) on a clean checkout of
-`24269e6` (run 40), with `make signoff-800` beside it, which took 7,802 s
-there (2 hours 10 minutes, run 41).
+`make signoff` took 4,397 s (1 hour 13 minutes) on a clean checkout of
+`e3150f7` with nothing beside it (run 42), and 6,913 s on `24269e6` with
+`make signoff-800` beside it, which took 7,802 s there (2 hours 10
+minutes, run 41).
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in [tools/README.rst](tools/README.rst),
