@@ -62,6 +62,7 @@ rebuild-check-bad:
 
 include flow/handoff.mk
 include eco/eco.mk
+include eco/mo/mo.mk
 include grade/grade.mk
 include grade/checks.mk
 
