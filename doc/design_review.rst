@@ -230,7 +230,7 @@ and testbench runs are named by their ``+test`` argument.
      - The hit is masked on each way's lookup valid after L1. L5 changes only
        in victim choice and the parity flag.
      - The ECO's sign-off run: setup and hold slack, cells added and nets
-       rerouted (README, Release 1.1)
+       rerouted (release history, Targets and results of release 1.1)
    * - 22
      - An AXI reset alone returns ``CTRL`` to its reset value, so a disabled
        way comes back on in mid-traffic without the invalidation it needs, and
