@@ -88,3 +88,4 @@ ci: kit
 .PHONY: ci pictures vt-report vt-final signoff signoff-800 rebuild-check-bad handoff
 include tools/idle_read.mk
 include tools/lp_equiv.mk
+include tools/mo_equiv.mk

@@ -153,7 +153,22 @@ class Layout:
         return None
 
 
-def check(layout, clock, reach, expected, problems, notes):
+def read_used(path):
+    """Pins of spares that a change list connects, with the net and the signal."""
+    used = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 4:
+            raise Failure(f"{path}: not four fields: {line.strip()}")
+        instance, pin, net, signal = fields
+        if instance.startswith("spare_"):
+            used.setdefault(instance, {})[pin] = (net, signal)
+    return used
+
+
+def check(layout, clock, reach, expected, problems, notes, used=None, used_clock=None):
     cells = layout.cells
     spares = sorted(name for name in layout.placed if name.startswith("spare_"))
     if not spares:
@@ -198,6 +213,9 @@ def check(layout, clock, reach, expected, problems, notes):
     # pins
     flops = 0
     leaves = set()
+    used = used or {}
+    for name in sorted(set(used) - set(spares)):
+        problems.append(f"the change list names {name}, which is not a spare")
     for number, members in sorted(clusters.items()):
         for name in members:
             master = layout.master(name)
@@ -207,6 +225,13 @@ def check(layout, clock, reach, expected, problems, notes):
                 if shape["use"] in ("POWER", "GROUND"):
                     continue
                 net = layout.pin_net.get((name, pin))
+                if pin in used.get(name, {}):
+                    wanted = used[name][pin][0]
+                    if net != wanted:
+                        problems.append(f"{name}/{pin} is on {net}, not on {wanted} as the change list says")
+                    elif shape["use"] == "CLOCK" and layout.clock_root(net) != used_clock:
+                        problems.append(f"{name}/{pin} is on {net}, which does not reach the port {used_clock} through the tree")
+                    continue
                 if shape["direction"] == "OUTPUT":
                     if net is not None and len(layout.connections[net]) > 1:
                         problems.append(f"{name}/{pin} drives {net}, not left open")
@@ -273,19 +298,54 @@ def check(layout, clock, reach, expected, problems, notes):
     return spares
 
 
-def write_list(path, layout, spares):
+def function(layout, name, pins):
+    """What a used spare does: the signal on its output pin."""
+    for pin, (net, signal) in pins.items():
+        if layout.direction(name, pin) == "OUTPUT":
+            return signal
+    return "used"
+
+
+def write_list(path, layout, spares, used=None):
     def order(name):
         match = SPARE.match(name)
         _, x, y, _ = layout.placed[name]
         return (int(match.group(1)) if match else -1, y or 0.0, x or 0.0, name)
 
+    used = used or {}
     with open(path, "w") as handle:
-        handle.write("instance\tcell\tx_um\ty_um\torientation\n")
+        handle.write("instance\tcell\tx_um\ty_um\torientation" + ("\tfunction" if used else "") + "\n")
         for name in sorted(spares, key=order):
             master, x, y, orient = layout.placed[name]
             if x is None:
                 continue
-            handle.write(f"{name}\t{master}\t{x:.3f}\t{y:.3f}\t{orient}\n")
+            use = ("\t" + (function(layout, name, used[name]) if name in used else "free")) if used else ""
+            handle.write(f"{name}\t{master}\t{x:.3f}\t{y:.3f}\t{orient}{use}\n")
+
+
+def write_clusters(path, layout, spares, used):
+    """What each cluster has left after a change, tie cells aside."""
+    clusters = {}
+    for name in spares:
+        match = SPARE.match(name)
+        if match and not TIE.match(layout.master(name)):
+            clusters.setdefault(int(match.group(1)), []).append(name)
+    logic_used = flops_used = logic_left = flops_left = 0
+    with open(path, "w") as handle:
+        handle.write("cluster\tused\tleft\n")
+        for number, members in sorted(clusters.items()):
+            taken = [SPARE.match(name).group(2) for name in sorted(members) if name in used]
+            left = [SPARE.match(name).group(2) for name in sorted(members) if name not in used]
+            for name in members:
+                flop = layout.master(name).startswith("DFF")
+                if name in used:
+                    flops_used += flop
+                    logic_used += not flop
+                else:
+                    flops_left += flop
+                    logic_left += not flop
+            handle.write(f"{number}\t{' '.join(taken) or '-'}\t{' '.join(left) or '-'}\n")
+    return logic_used, flops_used, logic_left, flops_left
 
 
 def main():
@@ -295,6 +355,9 @@ def main():
     parser.add_argument("--out", required=True, help="hand-off list of the spares (TSV)")
     parser.add_argument("--clock", default="clk", help="clock port of the spare flops")
     parser.add_argument("--clusters", type=int, help="expected number of clusters")
+    parser.add_argument("--used", help="change list whose spare pins are connected as it says")
+    parser.add_argument("--used-clock", default="axi_clk", help="clock port of the used spare flops")
+    parser.add_argument("--left", help="what each cluster has left after the change (TSV)")
     args = parser.parse_args()
 
     problems = []
@@ -307,9 +370,13 @@ def main():
         cells = read_lefs(lefs)
         design, placed, connections = read_def(args.def_file)
         layout = Layout(cells, placed, connections)
-        spares = check(layout, args.clock, REACH_UM, args.clusters, problems, notes)
-        write_list(args.out, layout, spares)
+        used = read_used(args.used) if args.used else {}
+        spares = check(layout, args.clock, REACH_UM, args.clusters, problems, notes, used, args.used_clock)
+        write_list(args.out, layout, spares, used)
         notes.append(f"list of {len(spares)} spares in {args.out}")
+        if args.used:
+            counts = write_clusters(args.left or args.out.replace(".tsv", "_left.tsv"), layout, spares, used)
+            notes.append("change list uses {} logic spares and {} flops, and leaves {} and {}".format(*counts))
     except (OSError, Failure, KeyError, ValueError, TypeError, IndexError) as error:
         problems.append(f"cannot check: {error}")
     for note in notes:

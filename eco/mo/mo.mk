@@ -24,3 +24,79 @@ $(MO_SRC)/applied: $(MO_DIR)/stamps/src
 mo-src: $(MO_SRC)/applied
 
 .PHONY: mo-src
+
+# SYNTHESIS OF THE PATCHED RTL
+# For the equivalence check only: the layout keeps release 2.1's cells.
+MO_WAY_VIEWS := build/btb_way_lp/views
+btb_top_mo_MODULE := btb_top
+btb_top_mo_RTL := $(addprefix $(MO_SRC)/,$(btb_top_RTL))
+btb_top_mo_MACROS := fakeram_256x64
+btb_top_mo_SDC := constraints/btb_top_1ghz.func.sdc
+btb_top_mo_SHIFT_SDC := constraints/btb_top.shift.sdc
+btb_top_mo_PARAMETERS :=
+btb_top_mo_DIR := build/btb_top_mo
+btb_top_mo_SYNTH_SCRIPT := tools/synth_1ghz.tcl
+$(eval $(call block_flow,topmo,btb_top_mo))
+$(btb_top_mo_DIR)/stamps/synth: $(MO_SRC)/applied
+$(btb_top_mo_DIR)/1_synth.v: export THREADS := 4
+$(btb_top_mo_DIR)/1_synth.v: MACRO_LEFS += $(MO_WAY_VIEWS)/btb_way.lef
+$(btb_top_mo_DIR)/1_synth.v: MACRO_LIBS += $(MO_WAY_VIEWS)/btb_way_slow.lib
+
+# METAL-ONLY CHANGE
+# Release 2.1's routed top and the partition's views come from release
+# 2.1's own flow. The change is connected, its released landings trimmed,
+# routed in a scratch session with every other wire held, spliced and read
+# back as the final database.
+MO_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram_256x128.lef $(MO_WAY_VIEWS)/btb_way.lef
+
+
+$(btb_top_mo_DIR)/stamps/eco: FORCE
+	+$(MAKE) --no-print-directory lp-gds-top1g
+	$(call content_stamp,$@,build/btb_top_lp/final.odb build/btb_top_lp/final.def $(MO_WAY_VIEWS)/btb_way.lef eco/mo/changes.tsv $(wildcard flow/btb_top_mo/*),)
+
+$(btb_top_mo_DIR)/final.odb: export MO_START := build/btb_top_lp/final.odb
+$(btb_top_mo_DIR)/final.odb: export MO_CHANGES := eco/mo/changes.tsv
+$(btb_top_mo_DIR)/final.odb: export MO_DIR := $(btb_top_mo_DIR)
+$(btb_top_mo_DIR)/final.odb: export MO_PINS := $(btb_top_mo_DIR)/1_pins.tsv
+$(btb_top_mo_DIR)/final.odb: export MO_LEFS := $(MO_LEFS)
+$(btb_top_mo_DIR)/final.odb: $(btb_top_mo_DIR)/stamps/eco
+	@mkdir -p $(btb_top_mo_DIR)/logs $(btb_top_mo_DIR)/reports
+	@echo "metal-only change of btb_top into $(btb_top_mo_DIR)"
+	@$(PNR_RUN) flow/btb_top_mo/connect.tcl > $(btb_top_mo_DIR)/logs/1_connect.log 2>&1 \
+	  || { tail -20 $(btb_top_mo_DIR)/logs/1_connect.log; exit 1; }
+	@grep -h "^connect:" $(btb_top_mo_DIR)/logs/1_connect.log
+	@cd $(btb_top_mo_DIR) && python3 $(CURDIR)/flow/btb_top_mo/wires.py trim --input 1_connect.def --pins 1_pins.tsv \
+	  --output 2_trim.def --report reports/2_trim.tsv
+	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(btb_top_mo_DIR)/logs/3_scratch.time \
+	  $(PNR_RUN) flow/btb_top_mo/scratch.tcl > $(btb_top_mo_DIR)/logs/3_scratch.log 2>&1 \
+	  || { tail -20 $(btb_top_mo_DIR)/logs/3_scratch.log; exit 1; }
+	@grep -h "^scratch:" $(btb_top_mo_DIR)/logs/3_scratch.log
+	@cd $(btb_top_mo_DIR) && python3 $(CURDIR)/flow/btb_top_mo/wires.py splice --input 2_trim.def --routed 3_scratch.def \
+	  --nets 3_nets.txt --output 4_splice.def
+	@$(PNR_RUN) flow/btb_top_mo/finish.tcl > $(btb_top_mo_DIR)/logs/5_finish.log 2>&1 \
+	  || { tail -20 $(btb_top_mo_DIR)/logs/5_finish.log; exit 1; }
+	@python3 scripts/cell_counts.py $(btb_top_mo_DIR)/final.def | tee $(btb_top_mo_DIR)/reports/final_cells.txt
+
+$(btb_top_mo_DIR)/final.def $(btb_top_mo_DIR)/final.v $(btb_top_mo_DIR)/final.spef: $(btb_top_mo_DIR)/final.odb
+
+# GDS
+$(btb_top_mo_DIR)/final.gds: export DESIGN := btb_top
+$(btb_top_mo_DIR)/final.gds: export DEF := $(btb_top_mo_DIR)/final.def
+$(btb_top_mo_DIR)/final.gds: export GDS := $(btb_top_mo_DIR)/final.gds
+$(btb_top_mo_DIR)/final.gds: export LYT := $(KIT)/KLayout/asap7.lyt
+$(btb_top_mo_DIR)/final.gds: export CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
+$(btb_top_mo_DIR)/final.gds: export BLOCK_GDS := build/btb_way_lp/final.gds
+$(btb_top_mo_DIR)/final.gds: export LEFS := $(MO_LEFS)
+$(btb_top_mo_DIR)/final.gds: export BLACK_BOXES := ^fakeram_
+$(btb_top_mo_DIR)/stamps/gds: FORCE $(btb_top_mo_DIR)/final.odb
+	$(call content_stamp,$@,$(btb_top_mo_DIR)/final.def build/btb_way_lp/final.gds flow/btb_top/stream.py,)
+
+$(btb_top_mo_DIR)/final.gds: $(btb_top_mo_DIR)/stamps/gds
+	@echo "GDS of btb_top, release 2.2"
+	@python3 flow/btb_top/stream.py > $(btb_top_mo_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(btb_top_mo_DIR)/logs/6_gds.log; exit 1; }
+	@grep -h "^stream:" $(btb_top_mo_DIR)/logs/6_gds.log
+
+mo-layout: $(btb_top_mo_DIR)/final.gds $(btb_top_mo_DIR)/1_synth.v
+
+.PHONY: mo-layout

@@ -21,6 +21,7 @@ LATCH = re.compile(r"(DLL|DHL)x")
 SCAN_FLOP = re.compile(r"SDF[HL]")
 PLAIN_FLOP = re.compile(r"(DFF|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"ICG")
+SCAN_MUX = re.compile(r"AO21x")
 
 
 class Failure(Exception):
@@ -355,12 +356,50 @@ class Design:
                 found.append(("flop", owner, parity))
             elif master in self.netlists and key.startswith("scan_in["):
                 found.append(("enter", owner, key, parity))
+            elif SCAN_MUX.match(master) and key == "A2" and self.mux_flop(level, instance):
+                found.append(("flop", self.mux_flop(level, instance), parity))
             elif BUFFER.match(master) and key == "A" and depth < 32:
                 inverted = parity ^ bool(INVERTER.match(master))
                 found.extend(self.scan_loads(level, level.net(instance, "Y"), inverted, depth + 1))
             elif LATCH.match(master) and key == "D" and depth < 32:
                 found.extend(self.scan_loads(level, level.net(instance, "Q"), parity, depth + 1))
         return found
+
+    # MUX-SCAN FLOPS
+    # A plain flop joins a chain through an AND-OR in front of its data
+    # input, whose A1 is scan_en, A2 the scan input and B the function
+    # (held low while scan_en is high). Its output is the next scan input.
+    def from_port(self, level, net, port, depth=0):
+        driver = level.drivers.get(net)
+        if driver is None or depth > 32:
+            return False
+        owner, key = driver
+        if owner == "PORT":
+            return key == port
+        if owner == "ASSIGN":
+            return self.from_port(level, key, port, depth + 1)
+        instance = level.module.instances[owner]
+        if BUFFER.match(instance.master) and not INVERTER.match(instance.master) and key == "Y":
+            return self.from_port(level, level.net(instance, "A"), port, depth + 1)
+        return False
+
+    def mux_flop(self, level, mux):
+        if not self.from_port(level, level.net(mux, "A1"), "scan_en"):
+            return None
+        loads = level.loads.get(level.net(mux, "Y"), [])
+        if len(loads) != 1 or loads[0][0] in ("PORT", "ASSIGN") or loads[0][1] != "D":
+            return None
+        flop = level.module.instances[loads[0][0]]
+        return flop.name if PLAIN_FLOP.match(flop.master) else None
+
+    def mux_of(self, level, flop):
+        driver = level.drivers.get(level.net(flop, "D"))
+        if driver is None or driver[0] in ("PORT", "ASSIGN"):
+            return None
+        mux = level.module.instances[driver[0]]
+        if SCAN_MUX.match(mux.master) and driver[1] == "Y" and self.mux_flop(level, mux) == flop.name:
+            return mux
+        return None
 
     def forward(self, name, start):
         if (name, start) in self.forward_cache:
@@ -441,6 +480,11 @@ class Design:
                 parity ^= key == "QN"
                 pin = "SI"
                 net = level.net(instance, pin)
+            elif PLAIN_FLOP.match(master) and self.mux_of(level, instance):
+                flops.insert(0, (owner,))
+                parity ^= key == "QN"
+                pin = "A2"
+                net = level.net(self.mux_of(level, instance), pin)
             elif master in self.netlists and key.startswith("scan_out["):
                 inner, inner_parity, start = self.backward(master, key)
                 flops[:0] = [(owner,) + flop for flop in inner]
@@ -519,6 +563,8 @@ class Design:
         found = []
         for instance in self.netlists[name].instances.values():
             if SCAN_FLOP.match(instance.master):
+                found.append(prefix + (instance.name,))
+            elif PLAIN_FLOP.match(instance.master) and self.mux_of(self.level(name), instance):
                 found.append(prefix + (instance.name,))
             elif instance.master in self.netlists:
                 found.extend(self.scan_flops(instance.master, prefix + (instance.name,)))
