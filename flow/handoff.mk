@@ -25,6 +25,12 @@ HANDOFF_TOP_VIEW_SPEF ?=
 HANDOFF_VIEW_GUARD ?=
 HANDOFF_TIMING_BOUND ?=
 HANDOFF_SPARES ?=
+# A metal-only change names its change list in HANDOFF_SPARES_USED, which
+# marks each used spare of the top with its function and lists what each
+# cluster has left, and the earlier release's GDS of the top in
+# HANDOFF_MASKS_AGAINST, which adds the mask list.
+HANDOFF_SPARES_USED ?=
+HANDOFF_MASKS_AGAINST ?=
 handoff_levels := btb_way btb_top
 handoff_modes := func shift
 handoff_corners := slow typical fast
@@ -50,7 +56,7 @@ handoff_srams_btb_top := $(KIT)/lib/NLDM/fakeram_256x64.lib
 handoff_libs_btb_top = $(handoff_srams_btb_top) $(HANDOFF)/btb_way_$1.lib
 
 handoff_targets := handoff handoff-sources handoff-layout handoff-way-views handoff-top-views handoff-constraints \
-  handoff-vt handoff-pins handoff-timing handoff-spares handoff-manifest handoff-check handoff-bound
+  handoff-vt handoff-pins handoff-timing handoff-spares handoff-masks handoff-manifest handoff-check handoff-bound
 $(handoff_targets): export THREADS := 4
 
 # Each target lists what it wrote, a row a file, for the manifest.
@@ -63,7 +69,7 @@ handoff_start = @mkdir -p $(HANDOFF) $(HANDOFF_WORK)/rows && rm -f $(HANDOFF_WOR
 handoff: handoff-sources
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@$(MAKE) --no-print-directory handoff-layout handoff-way-views handoff-top-views handoff-constraints \
-	  handoff-vt handoff-pins handoff-timing $(if $(HANDOFF_SPARES),handoff-spares)
+	  handoff-vt handoff-pins handoff-timing $(if $(HANDOFF_SPARES),handoff-spares) $(if $(HANDOFF_MASKS_AGAINST),handoff-masks)
 	@$(MAKE) --no-print-directory handoff-manifest
 
 handoff-sources:
@@ -248,16 +254,30 @@ handoff-bound:
 # SPARE CELLS
 # The spare list of each level, from its final DEF. A level that fails the
 # spare check stops the hand-off.
+handoff_spares_used = $(if $(and $(HANDOFF_SPARES_USED),$(filter btb_top,$1)),--used $(HANDOFF_SPARES_USED) --left $(HANDOFF)/$1_spares_left.tsv)
+
 define handoff_spares
 	@python3 scripts/spare_report.py --def $(handoff_dir_$1)/final.def --lef '$(KIT)/lef/*.lef' $(handoff_lefs_$1) \
-	  --out $(HANDOFF)/$1_spares.tsv || { echo "HANDOFF FAIL: spare cells of $1"; exit 1; }
+	  --out $(HANDOFF)/$1_spares.tsv $(call handoff_spares_used,$1) || { echo "HANDOFF FAIL: spare cells of $1"; exit 1; }
 	@$(call handoff_row,$1_spares.tsv,$1,spares,-)
+	$(if $(call handoff_spares_used,$1),@$(call handoff_row,$1_spares_left.tsv,$1,spares left,-))
 
 endef
 
 handoff-spares: handoff-way-views
 	$(handoff_start)
 	$(foreach level,$(handoff_levels),$(call handoff_spares,$(level)))
+
+# MASK LIST
+# Each GDS layer of the top, changed or unchanged against the earlier
+# release's top by layout comparison.
+handoff-masks: handoff-sources
+	$(handoff_start)
+	@$(PYTHON_EXE) scripts/mask_list.py --gds $(handoff_dir_btb_top)/final.gds --against $(HANDOFF_MASKS_AGAINST) \
+	  --layers $(KIT)/KLayout/asap7.lyp --out $(HANDOFF)/btb_top_masks.tsv > $(HANDOFF_WORK)/masks.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/masks.log; echo "HANDOFF FAIL: mask list of btb_top"; exit 1; }
+	@grep -h "^MASKS" $(HANDOFF_WORK)/masks.log
+	@$(call handoff_row,btb_top_masks.tsv,btb_top,mask list,-)
 
 handoff-manifest:
 	@python3 scripts/handoff_manifest.py --dir $(HANDOFF) --rows $(HANDOFF_WORK)/rows

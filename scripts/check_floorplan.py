@@ -49,6 +49,7 @@ TARGETS["btb_top_1ghz"] = {**TARGETS["btb_top"], "outline": (420.336, 205.2)}
 # Release 2.1 is a drop-in for release 2.0 and keeps its targets.
 TARGETS["btb_way_lp"] = TARGETS["btb_way_1ghz"]
 TARGETS["btb_top_lp"] = TARGETS["btb_top_1ghz"]
+TARGETS["btb_top_mo"] = TARGETS["btb_top_1ghz"]
 
 
 class Failure(Exception):
@@ -300,7 +301,7 @@ def trace_chains(design, count, problems, notes):
                 problems.append(f"chain {chain} breaks after {length} flops at net {net}")
                 break
             seen.add(step[0])
-            if masters[step[0]].startswith("SDF"):
+            if masters[step[0]].startswith(("SDF", "DFF")):
                 length += 1
                 reached.add(step[0])
                 net = pins_to_net.get((step[0], "QN"), pins_to_net.get((step[0], "Q")))
@@ -314,6 +315,28 @@ def trace_chains(design, count, problems, notes):
         problems.append(f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[:3]}")
 
 
+def from_scan_enable(net, design, masters, pins_to_net, depth=0):
+    for instance, pin in design["nets"].get(net, []):
+        if instance == "PIN":
+            return pin == "scan_en"
+        master = masters.get(instance, "")
+        if re.match(r"(BUF|HB|CKBUF)", master) and pin == "Y" and depth < 16:
+            source = pins_to_net.get((instance, "A"))
+            return source is not None and from_scan_enable(source, design, masters, pins_to_net, depth + 1)
+    return False
+
+
+def mux_flop(mux, design, masters, pins_to_net):
+    select = pins_to_net.get((mux, "A1"))
+    out = pins_to_net.get((mux, "Y"))
+    if select is None or out is None or not from_scan_enable(select, design, masters, pins_to_net):
+        return None
+    loads = [(instance, pin) for instance, pin in design["nets"][out] if instance != mux]
+    if len(loads) == 1 and loads[0][1] == "D" and masters.get(loads[0][0], "").startswith("DFF"):
+        return loads[0][0]
+    return None
+
+
 def next_stage(net, chain, design, masters, pins_to_net, depth=0):
     # the chain may pass through buffers that repair put on a flop's output,
     # and on a routed layout through chains of hold buffers
@@ -325,6 +348,11 @@ def next_stage(net, chain, design, masters, pins_to_net, depth=0):
             return (instance, pin)
         if master == "btb_way" and pin == f"scan_in[{chain}]":
             return (instance, pin)
+        # a plain flop behind a scan mux, an AND-OR whose A1 is scan_en
+        if master.startswith("AO21x") and pin == "A2":
+            flop = mux_flop(instance, design, masters, pins_to_net)
+            if flop:
+                return (flop, "D")
     if depth < 16:
         for instance, pin in design["nets"][net]:
             master = masters.get(instance, "")

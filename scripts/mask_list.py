@@ -52,7 +52,7 @@ def digests(path):
                         for shape in via.shapes(index).each():
                             shapes[index].append(f"via {shape.polygon.transformed(array_inst)}")
             else:
-                placed.append(f"{layout.cell(inst.cell_index).name} {inst.cplx_trans} {inst.cell_inst}")
+                placed.append(f"{layout.cell(inst.cell_index).name} {inst.cplx_trans} {inst.na} {inst.nb} {inst.a} {inst.b}")
         for index in indexes:
             if shapes[index]:
                 info = layout.get_info(index)

@@ -90,3 +90,10 @@ start = "build/btb_top_lp/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 reason = "release 2.2 changes only the metal and via masks of M1 to M5 over release 2.1's base layers"
+
+# The change list's own nets: 20 new, 12 released nets joined and 10 that
+# only lose pins (two clock leaves and eight tie nets), as the connection
+# stage counts them. No other net may be routed again.
+[[goal]]
+figure = "nets_rerouted"
+max = 42

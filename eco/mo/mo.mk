@@ -25,6 +25,10 @@ mo-src: $(MO_SRC)/applied
 
 .PHONY: mo-src
 
+# The own checks below run in a make of release 2.1 that names this
+# release's top as the grade's, where these rules would stand twice.
+ifeq ($(MO_CHECK_RUN),)
+
 # SYNTHESIS OF THE PATCHED RTL
 # For the equivalence check only: the layout keeps release 2.1's cells.
 MO_WAY_VIEWS := build/btb_way_lp/views
@@ -100,3 +104,52 @@ $(btb_top_mo_DIR)/final.gds: $(btb_top_mo_DIR)/stamps/gds
 mo-layout: $(btb_top_mo_DIR)/final.gds $(btb_top_mo_DIR)/1_synth.v
 
 .PHONY: mo-layout
+endif
+
+# OWN CHECKS OF RELEASE 2.1 ON THE 2.2 TOP
+# Each runs as the grade's own target, in a make of release 2.1 whose top,
+# sources and output folders are release 2.2's. The partition stays
+# release 2.1's, and no target here builds a layout.
+MO_CHECKS := build/mo_checks
+MO_HANDOFF := build/handoff_mo
+mo_grade = $(MAKE) --no-print-directory GRADE_RELEASE=2.1 MO_CHECK_RUN=1 GRADE_TOP=btb_top_mo \
+  btb_top_1ghz_DIR=build/btb_top_mo GRADE_CHECKS=$(MO_CHECKS) GRADE_HANDOFF=$(MO_HANDOFF) GRADE_SRC=$(MO_SRC) \
+  HANDOFF_SPARES_USED=eco/mo/changes.tsv HANDOFF_MASKS_AGAINST=build/btb_top_lp/final.gds
+
+mo-grade-%: FORCE
+	+@$(mo_grade) grade-$*
+
+# The top's targets on its routed layout. Its floorplan is release 2.1's.
+mo-targets: $(KIT_STAMP)
+	@python3 scripts/check_floorplan.py --level btb_top_mo --stage place --def build/btb_top_mo/final.def \
+	  --lef '$(KIT)/lef/*.lef' $(KIT)/lef/fakeram_256x64.lef $(MO_WAY_VIEWS)/btb_way.lef --flow $(wildcard flow/btb_top_1ghz/*.tcl)
+
+# SPARE CELLS
+# The partition's as released, and the top's with each used spare checked
+# against the change list.
+mo_spares := $(MO_CHECKS)/spares
+mo_top_lefs := '$(KIT)/lef/*.lef' $(MO_WAY_VIEWS)/btb_way.lef
+
+mo-spare-check:
+	@mkdir -p $(mo_spares)
+	@status=0; \
+	python3 scripts/spare_report.py --def build/btb_way_lp/final.def --lef '$(KIT)/lef/*.lef' \
+	  --out $(mo_spares)/btb_way.tsv || status=1; \
+	python3 scripts/spare_report.py --def build/btb_top_mo/final.def --lef $(mo_top_lefs) \
+	  --out $(mo_spares)/btb_top.tsv --used eco/mo/changes.tsv --left $(mo_spares)/btb_top_left.tsv || status=1; \
+	exit $$status
+
+# A copy of the top whose field flop keeps its clock pin on clk, as
+# released, must fail.
+mo-spare-check-bad:
+	@mkdir -p $(mo_spares)/bad
+	@sed 's/( spare_9_flop CLK )//' build/btb_top_mo/final.def \
+	  | awk '/^    - clknet_leaf_29_clk /{ sub(/\( clkbuf_leaf_29_clk Y \)/, "( clkbuf_leaf_29_clk Y ) ( spare_9_flop CLK )") } { print }' \
+	  > $(mo_spares)/bad/clock.def
+	@python3 scripts/spare_report.py --def $(mo_spares)/bad/clock.def --lef $(mo_top_lefs) --out $(mo_spares)/bad/clock.tsv \
+	  --used eco/mo/changes.tsv > $(mo_spares)/bad/clock.log 2>&1; status=$$?; grep FAIL $(mo_spares)/bad/clock.log; \
+	  [ $$status -ne 0 ] && grep -q "spare_9_flop/CLK is on clknet_leaf_29_clk, not on clknet_leaf_1_axi_clk" $(mo_spares)/bad/clock.log \
+	  || { echo "SPARES FAIL: the top with the field flop on clk passed"; exit 1; }
+	@echo "SPARES PASS: the top with the field flop on clk fails"
+
+.PHONY: mo-targets mo-spare-check mo-spare-check-bad

@@ -77,7 +77,26 @@ foreach net_name $new_nets {
         error "connect: $net_name has $drivers drivers and $loads loads"
     }
 }
-puts "connect: [llength $new_nets] new nets"
+# NETS OF THE CHANGE
+# New nets, released nets that gain a pin, and released nets that only
+# lose one: the bound on the nets that sign-off may find routed again.
+set joined {}
+set cut {}
+set pins_in [open $::env(MO_PINS)]
+gets $pins_in
+while {[gets $pins_in line] >= 0} {
+    lassign [split $line \t] inst_name pin_name from to
+    if {$to ni $new_nets && $to ni $joined} {
+        lappend joined $to
+    }
+    if {$from ne "-" && $from ni $cut} {
+        lappend cut $from
+    }
+}
+close $pins_in
+set cut_only [lmap net $cut { expr {$net in $joined ? [continue] : $net} }]
+puts "connect: [llength $new_nets] new nets, [llength $joined] released nets joined,\
+    [llength $cut_only] that only lose pins, [expr {[llength $new_nets] + [llength $joined] + [llength $cut_only]}] in all"
 
 write_db $::env(MO_DIR)/1_connect.odb
 write_def $::env(MO_DIR)/1_connect.def
