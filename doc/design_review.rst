@@ -8,7 +8,9 @@ later reading. Rows 19 to 23 come from the review of the way-disable change
 of release 1.1, made before its RTL. Rows 24 to 26 come from the review of the
 plan and the draft limits of the 1 GHz grade (release 2.0), made before its
 layout. Rows 27 to 31 come from the review of the plan and the draft limits
-of the grade's power recovery (release 2.1). Each fix is part of the specification,
+of the grade's power recovery (release 2.1), and rows 32 to 36 from the
+review of the plan and the limits of the metal-only change of its top
+(release 2.2). Each fix is part of the specification,
 and testbench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -354,3 +356,58 @@ and testbench runs are named by their ``+test`` argument.
        unknown from an SRAM read reaches a register or a pin.
      - ``make idle-read-check``, which fails on a copy whose lookup takes
        every bank's parity check (``make idle-read-check-bad``)
+   * - 32
+     - The field ORed into the table's clear puts two spare stages (about 50
+       to 100 ps at SS) in series with the crossing from
+       ``u_csr.invalidate_flag`` into ``record_valid``, which was the
+       grade's worst setup path in two closure runs and whose longest and
+       shortest paths are one path. The top keeps 4.5 ps.
+     - high
+     - Every existing path through a cut net is read at its release 2.1
+       slack before the join is chosen. The field joins at the reset input
+       of the table's reset-or-clear gate (about 228 ps of setup), never on
+       the table's clear or the shared reset trunk.
+     - Sign-off ``slack`` of ``btb_top_mo`` and flat timing of release 2.2
+       at both offsets (``make mo-grade-flat-timing``), with the cut nets'
+       paths before and after in the run record
+   * - 33
+     - A held-bit flop on the ``CTRL`` clock gate's output is clocked only
+       on a ``CTRL`` write, so a data beat taken before its address is lost
+       and the field stays 0. Its load also delays the ``CTRL`` enables by
+       14 to 26 ps, on the crossing that keeps 12.4 ps at the late offset.
+     - high
+     - Both flops hang on a plain ``axi_clk`` leaf that drives neither that
+       gate nor a crossing register, each with a hold mux. Each edited clock
+       net is timed with the arrival change at every sink.
+     - A bench write with the data beat ahead of its address, and the flat
+       timing's offset window of release 2.2
+   * - 34
+     - Moving a spare flop's clock pin touches clock leaves routed on M4 to
+       M7. Routed afresh on M1 to M5 they lose their M6 and M7 wiring, so the
+       ``[frozen]`` layers fail and every sink's clock moves.
+     - medium
+     - A touched net keeps its release 2.1 wiring. Only the landing on a
+       cut or moved pin is removed, and the added branch is routed on M2 to
+       M5 from an existing point.
+     - Sign-off ``frozen`` of ``btb_top_mo`` with M6 to M9 and V5 to V8
+       held, and the mask list of the hand-off
+   * - 35
+     - Two functional registers on no chain relax the full scan that the
+       specification asks for. In capture the field is unknown, the table's
+       records take unknowns, and its insert and expiry logic becomes
+       untestable.
+     - medium
+     - Each new register gets a scan mux from spares, and the ``axi_clk``
+       chain is cut between two ``u_csr`` flops to take both.
+     - The scan shift of every chain on release 2.2's top (``make
+       mo-grade-scan-sim``), with the ``axi_clk`` chain two flops longer
+       (88 to 90), and the chain trace of ``make mo-targets``
+   * - 36
+     - The plan counted 198 logic spares at the top, which includes the
+       flops.
+     - low
+     - 176 logic spares (22 x 8) and 22 flops. The change uses 18 logic
+       spares and 2 flops, under the 20 to 35 that the plan expected,
+       because the read and the table join each take a single AO21 or NAND.
+     - The spare list of the 2.2 hand-off, with each used spare's function
+       and what each cluster has left (``make mo-spare-check``)

@@ -200,6 +200,16 @@ low) is sent to way ``upd_way``. The way, the age stamp, the epoch step and
 the policy selector's step of an update are all decided in the cycle in
 which it is accepted, in acceptance order.
 
+``CTRL.recent_dis`` turns the recent-allocation rule off (release 2.2).
+While it is set the table holds no record: setting it clears every record,
+and no allocation makes one, so every allocation goes to way
+``upd_victim`` and is dropped if that way is disabled. Clearing it starts
+the table empty, so an allocation redirects again only after a record made
+once the bit is clear. A ``CTRL`` write whose handshake is in cycle w
+changes the field for updates accepted from w-4 to w+4, which may use
+either value, and for every update accepted after w+4. Lookups do not read
+it. With the bit never set the block behaves exactly as release 2.1.
+
 Each way applies its updates to the row of B in the order of acceptance, as
 a read-modify-write of the whole entry:
 
@@ -299,6 +309,9 @@ ready outputs after ``rst_n`` rises       257 to 264 cycles after the first edge
 invalidation                              256 to 656 cycles from ``busy`` rising to the
                                           ready outputs returning
 a ``way_disable`` write and an update     see Way disable
+a ``recent_dis`` write and an update      the update uses the old or the new value when
+                                          it is accepted from 4 cycles before to 4
+                                          cycles after the write's handshake
 ========================================  ================================================
 
 Control and status registers
@@ -309,7 +322,8 @@ offset  name                access  reset        fields
 ======  ==================  ======  ===========  ==========================================
 0x000   ``ID``              RO      0x42544201   identification
 0x004   ``CTRL``            RW      0x00000007   0 ``lookup_en``, 1 ``update_en``,
-                                                 2 ``dir_en``, 5:4 ``policy`` (0 or 3
+                                                 2 ``dir_en``, 3 ``recent_dis``
+                                                 (release 2.2), 5:4 ``policy`` (0 or 3
                                                  selector, 1 force A, 2 force B),
                                                  8 ``parity_inject``, 15:12
                                                  ``way_disable`` (bit i for way i)
@@ -434,7 +448,8 @@ aligned, and every path between the domains is timed as synchronous.
 ``rst_n`` resets the ``clk`` domain: the ways, the direction table, the
 history, the update queue, victim choice, the statistics counters and the
 ``STATUS`` fields. It also clears ``CTRL.way_disable``. ``axi_rst_n`` resets
-the ``axi_clk`` domain: the slave and the other ``CTRL`` fields. Each reset
+the ``axi_clk`` domain: the slave and the other ``CTRL`` fields, among them
+``recent_dis``, which a core reset alone leaves as written. Each reset
 asserts asynchronously and is released two edges of its clock after the
 input rises. ``test_mode`` bypasses both synchronizers.
 

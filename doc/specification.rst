@@ -1374,3 +1374,103 @@ added four buffers, on the paths from ``scan_in[2]``, ``scan_in[3]``,
 went from 26.8 to 33.0 ps to 38.4 to 44.6 ps; the rest of the layout is as
 the final stage left it. The functional inputs keep the slack that hold
 repair gives them, which flat timing checks.
+
+Release 2.2: a metal-only change of the 1 GHz grade's top
+---------------------------------------------------------
+
+Release 2.2 adds ``CTRL.recent_dis`` to release 2.1 as a change of the top's
+metal and via masks only, as a production block gets a change after its base
+masks are made. The partition is release 2.1's, byte for byte, with its
+views and sign-off report. The top keeps every cell of release 2.1 in its
+place, fillers and decaps included, and the change is carried by spare cells
+and new wiring. Ports, pins, pin order, outline, constraints, budgets,
+uncertainty and the clock-offset window are release 2.1's.
+
+The field
+^^^^^^^^^
+
+``CTRL`` bit 3 turns the recent-allocation redirect off (Update port,
+interface). The redirect is the one rule that sends an allocation to a way
+other than ``upd_victim``, and a core that sees repeated allocations
+misplaced had no way to turn it off. While the bit is set the table is held
+in reset. Records must be cleared and not only ignored: records of one
+block are ORed, since they always name one way, and records made while the
+redirect was off could name two ways, whose OR is a third. The RTL change
+is the patch ``eco/mo/rtl.patch`` on release 2.1's sources
+(``make mo-src``, in ``build/mo/src``): two registers in ``btb_csr``, the
+held data bit ``w_recent`` and the field ``recent_dis``, both on the
+ungated ``axi_clk`` and reset by the AXI reset, the read of bit 3, and the
+field ANDed into the reset of ``btb_recent_table`` in ``btb_update_queue``.
+The held bit is needed because a data beat can come before its address,
+and the ``CTRL`` clock gate opens only on the write itself.
+
+The change list
+^^^^^^^^^^^^^^^
+
+No tool computes a functional patch, so the gate-level change is written by
+hand in ``eco/mo/changes.tsv``, one line a pin: each spare pin, the net that
+it joins and the RTL signal that it carries. It uses 18 of the top's 176
+logic spares and 2 of its 22 flops, from the clusters nearest the ``CTRL``
+registers and the table (clusters 8, 9, 10, 11 and 17):
+
+============================  ==========================================  =========
+function                      cells                                       cluster
+============================  ==========================================  =========
+port buffer of axi_wdata[3]   BUFx2                                       10
+held bit ``w_recent``         DFFHQNx1, NOR2 (hold), AO21 (data mux),     10
+                              NAND2 (reset)
+its scan mux                  NOR2 (function gated by ``scan_en``),       10, 11
+                              AO21
+field ``recent_dis``          DFFHQNx1, NAND2 and inverter (write         9
+                              enable), NOR2 (hold), AO21 (data mux),
+                              NAND2 (reset), inverter (true output)
+its scan mux                  NOR2, AO21                                  9, 17
+join into the table's reset   buffer (hold delay), inverter, NAND2        8
+read of bit 3                 AO21                                        8
+============================  ==========================================  =========
+
+Both flops store the field true, so their inverted outputs feed the hold
+gates directly. Each flop's clock pin leaves its ``clk`` leaf for
+``clknet_leaf_1_axi_clk``, a plain leaf whose five sinks are ``ar_word``
+registers. It drives neither the ``CTRL`` clock gate nor a register on a
+crossing, so no existing crossing's clock moves. The write enable is the
+``CTRL`` clock gate's enable (a ``CTRL`` write or the AXI reset) ANDed with
+``write_strb[0]``. The reset of each flop is a gate on its data input from
+the synchronized AXI reset, as the released registers have.
+
+The join into the table uses the reset input of its reset-or-clear gate, an
+AO32 whose two B inputs take the core reset from an inverter. They move to
+the NAND of the local core reset and the inverted field, so the gate sees
+``!rst_n | recent_dis | clear``. The paths through those inputs start at the
+core reset synchronizer and keep about 228 ps of setup in release 2.1. The
+table's clear, which carries the crossing from ``u_csr.invalidate_flag``,
+and the shared reset trunk that reaches ``upd_ready`` are not touched. The
+field's own path into the table crosses into ``clk`` with the offset window
+and needs about 96 ps of delay at FF, so a spare buffer delays it.
+
+The read of bit 3 adds the term ``CTRL`` select AND field to the second
+term of the read multiplexer of ``axi_rdata[3]``, which is zero for a
+``CTRL`` read in release 2.1. The paths through it keep about 436 ps of
+setup and 112 ps of hold in release 2.1.
+
+Scan holds: each new register has a scan mux from spares, and the
+``axi_clk`` chain is cut between ``u_csr.ar_word[5]`` and
+``u_csr.ar_word[4]`` to take both, so it grows from 88 to 90 flops. A
+DFFHQNx1 inverts from its data input to its output as the chain's scan flops
+do, so the chain's inversion rule holds.
+
+The layout stage
+^^^^^^^^^^^^^^^^
+
+``make mo-layout`` applies the change list to release 2.1's routed top
+(``flow/btb_top_mo``): the connections are made in the database, and for
+every pin that leaves a net its landing is removed back to the junction with
+the rest of the net, never on M6 or above. The change is then routed on M2
+to M5 in a scratch session read from that DEF, in which every other net is
+made special with its shapes as fixed wiring, so the router cannot move it.
+A net that gains a pin keeps only its new pins and one anchor, its nearest
+existing pin, and its released wiring stays with it. The new wiring is
+spliced into the patched DEF, which is read back as the final database and
+written as DEF, netlist, extraction and GDS. Every other net keeps its
+wiring, and M6 to M9 with the vias above M5 stay as released, which
+sign-off's ``frozen`` check compares.

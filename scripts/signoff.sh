@@ -126,6 +126,7 @@ mo_timing_checks() {
   step flat-timing-mo-bad timed mo-grade-flat-timing-bad
   step handoff-check-mo-bad timed mo-grade-handoff-check-bad
   step handoff-bound-mo-bad timed mo-grade-handoff-bound-bad
+  step change-paths-mo timed mo-change-paths
 }
 mo_timing_checks
 

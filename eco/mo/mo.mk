@@ -153,3 +153,32 @@ mo-spare-check-bad:
 	@echo "SPARES PASS: the top with the field flop on clk fails"
 
 .PHONY: mo-targets mo-spare-check mo-spare-check-bad
+
+# PATHS OF THE CHANGE
+# Slack through every released net and pin that the change cuts, joins or
+# moves, and the clock arrival at every sink of its edited clock nets,
+# before and after, each layout with its own sign-off extraction.
+mo_paths := $(MO_CHECKS)/paths
+mo_paths_list = $(shell python3 scripts/change_paths.py lists --pins $(btb_top_mo_DIR)/1_pins.tsv $1)
+# $(call mo_paths_session,CORNER,TAG,CONFIGURATION,NAME)
+define mo_paths_session
+	@PATHS_CORNER=$1 PATHS_LIBS="$(KIT_$(if $(filter slow,$1),SLOW,FAST)_LIBS) $(KIT)/lib/NLDM/fakeram_256x64.lib $(MO_WAY_VIEWS)/btb_way_$1.lib" \
+	  PATHS_NETLIST=build/signoff/$3/layout/final.v PATHS_SPEF=build/signoff/$3/parasitics/$2.spef \
+	  PATHS_SDC=constraints/btb_top_1ghz.func.sdc PATHS_NETS="$(call mo_paths_list,nets)" \
+	  PATHS_PINS="$(call mo_paths_list,pins)" PATHS_CLOCK_NETS="$(call mo_paths_list,clocks)" \
+	  PATHS_OUT=$(mo_paths)/$4.tsv sta -no_init -no_splash -exit scripts/change_paths.tcl > $(mo_paths)/$4.log 2>&1 \
+	  || { tail -5 $(mo_paths)/$4.log; echo "PATHS FAIL: session $4"; exit 1; }
+
+endef
+
+mo-change-paths: $(KIT_STAMP)
+	@rm -rf $(mo_paths) && mkdir -p $(mo_paths)
+	$(call mo_paths_session,slow,SS,btb_top_lp,slow_before)
+	$(call mo_paths_session,fast,FF,btb_top_lp,fast_before)
+	$(call mo_paths_session,slow,SS,btb_top_mo,slow_after)
+	$(call mo_paths_session,fast,FF,btb_top_mo,fast_after)
+	@python3 scripts/change_paths.py table --slow-before $(mo_paths)/slow_before.tsv --fast-before $(mo_paths)/fast_before.tsv \
+	  --slow-after $(mo_paths)/slow_after.tsv --fast-after $(mo_paths)/fast_after.tsv --out $(mo_paths)/table.tsv
+	@column -t -s "$$(printf '\t')" $(mo_paths)/table.tsv
+
+.PHONY: mo-change-paths
