@@ -75,6 +75,7 @@ $(btb_top_mo_DIR)/final.odb: $(btb_top_mo_DIR)/stamps/eco
 	  $(PNR_RUN) flow/btb_top_mo/scratch.tcl > $(btb_top_mo_DIR)/logs/3_scratch.log 2>&1 \
 	  || { tail -20 $(btb_top_mo_DIR)/logs/3_scratch.log; exit 1; }
 	@grep -h "^scratch:" $(btb_top_mo_DIR)/logs/3_scratch.log
+	@python3 flow/btb_top_mo/wires.py scratch --drc $(btb_top_mo_DIR)/3_scratch_drc.rpt --anchors $(btb_top_mo_DIR)/3_anchors.tsv
 	@cd $(btb_top_mo_DIR) && python3 $(CURDIR)/flow/btb_top_mo/wires.py splice --input 2_trim.def --routed 3_scratch.def \
 	  --nets 3_nets.txt --output 4_splice.def
 	@$(PNR_RUN) flow/btb_top_mo/finish.tcl > $(btb_top_mo_DIR)/logs/5_finish.log 2>&1 \

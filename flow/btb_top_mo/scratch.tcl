@@ -3,8 +3,11 @@
 # made special, so the router sees its wiring as fixed and cannot move it.
 # A joined net keeps only its new pins and one anchor, the existing pin
 # nearest to them, and its released wiring stays with it as fixed wiring, so
-# the added branch leaves the net at an existing point. Only this session's
-# new wiring is spliced back into the patched DEF.
+# the added branch leaves the net at an existing point. Its other pins are
+# left unconnected in this session, under their released vias, which the
+# router reports as shorts that it cannot mend and that the final database
+# does not have. Only this session's new wiring is spliced back into the
+# patched DEF.
 foreach lef $::env(MO_LEFS) {
     read_lef $lef
 }
@@ -119,17 +122,18 @@ dict for {net_name new_pins} $routed {
     if {$best eq ""} {
         error "scratch: $net_name has no pin to anchor its branch"
     }
-    # No pin of the net keeps its via in this session: the router takes the
-    # net's held wiring for another net's, and a pin under it has no access.
+    # The anchor keeps no via of the held wiring in this session, since the
+    # router finds no access to a pin under a fixed via. Its branch then
+    # lands on the anchor, mostly where the released via stands, and the
+    # splice drops such a copy.
     set free_boxes {}
     foreach iterm [$net getITerms] {
         set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-        if {$key ni $new_pins} {
+        if {$iterm eq $best} {
             set box [$iterm getBBox]
             lappend free_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            if {$iterm ne $best} {
-                $iterm disconnect
-            }
+        } elseif {$key ni $new_pins} {
+            $iterm disconnect
         }
     }
     if {[string match *dbBTerm* $best]} {

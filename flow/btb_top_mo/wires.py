@@ -1,9 +1,12 @@
 """Wiring of the metal-only change on release 2.1's routed DEF.
 
-trim:   removes the landing of every pin that left its net, back to the
-        junction with the rest of the net, and writes the patched DEF.
-splice: adds the wiring that the scratch routing made for new nets and
-        for the branches of joined nets to the patched DEF.
+trim:    removes the landing of every pin that left its net, back to the
+         junction with the rest of the net, and writes the patched DEF.
+splice:  adds the wiring that the scratch routing made for new nets and
+         for the branches of joined nets to the patched DEF.
+scratch: sorts the scratch session's violations into those at the pins that
+         it left unconnected, which the final database does not have, and
+         the rest, which are listed.
 """
 
 import argparse
@@ -236,6 +239,12 @@ def command_splice(args):
                 sys.exit(f"wires: the scratch routing of {net} uses {element['layer']}")
         first, last = blocks[net]
         header, elements = parse_routing(lines[first:last + 1])
+        # a branch element that repeats a released one, such as the via on
+        # the anchor pin, is left out
+        released = {(element["layer"], element["kind"], tuple(element["xs"]), tuple(element["ys"]), element["via"])
+                    for element in elements}
+        branch = [element for element in branch
+                  if (element["layer"], element["kind"], tuple(element["xs"]), tuple(element["ys"]), element["via"]) not in released]
         if not elements:
             header[-1] = header[-1].rstrip().rstrip(";").rstrip() + "\n"
         replace[first] = (last, write_routing(header, elements + branch))
@@ -254,6 +263,34 @@ def command_splice(args):
     print(f"wires: spliced the routing of {len(nets)} nets")
 
 
+def command_scratch(args):
+    joined = {line.split("\t")[0] for line in open(args.anchors) if not line.startswith("net\t")}
+    kinds = {}
+    others = []
+    kind = sources = None
+    for line in open(args.drc):
+        line = line.strip()
+        if line.startswith("violation type:"):
+            kind = line.split(":", 1)[1].strip()
+        elif line.startswith("srcs:"):
+            sources = line.split(":", 1)[1].strip()
+        elif line.startswith("bbox") and kind:
+            layer = line.rsplit(" ", 1)[-1]
+            # the landings of a joined net's left-out pins, alone under
+            # the least area without their pins
+            landing = kind == "Min Area" and layer in ("M1", "M2") and sources.split(":", 1)[-1] in joined
+            at_pin = "iterm:" in sources or "inst:" in sources or landing
+            kinds[(kind, at_pin)] = kinds.get((kind, at_pin), 0) + 1
+            if not at_pin:
+                others.append(f"{kind} {sources} {line}")
+            kind = sources = None
+    at_pins = sum(count for (name, at_pin), count in kinds.items() if at_pin)
+    print(f"scratch: {at_pins} violations at the pins left unconnected in the session, "
+          f"{len(others)} elsewhere")
+    for other in others:
+        print(f"scratch: {other}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="command", required=True)
@@ -267,8 +304,11 @@ def main():
     splice_parser.add_argument("--routed", required=True)
     splice_parser.add_argument("--nets", required=True)
     splice_parser.add_argument("--output", required=True)
+    scratch_parser = sub.add_parser("scratch")
+    scratch_parser.add_argument("--drc", required=True)
+    scratch_parser.add_argument("--anchors", required=True)
     args = parser.parse_args()
-    {"trim": command_trim, "splice": command_splice}[args.command](args)
+    {"trim": command_trim, "splice": command_splice, "scratch": command_scratch}[args.command](args)
 
 
 if __name__ == "__main__":
