@@ -5,6 +5,12 @@
 MO_DIR := build/mo
 MO_SRC := $(MO_DIR)/src
 mo_patches := $(sort $(wildcard eco/mo/*.patch))
+MO_WAY_VIEWS := build/btb_way_lp/views
+
+# The own checks below run in a make of release 2.1 that names this
+# release's sources and top as the grade's, where these rules would stand
+# twice.
+ifeq ($(MO_CHECK_RUN),)
 
 # SOURCES
 $(MO_DIR)/stamps/src: FORCE
@@ -25,13 +31,8 @@ mo-src: $(MO_SRC)/applied
 
 .PHONY: mo-src
 
-# The own checks below run in a make of release 2.1 that names this
-# release's top as the grade's, where these rules would stand twice.
-ifeq ($(MO_CHECK_RUN),)
-
 # SYNTHESIS OF THE PATCHED RTL
 # For the equivalence check only: the layout keeps release 2.1's cells.
-MO_WAY_VIEWS := build/btb_way_lp/views
 btb_top_mo_MODULE := btb_top
 btb_top_mo_RTL := $(addprefix $(MO_SRC)/,$(btb_top_RTL))
 btb_top_mo_MACROS := fakeram_256x64
