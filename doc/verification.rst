@@ -771,3 +771,93 @@ top's control draw was set aside by the sign-off command's rule for a RAM's
 idle pins, without a proof. The top's survivor 91 holds one bit of
 ``u_way1``'s lookup row at 1, in the same expression as the mutant 91 of the
 earlier releases.
+
+Release 2.2: CTRL.recent_dis
+----------------------------
+
+Release 2.2 runs the bench of release 2.1 with the patch ``eco/mo/tb.patch``
+(``designs/btb_top_mo.json``), in the same twelve runs. The files under
+``tb/`` stay as locked. The model takes ``CTRL`` bit 3 (mask ``0xF13F``,
+reset 0): while it is set no allocation keeps or matches a record, and when
+it falls every record is gone. An update accepted inside the write window of
+a change of the bit (w-4 to w+4) may take either value, so an allocation
+there is sent to each way that it may have taken until a lookup settles
+which one it took. Any other update inside that window fails the bench.
+
+The patch changes one locked case. ``+test=registers`` wrote all ones to
+``CTRL`` and expected bit 3 to read 0. The bit is read-write from release
+2.2, so five expected values move from ``0x37`` to ``0x3F`` and from
+``0xF137`` to ``0xF13F``. Nothing else of release 2.1's bench changed.
+
+=====================================================  ================
+check                                                  run
+=====================================================  ================
+read-back of bit 3 in byte lane 0, other lanes leave   registers
+it alone, a read offered with a write that sets it
+data beat 6 (set) and 5 (clear) AXI cycles ahead of    registers
+its address, read back and tried with two allocations
+four allocations of one block within 64 cycles with    races
+the bit set, each to its own victim, then a slot
+update to every way; a record made before the set no
+longer matches
+empty table after a clear, also after a set of a few   races
+cycles, and a record made after the clear redirects
+write window: 60 trials accepted from w-8 to w+7 of a  races
+write that sets or clears the bit, the old value
+before w-4 and the new one after w+4
+a repeat with the bit set to a disabled victim is      disable
+dropped (``DROPPED`` plus one, one slot in way 1)
+an AXI reset alone clears the bit and the table        axi_reset
+starts empty
+a write during a core reset sets the bit, and a core   core_reset
+reset alone keeps it
+the bit set in raw and ``CTRL`` phases of random       random, disable
+traffic, two phases in each run
+=====================================================  ================
+
+On release 2.1's RTL, where the bit reads 0 and the redirect stays on, six
+runs fail on these checks (registers, races, disable, axi_reset, core_reset
+and random), and the other six pass. Three checks cannot fail on release 2.1,
+which behaves as if the bit were never set: the redirect after an AXI reset
+clears the bit, the clear with its data beat ahead of the address and the
+clear after a core reset. They fail on a copy whose table clear is held at 1.
+Two halves of the window check were not seen failing alone: the old value
+before a window that sets the bit, and the new value after one that clears
+it. The release 2.2 RTL switches at u = w+1 on a set and at u = w on a
+clear, both inside the window.
+
+Weaknesses of these checks, as written:
+
+- An allocation inside the window is followed in the model as two updates
+  until a lookup settles its way, so a design that wrote both ways there
+  would not be caught.
+- The random phases change the bit only with updates quiet for 14 cycles on
+  either side, so the window under traffic rests on the directed trials.
+- Updates are kept at least 10 cycles away from an AXI reset that clears
+  the bit.
+- The way-disable and recent-disable windows are not modelled together, and
+  the model stops with a bench error if they meet.
+- The disabled victim's drop is checked with one layout (way 2 disabled, the
+  record in way 1), the clear on a set for one live record, and the table's
+  eviction after a clear not at all.
+
+Proofs against release 2.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make mo-equiv`` synthesizes each patched module (``btb_csr`` and
+``btb_update_queue``), proves the netlist equal to its release 2.2 RTL from
+any start, and then equal to release 2.1's RTL from reset with bit 3 held
+clear: ``axi_wdata[3]`` at 0 for the register file, and the field itself at
+0 for the update queue. Release 2.1 lacks the field's port, so a copy of
+each new module keeps the field inside (the register file's output becomes
+an internal signal, the queue's input a constant 0). The register file's held
+write data has no reset, so in its proof such registers start alike once the
+reset has run. A copy that takes the field from data bit 2 fails the second
+step (``make mo-equiv-bad``). ``btb_top`` is not proved as a whole against
+release 2.1: its patch only wires the field from one module to the other,
+and a proof of the whole top with bit 3 held clear gave no answer within
+its budget.
+
+Sign-off's ``equiv`` proves the final netlist of release 2.2's layout equal
+to its patched RTL synthesized afresh, and ``rtl`` compares it with the
+patched RTL. Scan mode is not compared by either.
