@@ -18,6 +18,8 @@ RELEASE_FILES = {
     "1.1": ["eco/final.def", "eco/1_synth.v", "eco/final.gds"],
     "2.0": ["btb_way_1ghz/final.def", "btb_way_1ghz/1_synth.v", "btb_way_1ghz/final.gds",
             "btb_top_1ghz/final.def", "btb_top_1ghz/1_synth.v", "btb_top_1ghz/final.gds"],
+    "2.1": ["btb_way_lp/final.def", "btb_way_lp/1_synth.v", "btb_way_lp/final.gds",
+            "btb_top_lp/final.def", "btb_top_lp/1_synth.v", "btb_top_lp/final.gds"],
 }
 
 
