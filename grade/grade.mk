@@ -64,7 +64,10 @@ $(GRADE_SRC)/applied: $(GRADE_DIR)/stamps/src
 grade-src: $(GRADE_SRC)/applied
 
 # PARTITION
+# The scripts that flow/btb_way_1ghz does not hold are release 1.x's, in
+# flow/btb_way.
 btb_way_1ghz_MODULE := btb_way
+btb_way_1ghz_SHARED_FLOW := flow/btb_way
 btb_way_1ghz_RTL := $(addprefix $(GRADE_SRC)/,$(btb_way_RTL))
 btb_way_1ghz_MACROS := fakeram_256x128
 btb_way_1ghz_SDC := constraints/btb_way_1ghz.func.sdc
@@ -112,7 +115,10 @@ $(way1g_view_files) &: $(WAY1G_VIEWS)/stamps/views
 abstract-way1g: $(way1g_view_files)
 
 # TOP
+# The scripts that flow/btb_top_1ghz does not hold are release 1.x's, in
+# flow/btb_top.
 btb_top_1ghz_MODULE := btb_top
+btb_top_1ghz_SHARED_FLOW := flow/btb_top
 btb_top_1ghz_RTL := $(addprefix $(GRADE_SRC)/,$(btb_top_RTL))
 btb_top_1ghz_MACROS := fakeram_256x64
 btb_top_1ghz_SDC := constraints/btb_top_1ghz.func.sdc

@@ -124,7 +124,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # SCAN FLOPS
 swap_scan_flops $scan_enable_port $scan_exclude
 
-source flow/btb_top_1ghz/pdn.tcl
+source flow/btb_top/pdn.tcl
 source flow/btb_top_1ghz/pins.tcl
 
 save_stage 2_floorplan

@@ -75,7 +75,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # SCAN FLOPS
 swap_scan_flops $scan_enable_port $scan_exclude
 
-source flow/btb_way_1ghz/pdn.tcl
+source flow/btb_way/pdn.tcl
 source flow/btb_way_1ghz/pins.tcl
 
 save_stage 2_floorplan

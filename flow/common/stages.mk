@@ -1,3 +1,10 @@
+# LEVEL SCRIPTS
+# $(call level_scripts,DESIGN,NAMES) names each script of DESIGN's flow:
+# flow/DESIGN/NAME, or else NAME in the folder DESIGN_SHARED_FLOW. The 1 GHz
+# grade's levels keep only the scripts that differ from releases 1.x's and
+# share the others with flow/btb_way and flow/btb_top.
+level_scripts = $(foreach name,$2,$(firstword $(wildcard flow/$1/$(name)) $(if $($1_SHARED_FLOW),$(wildcard $($1_SHARED_FLOW)/$(name))) flow/$1/$(name)))
+
 # BLOCK FLOW
 # $(eval $(call block_flow,SHORT,DESIGN)) makes the targets synth-SHORT,
 # floorplan-SHORT and place-SHORT for DESIGN from the variables of its
@@ -5,7 +12,8 @@
 # DESIGN_MACROS, DESIGN_SDC and DESIGN_SHIFT_SDC. A level whose module has
 # another name sets DESIGN_MODULE, and one with a synthesis script of its own
 # DESIGN_SYNTH_SCRIPT, and DESIGN_FLOORPLAN_CHECK_FLAGS passes more flags to
-# the floorplan check.
+# the floorplan check. A level that shares scripts with another level sets
+# DESIGN_SHARED_FLOW to that level's folder (see level_scripts).
 define block_flow
 $2_MODULE ?= $2
 $2_LEVEL ?= $2
@@ -36,7 +44,7 @@ synth-$1: $$($2_DIR)/1_synth.v
 
 # floorplan, power grid, pins and scan flops
 $$($2_DIR)/stamps/floorplan: FORCE $$($2_DIR)/1_synth.v
-	$$(call content_stamp,$$@,$$($2_DIR)/1_synth.v $$($2_SDC) $$($2_common_tcl) $$(addprefix flow/$2/,setup.tcl floorplan.tcl pdn.tcl pins.tcl scan.tcl) $$($2_FLOORPLAN_INPUTS) $$(wildcard $$(PNR_HOOKS)/*.tcl),$$($2_MACROS))
+	$$(call content_stamp,$$@,$$($2_DIR)/1_synth.v $$($2_SDC) $$($2_common_tcl) $$(call level_scripts,$2,setup.tcl floorplan.tcl pdn.tcl pins.tcl scan.tcl) $$($2_FLOORPLAN_INPUTS) $$(wildcard $$(PNR_HOOKS)/*.tcl),$$($2_MACROS))
 
 $$($2_DIR)/2_floorplan.odb: export NETLIST := $$($2_DIR)/1_synth.v
 $$($2_DIR)/2_floorplan.odb: $$($2_DIR)/stamps/floorplan
@@ -49,7 +57,7 @@ floorplan-$1: $$($2_DIR)/2_floorplan.odb
 
 # scan stitching, placement and timing repair
 $$($2_DIR)/stamps/place: FORCE $$($2_DIR)/2_floorplan.odb
-	$$(call content_stamp,$$@,$$($2_DIR)/2_floorplan.def $$($2_SDC) $$($2_common_tcl) $$(addprefix flow/$2/,setup.tcl scan.tcl place.tcl) $$(wildcard $$(PNR_HOOKS)/*.tcl),$$($2_MACROS))
+	$$(call content_stamp,$$@,$$($2_DIR)/2_floorplan.def $$($2_SDC) $$($2_common_tcl) $$(call level_scripts,$2,setup.tcl scan.tcl place.tcl) $$(wildcard $$(PNR_HOOKS)/*.tcl),$$($2_MACROS))
 
 $$($2_DIR)/3_place.odb: $$($2_DIR)/stamps/place
 	@echo "placement of $2"
