@@ -6,7 +6,7 @@ file mkdir $results $reports
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
-source flow/btb_top_1ghz/scan.tcl
+source flow/btb_top/scan.tcl
 
 # Place and route leaves scan enable free, so shift paths get hold repair.
 set flow_scan_free 1
