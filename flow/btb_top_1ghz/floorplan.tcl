@@ -125,7 +125,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 swap_scan_flops $scan_enable_port $scan_exclude
 
 source flow/btb_top/pdn.tcl
-source flow/btb_top_1ghz/pins.tcl
+source flow/btb_top/pins.tcl
 
 save_stage 2_floorplan
 report_stage 2_floorplan
