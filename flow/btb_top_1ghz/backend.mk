@@ -83,11 +83,11 @@ $(top1g_dir)/final.gds: export BLACK_BOXES := ^fakeram_
 # The partition's GDS counts by content, so that this target never starts
 # the partition's own stages.
 $(top1g_dir)/stamps/gds: FORCE $(top1g_dir)/final.odb
-	$(call content_stamp,$@,$(top1g_dir)/final.def $(btb_way_1ghz_DIR)/final.gds flow/btb_top_1ghz/stream.py,$(btb_top_1ghz_MACROS))
+	$(call content_stamp,$@,$(top1g_dir)/final.def $(btb_way_1ghz_DIR)/final.gds flow/btb_top/stream.py,$(btb_top_1ghz_MACROS))
 
 $(top1g_dir)/final.gds: $(top1g_dir)/stamps/gds
 	@echo "GDS of btb_top_1ghz"
-	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(top1g_dir)/logs/7_gds.time python3 flow/btb_top_1ghz/stream.py > $(top1g_dir)/logs/7_gds.log 2>&1 \
+	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(top1g_dir)/logs/7_gds.time python3 flow/btb_top/stream.py > $(top1g_dir)/logs/7_gds.log 2>&1 \
 	  || { tail -20 $(top1g_dir)/logs/7_gds.log; exit 1; }
 	@grep -h "^stream:" $(top1g_dir)/logs/7_gds.log
 

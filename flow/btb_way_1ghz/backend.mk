@@ -60,9 +60,9 @@ $(way1g_dir)/final.gds: export LYT := $(KIT)/KLayout/asap7.lyt
 $(way1g_dir)/final.gds: export CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
 $(way1g_dir)/final.gds: export LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(foreach macro,$(btb_way_1ghz_MACROS),$(KIT)/lef/$(macro).lef)
 $(way1g_dir)/final.gds: export BLACK_BOXES := ^fakeram_
-$(way1g_dir)/final.gds: $(way1g_dir)/final.odb flow/btb_way_1ghz/stream.py
+$(way1g_dir)/final.gds: $(way1g_dir)/final.odb flow/btb_way/stream.py
 	@echo "GDS of btb_way_1ghz"
-	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(way1g_dir)/logs/7_gds.time python3 flow/btb_way_1ghz/stream.py > $(way1g_dir)/logs/7_gds.log 2>&1 \
+	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(way1g_dir)/logs/7_gds.time python3 flow/btb_way/stream.py > $(way1g_dir)/logs/7_gds.log 2>&1 \
 	  || { tail -20 $(way1g_dir)/logs/7_gds.log; exit 1; }
 	@grep -h "^stream:" $(way1g_dir)/logs/7_gds.log
 
