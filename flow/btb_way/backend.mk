@@ -5,6 +5,8 @@ way_dir := $(btb_way_DIR)
 way_backend_tcl := flow/common/stage.tcl flow/btb_way/corners.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 way_backend_stages := $(way_dir)/4_cts.odb $(way_dir)/5_route.odb $(way_dir)/final.odb
 
+# The level's own folder, whose corners the shared final stage reads.
+$(way_backend_stages): export LEVEL_FLOW := flow/btb_way
 $(way_backend_stages): export DESIGN := btb_way
 $(way_backend_stages): export RESULTS := $(way_dir)
 $(way_backend_stages): export REPORTS := $(way_dir)/reports

@@ -1,4 +1,7 @@
-source flow/btb_way/corners.tcl
+# The partition's final stage, for releases 1.x and the 1 GHz grade alike.
+# LEVEL_FLOW names the level's own folder, flow/btb_way or
+# flow/btb_way_1ghz, whose corners it reads.
+source $::env(LEVEL_FLOW)/corners.tcl
 
 read_db $results/5_route.odb
 set ::clock_tree_built 1

@@ -5,6 +5,8 @@ way1g_dir := $(btb_way_1ghz_DIR)
 way1g_backend_tcl := flow/common/stage.tcl flow/btb_way_1ghz/corners.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 way1g_backend_stages := $(way1g_dir)/4_cts.odb $(way1g_dir)/5_route.odb $(way1g_dir)/final.odb
 
+# The level's own folder, whose corners the shared final stage reads.
+$(way1g_backend_stages): export LEVEL_FLOW := flow/btb_way_1ghz
 $(way1g_backend_stages): export DESIGN := btb_way
 $(way1g_backend_stages): export RESULTS := $(way1g_dir)
 $(way1g_backend_stages): export REPORTS := $(way1g_dir)/reports
@@ -41,11 +43,11 @@ route-way1g: $(way1g_dir)/5_route.odb
 
 # Vt recovery and the final database, DEF and netlist
 $(way1g_dir)/stamps/finish: FORCE $(way1g_dir)/5_route.odb
-	$(call content_stamp,$@,$(way1g_dir)/5_route.def $(btb_way_1ghz_SDC) $(way1g_backend_tcl) flow/btb_way_1ghz/finish.tcl,$(btb_way_1ghz_MACROS))
+	$(call content_stamp,$@,$(way1g_dir)/5_route.def $(btb_way_1ghz_SDC) $(way1g_backend_tcl) flow/btb_way/finish.tcl,$(btb_way_1ghz_MACROS))
 
 $(way1g_dir)/final.odb: $(way1g_dir)/stamps/finish
 	@echo "final views of btb_way_1ghz"
-	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(way1g_dir)/logs/6_finish.time $(PNR_RUN) flow/btb_way_1ghz/finish.tcl > $(way1g_dir)/logs/6_finish.log 2>&1 \
+	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(way1g_dir)/logs/6_finish.time $(PNR_RUN) flow/btb_way/finish.tcl > $(way1g_dir)/logs/6_finish.log 2>&1 \
 	  || { tail -20 $(way1g_dir)/logs/6_finish.log; exit 1; }
 	@grep -h "^vt:" $(way1g_dir)/logs/6_finish.log
 	@cat $(way1g_dir)/reports/6_final_corners.txt
