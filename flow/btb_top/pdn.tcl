@@ -1,5 +1,3 @@
-# The top's power grid and bumps, for releases 1.x and the 1 GHz grade alike.
-
 # SUPPLY CONNECTIONS
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -1,5 +1,3 @@
-# The top's pins, for releases 1.x and the 1 GHz grade alike.
-
 # PIN GROUPS
 # Fetch on the west edge and prediction on the east edge, both level with
 # the strip. Update, clocks, resets, scan and AXI4-Lite share the middle of

@@ -1,5 +1,3 @@
-# The top's scan settings and chain stitching, for releases 1.x and the 1 GHz grade alike.
-
 # SCAN SETTINGS
 # Eight chains on clk run through the top's own flops and then through the
 # same chain of each way in turn. One chain on axi_clk holds the register

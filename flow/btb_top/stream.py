@@ -1,6 +1,5 @@
 # Streams the final DEF to GDS with KLayout. Standard cells take the kit's
 # layouts and each way takes the partition's own GDS.
-# The top's, for releases 1.x, release 1.1's ECO and the 1 GHz grade alike.
 import os
 import re
 import sys

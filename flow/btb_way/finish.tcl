@@ -1,6 +1,4 @@
-# The partition's final stage, for releases 1.x and the 1 GHz grade alike.
-# LEVEL_FLOW names the level's own folder, flow/btb_way or
-# flow/btb_way_1ghz, whose corners it reads.
+# Both grades run this stage, each with the corners of its own folder.
 source $::env(LEVEL_FLOW)/corners.tcl
 
 read_db $results/5_route.odb

@@ -1,5 +1,3 @@
-# The partition's scan settings, for releases 1.x and the 1 GHz grade alike.
-
 # SCAN SETTINGS
 # The partition has no synchronizer, so every functional flop joins a chain.
 set scan_enable_port scan_en

@@ -1,5 +1,4 @@
 # Streams the final DEF to GDS with KLayout, cells taken from their own GDS.
-# The partition's, for releases 1.x and the 1 GHz grade alike.
 import os
 import re
 import sys
