@@ -42,10 +42,11 @@ vt-final:
 
 # SIGN-OFF
 # make signoff builds every release from a clean checkout, signs off the
-# four configurations of the 1 GHz grade (releases 2.0 and 2.1), compares the
-# rebuilt layouts of releases 1.0, 1.1 and 2.0 with run 31's, and runs the
-# own checks of release 2.1. make signoff-800 signs off the three
-# configurations of releases 1.0 and 1.1 with their own checks.
+# five configurations of the 1 GHz grade (releases 2.0, 2.1 and 2.2),
+# compares the rebuilt layouts of releases 1.0 to 2.1 with their records,
+# and runs the own checks of releases 2.1 and 2.2. make signoff-800 signs
+# off the three configurations of releases 1.0 and 1.1 with their own
+# checks.
 signoff:
 	bash scripts/signoff.sh
 

@@ -22,8 +22,9 @@ timed() {
 # LAYOUTS
 # The kit copy comes first, since the chains would each start one. Releases
 # 1.0 and 1.1, and release 2.0, are rebuilt in chains of their own and
-# compared with run 31's files. Release 2.1 is laid out meanwhile, and
-# release 2.2's metal-only change is made on its routed top. Every layout
+# compared with run 31's files. Release 2.1 is laid out meanwhile and
+# compared with run 40's, and release 2.2's metal-only change is made on its
+# routed top. Every layout
 # runs at the pinned thread count, on which its result depends.
 releases_1x_layouts() {
   step layout-way make gds-way
@@ -49,6 +50,7 @@ step lp-sources make lp-grade-src
 step layout-waylp make lp-gds-way1g
 step views-waylp make lp-abstract-way1g
 step layout-toplp make lp-gds-top1g
+step rebuild-2.1 $PYTHON_EXE scripts/release_hashes.py --build build --record runs/release_hashes.tsv --releases 2.1
 step layout-topmo make mo-layout
 join_chain release-2.0
 

@@ -105,6 +105,11 @@ $(btb_top_mo_DIR)/final.gds: $(btb_top_mo_DIR)/stamps/gds
 
 mo-layout: $(btb_top_mo_DIR)/final.gds $(btb_top_mo_DIR)/1_synth.v
 
+# PICTURE FOR THE RECORDS
+runs/btb_top_mo_final.png: $(btb_top_mo_DIR)/final.def
+	DEF=$< PICTURE=$@ RESOLUTION=0.6 MACRO_LEFS="$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram_256x128.lef $(MO_WAY_VIEWS)/btb_way.lef" \
+	  $(PICTURE_RUN) flow/common/picture.tcl > $(btb_top_mo_DIR)/logs/picture_runs.log 2>&1
+
 .PHONY: mo-layout
 endif
 
