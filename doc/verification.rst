@@ -804,7 +804,9 @@ empty table after a clear, also after a set of a few   races
 cycles, and a record made after the clear redirects
 write window: 60 trials accepted from w-8 to w+7 of a  races
 write that sets or clears the bit, the old value
-before w-4 and the new one after w+4
+before w-4 and the new one after w+4, and more trials
+until each distance from w-5 to w+5 is seen for both
+changes
 a repeat with the bit set to a disabled victim is      disable
 dropped (``DROPPED`` plus one, one slot in way 1)
 an AXI reset alone clears the bit and the table        axi_reset
@@ -825,6 +827,21 @@ Two halves of the window check were not seen failing alone: the old value
 before a window that sets the bit, and the new value after one that clears
 it. The release 2.2 RTL switches at u = w+1 on a set and at u = w on a
 clear, both inside the window.
+
+The window check demands an allocation at each distance from w-5 to w+5 for
+a set and for a clear. The distance that a trial reaches depends on the
+bench's random traffic and on the design's start state, not only on the
+offset at which the trial posts its update. In the first release run of
+release 2.2 (run 45) sign-off's gate-level bench (``gatesim``) failed
+``+test=races`` on the synthesized and the final netlist, at all three
+seeds, with no allocation 4 cycles after a write that clears the bit: from
+the 42nd trial on, its distances differed by one cycle from the RTL run's.
+No trial took a wrong value. The case now follows the grid of 60 trials with
+a search for each distance that the grid missed: offsets of the distance
+and one and two cycles either side, four phases each, with a trial of the
+other change first where the bit is not in the state that the wanted change
+needs, at most 20 offsets and phases a distance. Every trial is judged as in
+the grid, and a distance still missing fails the run as before.
 
 Weaknesses of these checks, as written:
 

@@ -363,7 +363,7 @@ diff -ruN a/tb/btb_tests.svh b/tb/btb_tests.svh
    endtask
  
    // After the invalidation the block misses, and its next allocation goes to its own victim, not to the recorded way.
-@@ -663,6 +710,228 @@
+@@ -663,6 +710,244 @@
                       pc_of(block, 0), pred.slot_valid, pred.offset));
    endtask
  
@@ -575,6 +575,10 @@ diff -ruN a/tb/btb_tests.svh b/tb/btb_tests.svh
 +                     delta, recent_change(setting), (joined == setting) ? "old" : "new"));
 +  endtask
 +
++  // The grid of offsets and phases reaches every distance from -5 to 5 in the RTL, but the cycle at which the
++  // write's handshake lands moves with the start state of a netlist. A distance that the grid left out is sought
++  // again: offsets around it and four phases, each with the bit in the state whose change it needs (a trial of the
++  // other change goes first where the bit is not). Every trial flips the bit, so each one is judged as in the grid.
 +  task automatic recent_window_case();
 +    int deltas[int];
 +    for (int offset = -7; offset <= 7; offset++)
@@ -582,6 +586,18 @@ diff -ruN a/tb/btb_tests.svh b/tb/btb_tests.svh
 +        recent_window_trial(offset, phase, deltas);
 +        recent_window_trial(offset, phase, deltas);
 +      end
++    for (int delta = -5; delta <= 5; delta++)
++      for (int setting = 0; setting < 2; setting++)
++        for (int attempt = 0; attempt < 20 && !deltas.exists(2 * delta + setting); attempt++) begin
++          int offset;
++          int phase;
++          offset = delta + (attempt / 4 + 1) / 2 * ((attempt / 4) % 2 ? 1 : -1);
++          phase = attempt % 4;
++          if (int'(!axi_ctrl[C_RECENT_DIS]) != setting)
++            recent_window_trial(offset, phase, deltas);
++          if (!deltas.exists(2 * delta + setting))
++            recent_window_trial(offset, phase, deltas);
++        end
 +    for (int delta = -5; delta <= 5; delta++)
 +      for (int setting = 0; setting < 2; setting++)
 +        if (!deltas.exists(2 * delta + setting))
@@ -592,7 +608,7 @@ diff -ruN a/tb/btb_tests.svh b/tb/btb_tests.svh
    // BUFFER DEPTH
    logic [42:0] deep_hot;
    logic [42:0] deep_rows[PUB_ENTRIES];
-@@ -1023,16 +1292,16 @@
+@@ -1023,16 +1308,16 @@
  
      // byte strobes and field masks
      axi_write(12'h004, 32'hFFFF_FFFF, 4'b0001);
@@ -614,7 +630,7 @@ diff -ruN a/tb/btb_tests.svh b/tb/btb_tests.svh
      axi_write(12'h004, 32'h0000_0000);
      expect_register(12'h004, 32'h0000_0000);
  
-@@ -1042,6 +1311,20 @@
+@@ -1042,6 +1327,20 @@
      axi_write(12'h004, 32'h0000_0007, 4'hF, 0, 5);
      expect_register(12'h004, 32'h0000_0007);
  
@@ -635,7 +651,7 @@ diff -ruN a/tb/btb_tests.svh b/tb/btb_tests.svh
      // a read offered with a write returns the written value
      axi_same_cycle(12'h004, 32'h0000_0023, 12'h004, data);
      if (data != 32'h0000_0023)
-@@ -1068,6 +1351,16 @@
+@@ -1068,6 +1367,16 @@
      axi_write(12'h008, 32'h0, 4'h0);
      expect_register(12'h008, 32'h0);
  
@@ -652,7 +668,7 @@ diff -ruN a/tb/btb_tests.svh b/tb/btb_tests.svh
      // counters after traffic, and cleared
      start_engine(seed + 40);
      run_engine(800);
-@@ -1384,6 +1677,8 @@
+@@ -1384,6 +1693,8 @@
      logic [31:0] value;
      int disables;
      int enables;
@@ -661,7 +677,7 @@ diff -ruN a/tb/btb_tests.svh b/tb/btb_tests.svh
      choices[0] = 32'h7;
      choices[1] = 32'h6;
      choices[2] = 32'h3;
-@@ -1403,16 +1698,30 @@
+@@ -1403,16 +1714,30 @@
      run_engine(400);
      disables = 0;
      enables = 0;
@@ -693,7 +709,7 @@ diff -ruN a/tb/btb_tests.svh b/tb/btb_tests.svh
            set_ctrl(value);
            if (stim.chance(50))
              random_raw(120);
-@@ -1457,6 +1766,7 @@
+@@ -1457,6 +1782,7 @@
      if (with_ways)
        $display("BENCH NOTE random phases: %0d way_disable writes under traffic, %0d enables after an invalidation, way_disable %b at the end",
                 disables, enables, ways_off(axi_ctrl));
@@ -701,7 +717,7 @@ diff -ruN a/tb/btb_tests.svh b/tb/btb_tests.svh
    endtask
  
    // WAY DISABLE
-@@ -1900,6 +2210,29 @@
+@@ -1900,6 +2226,29 @@
      enable_ways(4'b0000);
    endtask
  
@@ -731,7 +747,7 @@ diff -ruN a/tb/btb_tests.svh b/tb/btb_tests.svh
    // An AXI reset alone keeps way_disable. A core reset clears it, and a CTRL write up to the second clk edge with
    // rst_n high leaves it clear while its other fields are taken.
    task automatic resets_case();
-@@ -2223,6 +2556,7 @@
+@@ -2223,6 +2572,7 @@
      traffic_disable_case(3, 0);
      record_case();
      record_places_case();
