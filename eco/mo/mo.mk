@@ -56,7 +56,7 @@ MO_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT)/lef/fakeram_256x64.lef $(KIT)
 
 
 $(btb_top_mo_DIR)/stamps/eco: FORCE
-	+$(MAKE) --no-print-directory lp-gds-top1g
+	+$(MAKE) --no-print-directory lp-gds-way1g lp-gds-top1g
 	$(call content_stamp,$@,build/btb_top_lp/final.odb build/btb_top_lp/final.def $(MO_WAY_VIEWS)/btb_way.lef eco/mo/changes.tsv $(wildcard flow/btb_top_mo/*),)
 
 $(btb_top_mo_DIR)/final.odb: export MO_START := build/btb_top_lp/final.odb
