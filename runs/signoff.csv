@@ -83,6 +83,27 @@ btb_top_lp,setup_slack_ns,0.004459
 btb_top_lp,synth_cells,12112
 btb_top_lp,timed_endpoints,12614
 btb_top_lp,wire_length_um,255832
+btb_top_mo,bench_allocations_per_cycle,0.004
+btb_top_mo,bench_cycles,10628
+btb_top_mo,bench_holdoff_pct,0
+btb_top_mo,bench_lookup_latency_cycles,5
+btb_top_mo,bench_update_stall_pct,0
+btb_top_mo,bench_updates_per_cycle,0.119
+btb_top_mo,bench_window_end_ns,10268.1
+btb_top_mo,bench_window_start_ns,2268.12
+btb_top_mo,cell_area_um2,2548.42
+btb_top_mo,core_area_um2,86252.9
+btb_top_mo,die_area_um2,86252.9
+btb_top_mo,excepted_endpoints,12
+btb_top_mo,exceptions,8
+btb_top_mo,hold_slack_ns,0.011116
+btb_top_mo,max_delays_ns,2.92
+btb_top_mo,period_ns,1
+btb_top_mo,power_mw,77.8412
+btb_top_mo,setup_slack_ns,0.004529
+btb_top_mo,synth_cells,12027
+btb_top_mo,timed_endpoints,12618
+btb_top_mo,wire_length_um,256508
 btb_way,bench_allocations_per_cycle,0.004
 btb_way,bench_cycles,10628
 btb_way,bench_holdoff_pct,0
