@@ -69,6 +69,7 @@ step targets-bad-input must_fail "FLOORPLAN FAIL" python3 scripts/check_floorpla
   --def tests/cases/floorplan_bad.def --lef 'build/kit/asap7/lef/*.lef' --flow flow/btb_way/floorplan.tcl
 step vt-bad-input must_fail "VT FAIL" python3 scripts/vt_report.py --level case --netlist tests/cases/vt_slvt_netlist.v
 step handoff-reference bash tests/handoff_reference/run.sh
+step flat-levels bash tests/flat_levels/run.sh
 step rtl-equiv-mo-bad-input make mo-equiv-bad
 step masks-bad-input bash tests/masks/run.sh
 step handoff-sdc-bad-input must_fail "HANDOFF FAIL: .*port 'no_such_port' not found" make handoff-check HANDOFF_DIR=build/handoff_bad/sdc

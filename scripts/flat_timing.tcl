@@ -283,6 +283,10 @@ if {$mode eq "func"} {
         lappend verdict "reset to ready slack $reset_slack ps"
     }
 }
+# The summary gives slacks to 0.1 ps. levels.tsv gives the same worst
+# slacks to 0.001 ps, a row a check and scope, for comparisons with other
+# timers' figures at that precision.
+set exact [open $reports/levels.tsv w]
 foreach side {max min} check {setup hold} {
     set worst [worst_by_endpoint $side]
     if {![dict size $worst]} {
@@ -325,24 +329,28 @@ foreach side {max min} check {setup hold} {
     set tns [sta::total_negative_slack_cmd $side]
     puts $out ""
     puts $out [format "%-5s wns %8s ps  tns %10s ps  over %d endpoints" $check [ps $wns] [ps $tns] [dict size $worst]]
+    puts $exact [join [list $check all [format %.3f [sta::time_sta_ui $wns]]] \t]
     puts $out [format "  %-16s %10s %12s %8s %10s" level "wns ps" "tns ps" failing endpoints]
     set rows [tally $worst {$end}]
     foreach name [concat top $blocks] {
         if {![dict exists $rows $name]} continue
         lassign [dict get $rows $name] level_wns level_tns failing count
         puts $out [format "  %-16s %10s %12s %8d %10d" $name [ps $level_wns] [ps $level_tns] $failing $count]
+        puts $exact [join [list $check $name [format %.3f [sta::time_sta_ui $level_wns]]] \t]
     }
     puts $out [format "  %-16s %10s %12s %8s %10s" "start > end" "wns ps" "tns ps" failing endpoints]
     set rows [tally $crossing {$start > $end}]
     foreach name [lsort [dict keys $rows]] {
         lassign [dict get $rows $name] level_wns level_tns failing count
         puts $out [format "  %-16s %10s %12s %8d %10d" $name [ps $level_wns] [ps $level_tns] $failing $count]
+        puts $exact [join [list $check $name [format %.3f [sta::time_sta_ui $level_wns]]] \t]
     }
     if {$wns < 0} {
         lappend verdict "$check wns [ps $wns] ps, tns [ps $tns] ps"
     }
     set $check [ps $wns]
 }
+close $exact
 
 # CLOCK DOMAINS
 # An offset between the clk and axi_clk pins moves every path of one

@@ -71,7 +71,37 @@ def read_flat(path, wanted):
                 rows[match.group(1)] = float(match.group(2))
     if "all" not in rows or not sources:
         raise Failure(f"{path}: no {wanted} summary")
-    return rows, sources, levels
+    return read_exact(path, wanted, rows), sources, levels
+
+
+# The summary gives slacks to 0.1 ps and the views' sessions to 0.001 ps, so
+# a difference of their figures can be a rounding. The flat run writes the
+# same worst slacks to 0.001 ps in levels.tsv beside its summary; each must
+# round to the summary's figure, and every row of the summary must be there.
+def read_exact(path, wanted, rows):
+    exact_path = os.path.join(os.path.dirname(path), "levels.tsv")
+    if not os.path.isfile(exact_path):
+        raise Failure(f"no {exact_path} beside {path}: run the flat timing again")
+    exact = {}
+    with open(exact_path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or fields[0] not in ("setup", "hold"):
+                raise Failure(f"{exact_path}: unreadable line {line.strip()!r}")
+            if fields[0] == wanted:
+                try:
+                    exact[fields[1]] = float(fields[2])
+                except ValueError:
+                    raise Failure(f"{exact_path}: unreadable line {line.strip()!r}")
+    for name, value in rows.items():
+        if name not in exact:
+            raise Failure(f"{exact_path}: no {wanted} row for {name}, which {path} gives")
+        if abs(exact[name] - value) > 0.0501:
+            raise Failure(f"{exact_path}: {wanted} {name} is {exact[name]:.3f} ps, and {path} gives {value:.1f} ps")
+    if set(exact) != set(rows):
+        extra = ", ".join(sorted(set(exact) - set(rows)))
+        raise Failure(f"{exact_path}: {wanted} rows that {path} does not give: {extra}")
+    return exact
 
 
 def check_copies(listing, summary):
