@@ -8,10 +8,13 @@ foreach lib $::env(PATHS_LIBS) {
 }
 read_verilog $::env(PATHS_NETLIST)
 link_design btb_top
-read_sdc $::env(PATHS_SDC)
-set_propagated_clock [all_clocks]
 read_spef $::env(PATHS_SPEF)
 set ::sta_preset_clear_arcs_enabled 1
+# The helper of the port budgets counts them from the propagated clock tree,
+# as in sign-off, once this is set.
+set ::clock_tree_built 1
+read_sdc $::env(PATHS_SDC)
+set_propagated_clock [all_clocks]
 
 # get_property gives times in the constraints' unit, ps
 proc ps {value} {

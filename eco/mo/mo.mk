@@ -171,8 +171,8 @@ mo_paths_list = $(shell python3 scripts/change_paths.py lists --pins $(btb_top_m
 define mo_paths_session
 	@PATHS_CORNER=$1 PATHS_LIBS="$(KIT_$(if $(filter slow,$1),SLOW,FAST)_LIBS) $(KIT)/lib/NLDM/fakeram_256x64.lib $(MO_WAY_VIEWS)/btb_way_$1.lib" \
 	  PATHS_NETLIST=build/signoff/$3/layout/final.v PATHS_SPEF=build/signoff/$3/parasitics/$2.spef \
-	  PATHS_SDC=constraints/btb_top_1ghz.func.sdc PATHS_NETS="$(call mo_paths_list,nets)" \
-	  PATHS_PINS="$(call mo_paths_list,pins)" PATHS_CLOCK_NETS="$(call mo_paths_list,clocks)" \
+	  PATHS_SDC=constraints/btb_top_1ghz.func.sdc PATHS_NETS='$(call mo_paths_list,nets)' \
+	  PATHS_PINS='$(call mo_paths_list,pins)' PATHS_CLOCK_NETS='$(call mo_paths_list,clocks)' \
 	  PATHS_OUT=$(mo_paths)/$4.tsv sta -no_init -no_splash -exit scripts/change_paths.tcl > $(mo_paths)/$4.log 2>&1 \
 	  || { tail -5 $(mo_paths)/$4.log; echo "PATHS FAIL: session $4"; exit 1; }
 
