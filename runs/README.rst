@@ -79,6 +79,21 @@ run  commit   level    stage      WNS (ps)  TNS    hold   overflow  DRC  area (u
 41   24269e6  ECO top  release    +21.9     0      +12.9  --        0    2,489       `016_release_2_1.rst`
 42   e3150f7  way lp   release    +42.1     0      +13.7  6 edges   0    4,142       `016_release_2_1.rst`
 42   e3150f7  top lp   release    +4.5      0      +16.6  12 edges  0    2,548       `016_release_2_1.rst`
+45   98b7fd1  top mo   release    +4.5      0      +11.1  --        0    2,548       `017_release_2_2.rst`
+45   98b7fd1  top mo   flat       +9.8      0      +8.2   --        --   --          `017_release_2_2.rst`
+46   98b7fd1  btb_way  release    +43.1     0      +13.2  --        0    4,067       `017_release_2_2.rst`
+46   98b7fd1  btb_top  release    +26.3     0      +13.2  --        0    2,461       `017_release_2_2.rst`
+46   98b7fd1  ECO top  release    +21.9     0      +12.9  --        0    2,489       `017_release_2_2.rst`
+47   1bdbbbc  top mo   record     +4.5      0      +11.1  --        0    2,548       `017_release_2_2.rst`
+48   f537571  way lp   release    +42.1     0      +13.7  6 edges   0    4,142       `017_release_2_2.rst`
+48   f537571  top lp   release    +4.5      0      +16.6  12 edges  0    2,548       `017_release_2_2.rst`
+48   f537571  top mo   release    +4.5      0      +11.1  --        0    2,548       `017_release_2_2.rst`
+48   f537571  top mo   flat       +9.8      0      +8.2   --        --   --          `017_release_2_2.rst`
+48   f537571  way 1g   release    +37.8     0      +14.5  1 edge    0    4,097       `017_release_2_2.rst`
+48   f537571  top 1g   release    +15.2     0      +15.6  22 edges  0    2,511       `017_release_2_2.rst`
+49   f537571  btb_way  release    +43.1     0      +13.2  --        0    4,067       `017_release_2_2.rst`
+49   f537571  btb_top  release    +26.3     0      +13.2  --        0    2,461       `017_release_2_2.rst`
+49   f537571  ECO top  release    +21.9     0      +12.9  --        0    2,489       `017_release_2_2.rst`
 ===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are
@@ -141,16 +156,31 @@ which adds the hand-off bound's bad case as a step. The
 ``flat`` rows give the worst setup at SS and hold at FF over all flat
 sessions of release 2.1's top with its four partitions.
 
+Runs 43 and 44, the first release runs of release 2.2 on ``98b7fd1``, were
+cut off when their machine was shut down and have no rows. Run 45 is ``make
+signoff SIGNOFF_FLAGS=--release`` on ``98b7fd1``, whose sign-off of
+``btb_top_mo`` failed the gate-level bench's write-window case and the
+record, and whose hand-off bound failed by the rounding of flat timing's
+figure; run 46 is ``make signoff-800 SIGNOFF_FLAGS=--release`` on the same
+commit. Run 47 is ``signoff run signoff/btb_top_mo.toml --record`` on the
+layout of ``1bdbbbc``. Run 48 is the release run of release 2.2,
+``make signoff SIGNOFF_FLAGS=--release`` on ``f537571``, and run 49 is
+``make signoff-800 SIGNOFF_FLAGS=--release`` on that commit. The ``top
+mo`` rows have no overflow of their own: release 2.2 routes its 42 nets
+with release 2.1's global route, whose rows are the ``top lp`` ones, and its
+``flat`` rows cover release 2.2's top with release 2.1's partitions.
+
 Pictures of the routed layout of each level are kept here
 (``btb_way_final.png``, ``btb_top_final.png``, and ``btb_top_eco_final.png``
 for the ECO top of release 1.1, drawn by ``make runs/btb_top_eco_final.png``,
 ``btb_way_1ghz_final.png`` and ``btb_top_1ghz_final.png`` for the 1 GHz
 grade, drawn by ``make grade-pictures``, and ``btb_way_lp_final.png`` and
 ``btb_top_lp_final.png`` for release 2.1, drawn by ``make
-lp-grade-pictures``),
+lp-grade-pictures``, and ``btb_top_mo_final.png`` for release 2.2, drawn by
+``make runs/btb_top_mo_final.png``),
 drawn from the final DEF by ``make pictures``, with excerpts of each level's
 release run (``signoff_btb_way.txt``, ``signoff_btb_top.txt``, run 15;
 ``signoff_btb_top_eco.txt``, run 19; ``signoff_btb_way_1ghz.txt``,
 ``signoff_btb_top_1ghz.txt``, run 31; ``signoff_btb_way_lp.txt``,
-``signoff_btb_top_lp.txt``, run 38) and the worst paths of run 14
+``signoff_btb_top_lp.txt``, run 38; ``signoff_btb_top_mo.txt``, run 48) and the worst paths of run 14
 (``paths_run14.txt``).
