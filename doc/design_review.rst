@@ -369,7 +369,8 @@ and testbench runs are named by their ``+test`` argument.
        the table's clear or the shared reset trunk.
      - Sign-off ``slack`` of ``btb_top_mo`` and flat timing of release 2.2
        at both offsets (``make mo-grade-flat-timing``), with the cut nets'
-       paths before and after in the run record
+       paths before and after in the run record (``make mo-change-paths``,
+       ``runs/017_release_2_2.rst``); passed in run 48
    * - 33
      - A held-bit flop on the ``CTRL`` clock gate's output is clocked only
        on a ``CTRL`` write, so a data beat taken before its address is lost
@@ -380,7 +381,9 @@ and testbench runs are named by their ``+test`` argument.
        gate nor a crossing register, each with a hold mux. Each edited clock
        net is timed with the arrival change at every sink.
      - A bench write with the data beat ahead of its address, and the flat
-       timing's offset window of release 2.2
+       timing's offset window of release 2.2, with the arrival change at
+       every sink of the edited clock nets (``make mo-change-paths``);
+       passed in run 48
    * - 34
      - Moving a spare flop's clock pin touches clock leaves routed on M4 to
        M7. Routed afresh on M1 to M5 they lose their M6 and M7 wiring, so the
@@ -390,7 +393,8 @@ and testbench runs are named by their ``+test`` argument.
        cut or moved pin is removed, and the added branch is routed on M2 to
        M5 from an existing point.
      - Sign-off ``frozen`` of ``btb_top_mo`` with M6 to M9 and V5 to V8
-       held, and the mask list of the hand-off
+       held, and the mask list of the hand-off (9 of 48 layers changed);
+       passed in run 48
    * - 35
      - Two functional registers on no chain relax the full scan that the
        specification asks for. In capture the field is unknown, the table's
@@ -401,7 +405,8 @@ and testbench runs are named by their ``+test`` argument.
        chain is cut between two ``u_csr`` flops to take both.
      - The scan shift of every chain on release 2.2's top (``make
        mo-grade-scan-sim``), with the ``axi_clk`` chain two flops longer
-       (88 to 90), and the chain trace of ``make mo-targets``
+       (88 to 90), and the chain trace of ``make mo-targets``; passed in
+       run 48
    * - 36
      - The plan counted 198 logic spares at the top, which includes the
        flops.
@@ -410,4 +415,5 @@ and testbench runs are named by their ``+test`` argument.
        spares and 2 flops, under the 20 to 35 that the plan expected,
        because the read and the table join each take a single AO21 or NAND.
      - The spare list of the 2.2 hand-off, with each used spare's function
-       and what each cluster has left (``make mo-spare-check``)
+       and what each cluster has left (``make mo-spare-check``); passed in
+       run 48

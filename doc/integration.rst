@@ -97,6 +97,41 @@ The same run gives the least low pulse on each reset pin for the grade:
 97.3 ps on ``rst_n`` and 90.6 ps on ``axi_rst_n``, both set by SS, so that a
 chip that holds release 1.1's 111.0 ps and 92.0 ps also serves the grade.
 
+Release 2.2
+-----------
+
+Release 2.2 is a metal-only change of release 2.1's top that adds
+``CTRL.recent_dis`` (interface note, Update port). For the chip it is a
+drop-in for release 2.1: the outline, every pin and its order, the supply
+pins, the cells and their places, the partitions and the SRAMs are release
+2.1's, and the function at the pins is release 2.1's cycle for cycle while
+bit 3 of ``CTRL`` is never set. Sign-off's ``frozen`` check holds the base
+layers and M6 to M9 with the vias above M5 against release 2.1's routed top.
+The mask list of the hand-off (``btb_top_masks.tsv``) compares every GDS
+layer of the top with release 2.1's: M1 to M5 and the vias V1 to V4 change,
+9 of the 48 layers in the file, and every base layer, M6 to M9 and V5 to V8
+stay as released. A chip that holds release 2.1's base masks takes release
+2.2 with those nine masks.
+
+The top's netlist, GDS, parasitics, timing views and constraints come from
+the changed layout, and the partition's files and views are release 2.1's.
+``make mo-grade-handoff`` writes the hand-off to ``build/handoff_mo``. Its
+spare list of the top marks each spare that the change uses with its
+function (``btb_top_spares.tsv``), and ``btb_top_spares_left.tsv`` gives
+what each cluster has left: 158 logic spares and 20 flops of the top's 176
+and 22. The ``axi_clk`` scan chain of the top is two flops longer (90),
+and the other chains keep their lengths. The hand-off's timing comparison
+holds the views to flat timing of the same layouts: no path class reads
+more slack with the views than flat (hold over the whole design 8.256 ps
+against 8.236 ps), and none more than 7.4 ps less (run 48).
+
+The constraints, budgets, clock-offset window and least reset pulses are
+release 2.1's. The one new crossing, from the field into the
+recent-allocation table, binds hold from ``axi_clk`` into ``clk`` at the
+early end of the window (17.1 ps at FF with ``axi_clk`` 86.3 ps early,
+against 66.3 ps in release 2.1), so the window of release 1.1 still holds
+at both ends.
+
 Outline and pins
 ----------------
 

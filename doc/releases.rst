@@ -1,9 +1,10 @@
 Release history
 ===============
 
-Prespa-BTB has four signed-off releases. Releases 1.0 and 1.1 are the
-800 MHz grade, release 2.0 is the 1 GHz grade, and release 2.1 is that grade
-with its power recovered. Each section below gives the release's commit, the
+Prespa-BTB has five releases. Releases 1.0 and 1.1 are the 800 MHz grade,
+release 2.0 is the 1 GHz grade, release 2.1 is that grade with its power
+recovered, and release 2.2 is a metal-only change of release 2.1's top that
+adds ``CTRL.recent_dis``. Each section below gives the release's commit, the
 runs that signed it off, what changed from the release before and its
 targets against the measured results.
 
@@ -594,6 +595,194 @@ than this analysis shows (specification, Release 2.1: power recovery of the
 instances of the partition's power report are clock buffers of 10 to 17 uW,
 and its largest register draws 3.8 uW.
 
+Release 2.2
+-----------
+
+Release 2.2 adds ``CTRL.recent_dis`` (interface note, Update port) to
+release 2.1 as a metal-only change of release 2.1's routed top: every cell
+of release 2.1, fillers and decaps included, keeps its master and place, the
+base layers and M6 to M9 with the vias above M5 stay as released, and the
+function is carried by 18 logic spares and 2 spare flops of the top with new
+wiring on M1 to M5 (specification, Release 2.2: a metal-only change of the
+1 GHz grade's top). The partition is release 2.1's, byte for byte, with its
+views and sign-off report. With bit 3 of ``CTRL`` never set, release 2.2 is
+release 2.1 cycle for cycle at every pin.
+
+Release 2.2 is commit ``f537571``. From a clean checkout of that commit,
+``make signoff SIGNOFF_FLAGS=--release`` built releases 1.0 to 2.2 and gave ``SIGNOFF PASS`` with the release bars
+for the grade's five configurations (``btb_way_1ghz``, ``btb_top_1ghz``,
+``btb_way_lp``, ``btb_top_lp`` and ``btb_top_mo``), rebuilt releases 1.0 to
+2.1 byte for byte, and passed every own check of release 2.1 on release
+2.2's top, with its hand-off built, read back and held to its bound against
+flat timing, 70 of 70 steps in 8,218 s (run 48,
+``runs/017_release_2_2.rst``). ``make signoff-800 SIGNOFF_FLAGS=--release``
+on the same commit gave ``SIGNOFF PASS`` with the release bars for ``btb_way``, ``btb_top``
+and ``btb_top-eco`` and passed their own checks and both hand-offs, 33 of 33
+steps in 6,665 s beside run 48 (run 49), since eight flow scripts of
+releases 1.x and 2.x became one each in this release (Flow scripts shared
+between the grades).
+
+The first release run, on ``98b7fd1`` (run 45), failed two steps, and the
+commits after it mend them without touching the layout:
+
+- Sign-off's gate-level bench failed ``+test=races`` on both netlists: the
+  write-window case reached no allocation 4 cycles after a write that clears
+  the bit, since from its 42nd trial the distances came one cycle off the
+  RTL run's. No trial took a wrong value. ``1029017`` adds a bounded search
+  for each distance that the grid misses (verification, Release 2.2).
+  Sign-off's ``record`` found no row of ``btb_top_mo`` in
+  ``runs/signoff.csv``; ``e6caa20`` adds the row of ``signoff run
+  --record`` on the layout of ``1bdbbbc`` (run 47, ``SIGNOFF PASS``).
+- The hand-off bound failed by 0.1 ps on hold over the whole design: the
+  comparison subtracted flat timing's figure, rounded to 0.1 ps (8.2), from
+  the views' to 0.001 ps (8.256). Flat timing is 8.236 ps, so the views read
+  0.020 ps more, which the bound's 0.1 ps step does not count. ``5fc7981``
+  makes flat timing write its worst slacks to 0.001 ps beside the summary
+  and the comparison read them there, and ``tests/flat_levels`` checks the
+  reading and three bad inputs.
+- ``f537571`` corrects ``make mo-change-paths``, whose session counted the
+  port budgets without the clock tree and whose shell dropped the scan pin's
+  name; its table is in ``runs/017_release_2_2.rst``.
+
+Run 46, ``make signoff-800 SIGNOFF_FLAGS=--release`` on ``98b7fd1``, passed
+33 of 33 steps. Runs 43 and 44, the first release runs on ``98b7fd1``, were
+cut off when their machine was shut down.
+
+The change
+^^^^^^^^^^
+
+The change list (``eco/mo/changes.tsv``) names each spare pin, the net that
+it joins and the RTL signal that it carries. ``make mo-layout`` applies it to
+release 2.1's routed database (``flow/btb_top_mo``): it connects the pins,
+routes the changed nets in a scratch session where every other net is held
+as it is, splices their wiring into the patched layout and writes the final
+database, DEF, netlist and GDS. The change touches 42 nets: 20 new, 12 of
+release 2.1 that gain a pin and 10 that only lose one (two ``clk`` leaves and
+eight tie nets). Sign-off's ``frozen`` check counts 42 nets routed again and
+no cell added, removed, resized or moved, and the mask list of the hand-off
+counts 9 of the 48 layers of the GDS changed: M1 to M5 and V1 to V4.
+
+The field joins the recent-allocation table at the reset input of the
+table's own reset-or-clear gate, whose paths had about 230 ps of setup to
+spare in release 2.1, and not at the table's clear or the reset trunk that
+reaches ``upd_ready`` (design review, findings 28 to 32). The two new
+registers are spare flops moved to a plain ``axi_clk`` leaf, each with a
+hold mux, a reset gate and a scan mux of spares, and the ``axi_clk`` scan
+chain takes both between two flops of ``u_csr`` (90 flops, 88 before).
+
+Flow scripts shared between the grades
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Eight pairs of flow scripts of releases 1.x (``flow/btb_way``,
+``flow/btb_top``) and the 1 GHz grade (``flow/btb_way_1ghz``,
+``flow/btb_top_1ghz``) that differed only in folder and level names became
+one script each in the 1.x folders: the power grid and the scan settings of
+both levels, the GDS stream of both levels, the top's pins and the
+partition's final stage, which reads the corners of the level that
+``LEVEL_FLOW`` names. The grade's folders keep the scripts that differ in
+settings as well as names (the scan enable's setup, the hold repair's setup
+guard, the spares, the partition's clock pin, the top's routing and final
+stages). Releases 1.0, 1.1, 2.0 and 2.1 rebuild from them byte-equal: final
+DEFs and synthesized netlists by hash against ``runs/release_hashes.tsv``,
+GDS by geometry (``make signoff`` steps rebuild-1x, rebuild-2.0 and
+rebuild-2.1, runs 45 and 48).
+
+Targets and results of release 2.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures come from run 48, ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of ``f537571``, whose top is the same by hash as runs 45
+and 47. The partition is release 2.1's, byte for byte (run 40).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 38 18
+
+   * - figure
+     - target
+     - measured
+     - from
+   * - layout against release 2.1's routed top
+     - ports, pins, pin order, outline, base layers, M6 to M9 and V5 to
+       V8 unchanged; no cell added, removed, resized or moved
+     - 13 of 13 held, 0 cells changed (run 48)
+     - sign-off ``frozen``
+   * - nets routed again
+     - at most 42, the change's own nets
+     - 42 (20 new, 12 joined, 10 only cut) (run 48)
+     - sign-off ``frozen``, ``goals``
+   * - masks changed
+     - listed
+     - 9 of 48 GDS layers: M1 to M5, V1 to V4 (run 48)
+     - ``make mo-grade-handoff``
+   * - spares used
+     - 20 to 35 logic spares and 2 flops planned
+     - 18 logic spares and 2 flops; 158 and 20 left (run 48)
+     - ``make mo-spare-check``
+   * - setup at SS, hold at FF, release 2.1's constraints
+     - no negative slack
+     - +4.5 ps, +11.1 ps (run 48)
+     - sign-off ``slack``
+   * - flat timing, SS and FF, both modes, both clock offsets
+     - no negative slack
+     - func SS setup +9.8 ps, func FF hold +8.2 ps, shift FF hold +11.3
+       ps, reset to ready +10.0 ps (run 48)
+     - ``make mo-grade-flat-timing``
+   * - clock-offset window at the pins
+     - release 2.1's, held at both ends
+     - held: setup into ``clk`` 12.1 ps and hold into ``axi_clk`` 25.1 ps
+       with ``axi_clk`` 39.5 ps late, hold into ``clk`` 17.1 ps with it
+       86.3 ps early (run 48)
+     - ``make mo-grade-flat-timing``
+   * - edited clock nets
+     - each sink's arrival change timed
+     - ``axi_clk`` leaf +11.7 to +12.8 ps (SS), two ``clk`` leaves -0.5
+       to -2.2 ps (run 48)
+     - ``make mo-change-paths``
+   * - function
+     - ``CTRL.recent_dis``; release 2.1 cycle for cycle with bit 3 clear
+     - twelve bench runs pass with the new checks; layout netlist proved
+       equal to the patched RTL; each patched module proved equal to
+       release 2.1's with bit 3 clear (run 48)
+     - sign-off ``bench``, ``gatesim``, ``equiv``, ``rtl``, ``make mo-
+       equiv``
+   * - coverage, mutants
+     - 90%; 85% of the whole draw, 70% of the control draw
+     - 100% lines and branches; 100% and 85% (17 of 20) (run 48)
+     - sign-off ``coverage``, ``mutants``
+   * - power in the workload, block
+     - at most 88.0 mW
+     - 77.84 mW (run 48)
+     - sign-off ``power``, ``goals``
+   * - static IR drop, top
+     - at most 2%
+     - 0.87% (run 48)
+     - sign-off ``ir``
+   * - SLVT cells, RVT share
+     - none, at least 30%
+     - none, RVT 92.2% (1,487 LVT of 19,148) (run 48)
+     - ``make mo-grade-vt``
+   * - scan
+     - every register on a chain, chains flushed
+     - 9 chains pass; the ``axi_clk`` chain 90 flops (88 in release 2.1)
+       (run 48)
+     - ``make mo-grade-scan-sim``, ``make mo-targets``
+   * - hand-off
+     - release 2.1's partition views with release 2.2's top views, read
+       back; no view class above flat timing, none over 10 ps below
+     - 36 files, 20 of 20 views read back; bound met (hold over the whole
+       design 8.256 ps with the views, 8.236 ps flat) (run 48)
+     - ``make mo-grade-handoff``, ``-handoff-check``, ``-handoff-bound``
+   * - DRC, LVS
+     - clean
+     - clean (run 48)
+     - sign-off ``drc``, ``lvs``
+   * - cells
+     - reported
+     - 12,027 synthesized and 19,148 placed at the top, as release 2.1's;
+       89,820 synthesized over all levels (run 48)
+     - sign-off ``size``, ``placement``, ``levels``
+
 What is open
 ------------
 
@@ -623,6 +812,9 @@ Global route, in ``signoff/pending``:
   The target stays missed, and both rows stand in ``signoff/pending``. The
   top's edges lie in the strip beside the M5 straps, as in release 2.0, so
   no new cause was seen and no further trial was made.
+- Release 2.2 routes only its 42 nets, in a scratch session with every
+  other wire held, and keeps release 2.1's global route, so its rows are
+  release 2.1's.
 
 Timing:
 
@@ -654,6 +846,16 @@ Timing:
   15.2 ps in release 2.0. The partition's insertion delay is 327 ps, against
   305 ps in release 2.0, since its SRAMs now sit behind their gates, and the
   top's clock tree and hold repair follow it (``runs/016_release_2_1.rst``).
+- Release 2.2's new crossing, from the field into the recent-allocation
+  table, keeps 17.1 ps of hold into ``clk`` at the window's early end
+  (66.3 ps in release 2.1, on another path) and sets the top's hold at FF in
+  sign-off, +11.1 ps against release 2.1's +16.6 ps. A spare buffer delays
+  it; metal cannot add a larger one.
+- Release 2.2's flat hold at FF is 8.2 ps, from ``upd_pc[39]`` as in
+  release 2.1 (8.0 ps).
+- The change-paths table prints the timer's number for a port that drives
+  nothing (``axi_wdata[3]`` in release 2.1: -1513.7 and 235.9 ps), which is
+  no path's slack, rather than none (``runs/017_release_2_2.rst``).
 
 Verification:
 
@@ -698,23 +900,44 @@ Verification:
   there is not known (verification, Coverage and mutants of release 2.1).
 - No item of the locked bench needed listing for the grade, so the project
   has no ``tb/pending``.
+- Release 2.2's top is proved equal to release 2.1's module by module:
+  ``btb_csr`` and ``btb_update_queue``, each with bit 3 held clear. A proof
+  of the whole top with ``axi_wdata[3]`` at 0 gave no answer within budgets
+  of 819 s and 1,902 s, so the top's wiring of the field is covered by the
+  bench and by sign-off's ``equiv`` of the layout against the patched RTL
+  only (verification, Proofs against release 2.1).
+- Release 2.2's bench patch changes five expected values of the locked
+  ``+test=registers`` case (bit 3 of ``CTRL`` now reads back as written).
+  The locked case is wrong for release 2.2 in that point alone; the patched
+  copy passes, and a pending row under which nothing fails is not kept, so
+  ``tb/pending`` has none.
+- Release 2.2's bench weaknesses, as written, are listed in the
+  verification notes (Release 2.2). Two extra mutant draws of the patched
+  top outside sign-off (seeds 2 and 3) caught 26 and 25 of 30 of the whole
+  draw and 16 and 17 of 20 of the control draw; 25 of 30 is under the whole
+  draw's 85%. Seed 3's survivor 100 holds ``axi_arready`` high out of
+  reset, which the bench's one-at-a-time AXI master cannot see, and no test
+  for it was added.
+- Release 2.2 uses 18 logic spares and 2 flops of the top's 176 and 22,
+  under the plan's 20 to 35 logic spares, since the read and the table
+  join each take one AO21 or NAND (design review, finding 32).
 
 Flow and records:
 
 - The grade's releases 2.0 and 2.1 share one script for each flow step in
   ``flow/btb_way_1ghz`` and ``flow/btb_top_1ghz``, with release 2.1's
-  differences as settings, and release 2.0's final DEFs rebuild byte for
-  byte from them. Those scripts began as copies of release 1.1's in
-  ``flow/btb_way`` and ``flow/btb_top``, and ten of them still differ from
-  release 1.1's only in the names of folders and levels, so a change to one
-  of those steps has to be made in both.
-- The flow steps and early checks of the frozen layouts of releases 1.0,
-  1.1 and 2.0 run in ``make signoff`` and ``make signoff-800``, not in CI
+  differences as settings. Eight scripts are shared with releases 1.x since
+  release 2.2 (Flow scripts shared between the grades). The others differ
+  from release 1.1's in settings as well as names, so a change to one of
+  those steps has to be made in both.
+- The flow steps and early checks of the frozen layouts of releases 1.0 to
+  2.2 run in ``make signoff`` and ``make signoff-800``, not in CI
   (Continuous integration).
-- Run 35, the first release run of release 2.1, was cut off when its
-  machine was shut down, and its logs went with it. Its figures in
-  ``runs/016_release_2_1.rst`` are those read from its reports while it
-  ran.
+- Runs 35 (release 2.1) and 43 and 44 (release 2.2) were cut off when
+  their machines were shut down, and their logs went with them. Run 35's
+  figures in ``runs/016_release_2_1.rst`` are those read from its reports
+  while it ran; runs 43 and 44 decided nothing that runs 45 and 46 did not
+  repeat.
 - The spare cells are 0.90% (partition) and 1.01% (top) of the cell area at
   placement, and 0.83% and 0.85% of the final cells, after the clock tree
   and hold buffers. The repair steps warn that the tie cells drive several
@@ -753,11 +976,12 @@ Make targets
      - the reset runs in four-state simulation
    * - ``make signoff``
      - every release from a clean checkout to GDS, the sign-off command on
-       the grade's four configurations (``btb_way_1ghz``, ``btb_top_1ghz``,
-       ``btb_way_lp``, ``btb_top_lp``), the comparison of releases 1.0, 1.1
-       and 2.0 with run 31's files, and release 2.1's own checks and
-       hand-off. ``SIGNOFF_FLAGS`` passes flags such as ``--record`` or
-       ``--release`` to the sign-off runs.
+       the grade's five configurations (``btb_way_1ghz``, ``btb_top_1ghz``,
+       ``btb_way_lp``, ``btb_top_lp``, ``btb_top_mo``), the comparison of
+       releases 1.0 to 2.1 with ``runs/release_hashes.tsv``, and the own
+       checks and hand-offs of releases 2.1 and 2.2. ``SIGNOFF_FLAGS``
+       passes flags such as ``--record`` or ``--release`` to the sign-off
+       runs.
    * - ``make signoff-800``
      - releases 1.0 and 1.1 to GDS, the sign-off command on ``btb_way``,
        ``btb_top`` and ``btb_top-eco``, their own checks and hand-offs
@@ -807,6 +1031,29 @@ Make targets
        within 10 ps and never above
    * - ``make lp-equiv``
      - each module that release 2.1 patches, proved equal to release 2.0's
+   * - ``make mo-src``
+     - release 2.2's RTL and bench in build/mo/src: release 2.1's with
+       ``eco/mo/rtl.patch`` and ``eco/mo/tb.patch``
+   * - ``make mo-layout``
+     - release 2.2's top: the change list ``eco/mo/changes.tsv`` applied to
+       release 2.1's routed top (``flow/btb_top_mo``), to GDS
+   * - ``make mo-grade-TARGET``
+     - any own check of release 2.1 on release 2.2's top, with release
+       2.1's partition (``make mo-grade-flat-timing``,
+       ``mo-grade-scan-sim``, ``mo-grade-handoff``, for example)
+   * - ``make mo-targets``, ``mo-spare-check``, ``mo-spare-check-bad``
+     - the top's floorplan, pin and scan chain targets on release 2.2's
+       layout, and its spares checked against the change list
+   * - ``make mo-equiv``, ``mo-equiv-bad``
+     - each module that release 2.2 patches, proved equal to its RTL and
+       to release 2.1's with ``CTRL`` bit 3 held clear
+   * - ``make mo-change-paths``
+     - the slack through every net and pin that the change touches, and
+       the clock arrival at every sink of its edited clock nets, on release
+       2.1's and release 2.2's layouts
+   * - ``bash tests/masks/run.sh``, ``bash tests/flat_levels/run.sh``
+     - the mask list and the hand-off comparison's reading of flat timing,
+       each with its bad inputs
    * - ``make idle-read-check``
      - the workload of release 2.0's RTL in four-state simulation, where no
        unknown from an SRAM read may reach a register or a pin
@@ -834,7 +1081,12 @@ steps:
 - sign-off's function checks (lock, design, bench, coverage and mutants) of
   both levels of release 2.1
 - its partition's Vt report
-- the bad inputs of the own checks
+- release 2.2's patched sources, sign-off's function checks of
+  ``btb_top_mo`` (lock, design, bench, coverage and mutants), its four-state
+  reset check and the proofs of its patched modules against release 2.1
+  (``make mo-equiv``), which take seconds
+- the bad inputs of the own checks, among them release 2.2's proof, the
+  mask list and the hand-off comparison's reading of flat timing
 
 Beside those, in two chains at three threads each, it runs sign-off's
 function checks of ``btb_way``, ``btb_top`` and ``btb_top-eco``, since the
@@ -842,9 +1094,10 @@ bench script and the configurations are shared with the grade. The layouts
 of releases 1.0, 1.1 and 2.0 are frozen, so their flow steps and early
 checks run in ``make signoff`` and ``make signoff-800``, which rebuild them
 from a clean checkout, and release 2.0's function checks run within its
-sign-off runs there. The routing, sign-off's layout checks, flat timing,
-scan shift, the gate-level bench, the proofs of release 2.1 against release
-2.0 and the hand-offs run in ``make signoff``, not in CI.
+sign-off runs there. The routing, release 2.2's layout stage, sign-off's
+layout checks, flat timing, scan shift, the gate-level bench, the proofs of
+release 2.1 against release 2.0 and the hand-offs run in ``make signoff``,
+not in CI.
 
 CI passed on these commits:
 
@@ -856,6 +1109,13 @@ CI passed on these commits:
      - steps passed
      - time
      - conditions
+   * - ``f537571``
+     - 36 of 36
+     - about 1,915 s
+     - a clean clone with an empty ``HOME``, beside the release runs 48 and
+       49. The new steps are release 2.2's sources, function checks,
+       four-state check and proofs, and the bad inputs of its proof, the
+       mask list and the reading of flat timing.
    * - ``24269e6``
      - 29 of 29
      - 938 s

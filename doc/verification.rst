@@ -858,6 +858,41 @@ Weaknesses of these checks, as written:
   record in way 1), the clear on a set for one live record, and the table's
   eviction after a clear not at all.
 
+Coverage and mutants of release 2.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off of ``btb_top_mo`` on the patched RTL and bench (run 47, the same in
+run 48): lines 807 of 807 and branches 313 of 313; mutants 30 of 30 in the
+whole draw and 17 of 20 in the control draw (bars 85% and 70%), with 92 set
+aside by rule and redrawn. The survivors are release 2.1's: 91 (the read
+data's bank slice in ``u_way1``, undecided), 98 (``timer_q``'s reset in
+``u_way3``, the change proved equivalent at the partition) and 107 (bit 28
+of ``ALLOCS``, which ``make stats-test`` catches). None lies in the patched
+modules.
+
+Two further draws of the same check, ``signoff run signoff/btb_top_mo.toml
+--only mutants --seed 2`` and ``--seed 3``, on the patched RTL and bench of
+``f537571`` and outside sign-off's own draw, gave:
+
+======  ===============================  ===============================
+seed    whole draw (bar 85%)             control draw (bar 70%)
+======  ===============================  ===============================
+2       26 of 30, 86.7% (2 proved        16 of 20, 80%
+        equivalent)
+3       25 of 30, 83.3%, under the bar   17 of 20, 85% (1 proved
+                                         equivalent)
+======  ===============================  ===============================
+
+The survivors of those draws lie in the partition's update buffer and
+oldest-first choice, the direction table, the reset bypass and the control
+unit, which release 2.2 does not change, but for one: seed 3's control
+mutant 100, ``u_csr.arready_q`` stuck at 1 in ``arready_q & rst_n``, which
+holds ``axi_arready`` high out of reset. ``btb_csr.sv`` is a patched module,
+but that line is release 2.1's. The bench's AXI master runs one
+transaction at a time (``btb_tb.sv``, its AXI driver), so no read address is
+offered while a response is outstanding, when ``axi_arready`` should be
+low. No test for it was added in this release, and it stays listed.
+
 Proofs against release 2.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
