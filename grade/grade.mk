@@ -25,6 +25,9 @@ GRADE_TOP_SCAN_HOLD_MARGIN :=
 
 lp-%: FORCE
 	+$(MAKE) --no-print-directory GRADE_RELEASE=2.1 $*
+
+r23-%: FORCE
+	+$(MAKE) --no-print-directory GRADE_RELEASE=2.3 $*
 else ifeq ($(GRADE_RELEASE),2.1)
 GRADE_DIR := build/lp
 GRADE_WAY := btb_way_lp
@@ -41,11 +44,33 @@ GRADE_TOP_SCAN_HOLD_MARGIN := 15
 # miss there does not stop the hand-off
 GRADE_VIEW_SETTINGS := HANDOFF_WAY_VIEW_SPEF=build/signoff/$(GRADE_WAY)/parasitics/CORNER.spef \
   HANDOFF_TOP_VIEW_SPEF=build/signoff/$(GRADE_TOP)/parasitics/CORNER.spef HANDOFF_VIEW_GUARD=5
+else ifeq ($(GRADE_RELEASE),2.3)
+# Release 2.3 lays out the top afresh from release 2.2's sources with the
+# patches of r23/, on release 2.1's partition, whose sources, build folder
+# and settings stay release 2.1's, so that no stage of it runs again.
+GRADE_DIR := build/r23
+GRADE_WAY := btb_way_lp
+GRADE_TOP := btb_top_r23
+GRADE_CHECKS := build/r23_checks
+GRADE_HANDOFF := build/handoff_r23
+grade_release_patches := $(sort $(wildcard lp/*.patch)) $(sort $(wildcard eco/mo/*.patch)) $(sort $(wildcard r23/*.patch))
+GRADE_WAY_SRC := build/lp/src
+GRADE_SPARE_CELLS := 1
+GRADE_SRAM_CLOCK_GATES := 1
+GRADE_TOP_SCAN_HOLD_MARGIN := 15
+# the reset pin hold ECO (flow/btb_top_1ghz/reset_hold_eco.tcl)
+GRADE_TOP_RESET_HOLD_ECO := 1
+GRADE_VIEW_SETTINGS := HANDOFF_WAY_VIEW_SPEF=build/signoff/$(GRADE_WAY)/parasitics/CORNER.spef \
+  HANDOFF_TOP_VIEW_SPEF=build/signoff/$(GRADE_TOP)/parasitics/CORNER.spef HANDOFF_VIEW_GUARD=5
+
+$(GRADE_WAY_SRC)/applied: FORCE
+	+@$(MAKE) --no-print-directory GRADE_RELEASE=2.1 grade-src
 else
-$(error GRADE_RELEASE must be 2.0 or 2.1, not $(GRADE_RELEASE))
+$(error GRADE_RELEASE must be 2.0, 2.1 or 2.3, not $(GRADE_RELEASE))
 endif
 
 GRADE_SRC := $(GRADE_DIR)/src
+GRADE_WAY_SRC ?= $(GRADE_SRC)
 grade_patches := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade/*.patch)) $(grade_release_patches)
 
 $(GRADE_DIR)/stamps/src: FORCE
@@ -68,7 +93,7 @@ grade-src: $(GRADE_SRC)/applied
 # flow/btb_way.
 btb_way_1ghz_MODULE := btb_way
 btb_way_1ghz_SHARED_FLOW := flow/btb_way
-btb_way_1ghz_RTL := $(addprefix $(GRADE_SRC)/,$(btb_way_RTL))
+btb_way_1ghz_RTL := $(addprefix $(GRADE_WAY_SRC)/,$(btb_way_RTL))
 btb_way_1ghz_MACROS := fakeram_256x128
 btb_way_1ghz_SDC := constraints/btb_way_1ghz.func.sdc
 btb_way_1ghz_SHIFT_SDC := constraints/btb_way.shift.sdc
@@ -79,7 +104,7 @@ btb_way_1ghz_SYNTH_SCRIPT := tools/synth_1ghz.tcl
 btb_way_1ghz_FLOORPLAN_CHECK_FLAGS = --netlist $(btb_way_1ghz_DIR)/1_synth.v
 $(eval $(call block_flow,way1g,btb_way_1ghz))
 $(btb_way_1ghz_DIR)/3_place.odb: export SPARE_CELLS := $(GRADE_SPARE_CELLS)
-$(btb_way_1ghz_DIR)/stamps/synth: $(GRADE_SRC)/applied
+$(btb_way_1ghz_DIR)/stamps/synth: $(GRADE_WAY_SRC)/applied
 
 include flow/btb_way_1ghz/backend.mk
 
