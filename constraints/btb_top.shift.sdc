@@ -19,9 +19,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # TEST CONTROLS
 # test_mode is high through scan test, so the tester drives both resets.
+# scan_en has no case analysis, so that its switch between shift and capture
+# is timed with its port budget, and both the scan and the functional paths
+# time at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is held high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
 
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

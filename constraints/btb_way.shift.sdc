@@ -14,10 +14,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# SCAN
-# scan_en is held high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
-
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_inputs]
@@ -39,6 +35,9 @@ set_input_delay {*}$outside -max 4000 $update
 set_input_delay {*}$outside -min 0 $update
 
 # way number, reset and scan in
+# scan_en has no case analysis, so that its switch between shift and capture
+# is timed with this budget, and both the scan and the functional paths time
+# at the shift clock.
 set control [get_ports {way_id[*] rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 4000 $control
 set_input_delay {*}$outside -min 0 $control
