@@ -30,7 +30,8 @@ FLAT_SHIFT_SDC ?= constraints/btb_top.shift.sdc
 flat_sdc_func = $(FLAT_FUNC_SDC)
 flat_sdc_shift = $(FLAT_SHIFT_SDC)
 
-# The SRAMs have a typical view only, whose 10% derate is in the SDC.
+# The SRAMs have a typical view only. The top's SRAMs take their 10% derate
+# from the SDC, and the session gives the partitions' SRAMs theirs.
 flat_macro_libs := $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram_256x64.lib
 flat_libs_slow := $(KIT_SLOW_LIBS) $(flat_macro_libs)
 flat_libs_fast := $(KIT_FAST_LIBS) $(flat_macro_libs)

@@ -188,6 +188,17 @@ foreach sdc $::env(FLAT_SDC) {
     read_sdc $sdc
 }
 
+# PARTITION SRAMS
+# The top's constraints derate only its own SRAMs. The ways' SRAMs have a
+# typical view only as well, so they take the 10% that the partition's
+# constraints give them.
+set way_srams [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $way_srams] == 0} {
+    fail "no fakeram_256x128 library cell to derate"
+}
+set_timing_derate -early 0.90 -cell_delay $way_srams
+set_timing_derate -late 1.10 -cell_delay $way_srams
+
 # Scaling every clock by one factor keeps the edges of clk and axi_clk
 # aligned, as the SDC has them.
 set scale [expr {[info exists ::env(FLAT_PERIOD_SCALE)] ? $::env(FLAT_PERIOD_SCALE) : 1}]
