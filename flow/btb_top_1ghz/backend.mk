@@ -31,8 +31,14 @@ $(top1g_dir)/4_cts.odb: $(top1g_dir)/stamps/cts
 cts-top1g: $(top1g_dir)/4_cts.odb
 
 # global route, repair, antennas, detailed route, fill
+# With GRADE_TOP_RESET_HOLD_ECO set (release 2.3), the reset pin hold ECO
+# (flow/btb_top_1ghz/reset_hold_eco.tcl) follows on the routed database,
+# kept as 5_3_route.odb, and writes the stage's views again, so that the Vt
+# recovery of the final stage starts from its result.
+top1g_route_eco_files := $(if $(GRADE_TOP_RESET_HOLD_ECO), flow/btb_top_1ghz/reset_hold_eco.tcl)
+top1g_route_eco_setting := $(if $(GRADE_TOP_RESET_HOLD_ECO), reset hold ECO)
 $(top1g_dir)/stamps/route: FORCE $(top1g_dir)/4_cts.odb
-	$(call content_stamp,$@,$(top1g_dir)/4_cts.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/route.tcl,$(btb_top_1ghz_MACROS))
+	$(call content_stamp,$@,$(top1g_dir)/4_cts.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/route.tcl$(top1g_route_eco_files),$(btb_top_1ghz_MACROS)$(top1g_route_eco_setting))
 
 $(top1g_dir)/5_route.odb: $(top1g_dir)/stamps/route
 	@echo "routing of btb_top_1ghz"
@@ -40,6 +46,14 @@ $(top1g_dir)/5_route.odb: $(top1g_dir)/stamps/route
 	  || { tail -20 $(top1g_dir)/logs/5_route.log; exit 1; }
 	@grep -h "^route:" $(top1g_dir)/logs/5_route.log
 	@cat $(top1g_dir)/reports/5_route_corners.txt
+ifneq ($(GRADE_TOP_RESET_HOLD_ECO),)
+	@echo "reset pin hold ECO of btb_top_1ghz"
+	@for ext in odb def v spef; do mv $(top1g_dir)/5_route.$$ext $(top1g_dir)/5_3_route.$$ext || exit 1; done
+	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(top1g_dir)/logs/5_4_eco.time $(PNR_RUN) flow/btb_top_1ghz/reset_hold_eco.tcl > $(top1g_dir)/logs/5_4_eco.log 2>&1 \
+	  || { tail -20 $(top1g_dir)/logs/5_4_eco.log; exit 1; }
+	@grep -h "^eco:\|^route:" $(top1g_dir)/logs/5_4_eco.log
+	@cat $(top1g_dir)/reports/5_route_corners.txt
+endif
 
 route-top1g: $(top1g_dir)/5_route.odb
 
