@@ -48,11 +48,10 @@ step stats make stats-test
 step signoff-toplp-function signoff run signoff/btb_top_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_toplp_function
 step signoff-waylp-function signoff run signoff/btb_way_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_waylp_function
 
-# RELEASE 2.2: FUNCTION CHECKS AND PROOFS AGAINST RELEASE 2.1
-step mo-sources make mo-src
-step signoff-topmo-function signoff run signoff/btb_top_mo.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_topmo_function
-step four-state-mo make mo-grade-xcheck
-step rtl-equiv-mo make mo-equiv
+# RELEASE 2.3: FUNCTION CHECKS
+step r23-sources make r23-grade-src
+step signoff-topr23-function signoff run signoff/btb_top_r23.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_topr23_function
+step four-state-r23 make r23-grade-xcheck
 
 step vt-waylp python3 scripts/vt_report.py --level btb_way_lp --netlist build/btb_way_lp/1_synth.v --def build/btb_way_lp/3_place.def
 
@@ -70,8 +69,7 @@ step targets-bad-input must_fail "FLOORPLAN FAIL" python3 scripts/check_floorpla
 step vt-bad-input must_fail "VT FAIL" python3 scripts/vt_report.py --level case --netlist tests/cases/vt_slvt_netlist.v
 step handoff-reference bash tests/handoff_reference/run.sh
 step flat-levels bash tests/flat_levels/run.sh
-step rtl-equiv-mo-bad-input make mo-equiv-bad
-step masks-bad-input bash tests/masks/run.sh
+step four-state-r23-bad-input make r23-grade-xcheck-bad
 step handoff-sdc-bad-input must_fail "HANDOFF FAIL: .*port 'no_such_port' not found" make handoff-check HANDOFF_DIR=build/handoff_bad/sdc
 step handoff-lib-bad-input must_fail "HANDOFF FAIL: .*fakeram_256x128.lib.*syntax error" make handoff-check HANDOFF_DIR=build/handoff_bad/liberty
 

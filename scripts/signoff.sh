@@ -23,9 +23,10 @@ timed() {
 # The kit copy comes first, since the chains would each start one. Releases
 # 1.0 and 1.1, and release 2.0, are rebuilt in chains of their own and
 # compared with run 31's files. Release 2.1 is laid out meanwhile and
-# compared with run 40's, and release 2.2's metal-only change is made on its
-# routed top. Every layout
-# runs at the pinned thread count, on which its result depends.
+# compared with run 40's, and release 2.3's top is laid out on its
+# partition. Release 2.2's metal-only change is not rebuilt here (README,
+# Releases). Every layout runs at the pinned thread count, on which its
+# result depends.
 releases_1x_layouts() {
   step layout-way make gds-way
   step views-way make abstract-way
@@ -51,12 +52,13 @@ step layout-waylp make lp-gds-way1g
 step views-waylp make lp-abstract-way1g
 step layout-toplp make lp-gds-top1g
 step rebuild-2.1 $PYTHON_EXE scripts/release_hashes.py --build build --record runs/release_hashes.tsv --releases 2.1
-step layout-topmo make mo-layout
+step r23-sources make r23-grade-src
+step layout-topr23 make r23-gds-top1g
 join_chain release-2.0
 
 # OWN CHECKS THAT NEED ONLY THE LAYOUTS
 # Release 2.0's layouts equal run 31's, whose own checks passed on them, so
-# only the quick ones run again here. Releases 2.1 and 2.2 get every check.
+# only the quick ones run again here. Releases 2.1 and 2.3 get every check.
 layout_checks() {
   step targets-1g make grade-targets
   step vt-1g make grade-vt
@@ -77,33 +79,29 @@ layout_checks() {
   step idle-read-bad make idle-read-check-bad
   step rtl-equiv-lp make lp-equiv
   step rtl-equiv-lp-bad make lp-equiv-bad
-  step targets-mo make mo-targets
-  step vt-mo make mo-grade-vt
-  step spares-mo make mo-spare-check
-  step spares-mo-bad make mo-spare-check-bad
-  step scan-shift-mo make mo-grade-scan-sim
-  step scan-shift-mo-bad make mo-grade-scan-sim-bad
-  step four-state-mo make mo-grade-xcheck
-  step four-state-mo-bad make mo-grade-xcheck-bad
-  step rtl-equiv-mo make mo-equiv
-  step rtl-equiv-mo-bad make mo-equiv-bad
-  step masks-bad bash tests/masks/run.sh
+  step targets-r23 make r23-grade-targets
+  step vt-r23 make r23-grade-vt
+  step spares-r23 make r23-grade-spare-check
+  step scan-shift-r23 make r23-grade-scan-sim
+  step scan-shift-r23-bad make r23-grade-scan-sim-bad
+  step four-state-r23 make r23-grade-xcheck
+  step four-state-r23-bad make r23-grade-xcheck-bad
 }
 chain layout layout_checks
 
 # SIGN-OFF RUNS
 # The two partitions side by side, then the three tops, since a top takes
-# its partition's verdict. Release 2.2's top stands on release 2.1's
+# its partition's verdict. Release 2.3's top stands on release 2.1's
 # partition. SIGNOFF_FLAGS passes more flags to every run, such as --record
 # or --release.
 chain signoff-way1g step signoff-way1g signed_off signoff/btb_way_1ghz.toml -j 6 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_way_1ghz
 step signoff-waylp signed_off signoff/btb_way_lp.toml -j 6 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_way_lp
 join_chain signoff-way1g
 chain signoff-top1g step signoff-top1g signed_off signoff/btb_top_1ghz.toml -j 5 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top_1ghz
-chain signoff-topmo step signoff-topmo signed_off signoff/btb_top_mo.toml -j 5 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top_mo
+chain signoff-topr23 step signoff-topr23 signed_off signoff/btb_top_r23.toml -j 5 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top_r23
 step signoff-toplp signed_off signoff/btb_top_lp.toml -j 5 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top_lp
 join_chain signoff-top1g
-join_chain signoff-topmo
+join_chain signoff-topr23
 
 # CHECKS THAT READ THE EXTRACTION OF RELEASE 2.1
 lp_timing_checks() {
@@ -118,19 +116,18 @@ lp_timing_checks() {
 }
 lp_timing_checks
 
-# CHECKS THAT READ THE EXTRACTION OF RELEASE 2.2
-mo_timing_checks() {
-  step flat-timing-mo timed -j 2 mo-grade-flat-timing
-  step flat-timing-mo-committed timed -j 2 mo-grade-flat-committed
-  step handoff-mo timed mo-grade-handoff
-  step handoff-check-mo timed mo-grade-handoff-check
-  step handoff-bound-mo timed mo-grade-handoff-bound
-  step flat-timing-mo-bad timed mo-grade-flat-timing-bad
-  step handoff-check-mo-bad timed mo-grade-handoff-check-bad
-  step handoff-bound-mo-bad timed mo-grade-handoff-bound-bad
-  step change-paths-mo timed mo-change-paths
+# CHECKS THAT READ THE EXTRACTION OF RELEASE 2.3
+r23_timing_checks() {
+  step flat-timing-r23 timed -j 2 r23-grade-flat-timing
+  step flat-timing-r23-committed timed -j 2 r23-grade-flat-committed
+  step handoff-r23 timed r23-grade-handoff
+  step handoff-check-r23 timed r23-grade-handoff-check
+  step handoff-bound-r23 timed r23-grade-handoff-bound
+  step flat-timing-r23-bad timed r23-grade-flat-timing-bad
+  step handoff-check-r23-bad timed r23-grade-handoff-check-bad
+  step handoff-bound-r23-bad timed r23-grade-handoff-bound-bad
 }
-mo_timing_checks
+r23_timing_checks
 
 after_chains
 summary
