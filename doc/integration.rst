@@ -409,8 +409,9 @@ event                      what the chip sees
                            their reset values, and a command written during the reset or
                            the sweep has no effect.
 ``rst_n`` rises            The sweep writes every row of the 20 SRAMs in 256 cycles. Both
-                           ready outputs rise together 257 to 264 cycles after the first
-                           edge with ``rst_n`` high. The first lookup misses and the first
+                           ready outputs rise together, and the first edge at which both
+                           are high is the 257th to 264th after the first edge with
+                           ``rst_n`` high. The first lookup misses and the first
                            update is applied.
 ``axi_rst_n`` falls        The AXI ready outputs fall in the same cycle, and ``bvalid`` and
                            ``rvalid`` at the next edge. The transaction in flight is lost
@@ -511,9 +512,12 @@ run 14, which flushed a pattern through every chain
 Shift needs ``scan_en`` high and ``test_mode`` high, with both clocks at
 10 ns. ``scan_en`` also drives the test enable of every clock gate, so gated
 flops shift. In functional operation ``scan_en`` and ``test_mode`` are held
-low. ``constraints/btb_top.shift.sdc`` times shift with ``scan_en`` and
-``test_mode`` set to 1, and gives the tester 4 ns of the 10 ns cycle on every
-port, reset pins included. There is no SDC of its own for the capture cycle.
+low. ``constraints/btb_top.shift.sdc`` times shift with ``test_mode`` set to
+1 and gives the tester 4 ns of the 10 ns cycle on every port, reset pins and
+``scan_en`` included. ``scan_en`` carries no case analysis there, so its
+switch between shift and capture is timed (setup at SS, hold at FF) at both
+levels, and the functional paths are timed at the shift clock as well. There
+is no SDC of its own for the capture cycle.
 
 Port budgets
 ------------
@@ -536,8 +540,7 @@ prediction out                       ``pred_*``                              ``c
 update in                            ``upd_*`` inputs                        ``clk``      625 ps        50%        585 ps
 update out                           ``upd_ready``                           ``clk``      625 ps        50%        585 ps
 AXI4-Lite                            the AXI channels, in and out            ``axi_clk``  1,250 ps      50%        1,210 ps
-scan, functional mode                ``scan_in[7:0]``, ``scan_out[7:0]``,    ``clk``      625 ps        50%        585 ps
-                                     ``scan_en``
+scan, functional mode                ``scan_in[7:0]``, ``scan_out[7:0]``     ``clk``      625 ps        50%        585 ps
 scan, functional mode                ``scan_in[8]``, ``scan_out[8]``         ``axi_clk``  1,250 ps      50%        1,210 ps
 every port, shift                    all                                     both, 10 ns  4,000 ps      40%        5,960 ps
 partition, every port                ``btb_way`` ports                       ``clk``      750 ps        60%        460 ps
@@ -546,7 +549,8 @@ partition, every port                ``btb_way`` ports                       ``c
 The reset pins carry no clocked budget in the functional mode. ``rst_n`` has a
 maximum delay of 1,210 ps from the pin and ``axi_rst_n`` 2,460 ps, each a
 cycle of its own clock less the setup uncertainty, with no hold check.
-``test_mode`` is held at 0 and ``scan_en`` at 0 in that mode.
+``test_mode`` is held at 0 and ``scan_en`` at 0 in that mode, so ``scan_en``
+has no functional budget and is timed in shift alone.
 
 =============================  ====================================  ===============================
 mode                           ``btb_top``                           ``btb_way``

@@ -9,7 +9,8 @@ is seen at the ports and registers, fully enough to verify the block from
 its pins. Internal structure is in the specification.
 
 Every signal is active high unless its name ends in ``_n``. A transfer takes
-place on a rising edge of its clock where valid and ready are both high.
+place on a rising edge of its clock where valid and ready are both high. An
+offer on either port may change or be withdrawn until it is accepted.
 "Cycle t" is the ``clk`` cycle that ends with the edge at which a transfer
 is accepted.
 
@@ -63,8 +64,8 @@ port                   dir   width  description
 ``pred_type``          out   2      type of the taken branch (0 when not taken)
 ``pred_way``           out   2      way that hit (0 on a miss)
 ``pred_victim``        out   2      way to allocate into if this block needs an entry
-``pred_dir_index``     out   14     direction-table counter pair used: row (13:4) and
-                                    history (3:0)
+``pred_dir_index``     out   14     ``{B[9:0], pred_ckpt}`` on every prediction, hit or
+                                    miss
 ``pred_ckpt``          out   4      global history before this block
 ``pred_slot_valid``    out   2      per entry slot: valid, hit, and at or after the fetch
                                     offset
@@ -106,9 +107,11 @@ South edge, clocks, resets and test:
 ===============  ====  =====  =============================================================
 port             dir   width  description
 ===============  ====  =====  =============================================================
-``clk``          in    1      core clock, 1.25 ns
-``axi_clk``      in    1      register clock, 2.5 ns, ``clk`` divided by two, rising edges
-                              aligned
+``clk``          in    1      core clock, 1.25 ns in releases 1.x, 1.0 ns in releases 2.0
+                              to 2.3
+``axi_clk``      in    1      register clock, ``clk`` divided by two with rising edges
+                              aligned (2.5 ns in releases 1.x, 2.0 ns in releases 2.0
+                              to 2.3)
 ``rst_n``        in    1      reset of the ``clk`` domain, asynchronous assertion
 ``axi_rst_n``    in    1      reset of the ``axi_clk`` domain, asynchronous assertion
 ``scan_en``      in    1      scan shift enable
@@ -132,6 +135,8 @@ indexes, one in each way, and from the direction-table row of B:
 #. A way hits when its entry is valid, its parity is good and its tag equals
    the tag of B. ``pred_hit`` is high when some way hits and lookups are
    enabled (``CTRL.lookup_en``). The lowest-numbered hitting way is used.
+   With ``lookup_en`` clear every prediction is a miss in every field and
+   shifts no history. Victim choice, the pointer and ``PARITY_ERRORS`` go on.
 #. A slot of the hitting entry is active when it is valid and its offset is
    at least o. Active slots are taken in order of offset.
 #. A jump, call or return is predicted taken. A conditional with a strong
@@ -185,12 +190,13 @@ Update port
 -----------
 
 An update is accepted in cycle u when ``upd_valid`` and ``upd_ready`` are
-both high. ``upd_ready`` is low while the update queue is full, during a
-core reset, during the initialization sweep and during an invalidation. An
+both high. ``upd_ready`` is low only while the update queue is full, during
+a core reset, during the initialization sweep and during an invalidation. An
 update accepted while ``CTRL.update_en`` is clear is discarded. It counts in
 ``UPDATES`` and, if it is an allocation, in ``ALLOCS``, but it reaches
-neither table, makes no recent-allocation record, steps neither the epoch
-nor the selector and is not counted in ``DROPPED``.
+neither table, makes no recent-allocation record and takes no place in the
+table, steps neither the epoch nor the selector and is not counted in
+``DROPPED``.
 
 An allocation (``upd_alloc`` high) is sent to way ``upd_victim``, unless the
 same fetch block was allocated in the last ``RECENT_ALLOCS`` allocations and
@@ -218,10 +224,12 @@ a read-modify-write of the whole entry:
   allocation's insertion stamp. Otherwise it writes a new entry: valid,
   the tag of B, the insertion stamp, the branch in slot 0 and slot 1 invalid.
 * A slot update whose row does not hold a valid entry of the same tag with
-  good parity is dropped and counted in ``DROPPED``.
+  good parity is dropped and counted in ``DROPPED`` within
+  ``VISIBLE_WINDOW`` cycles of its acceptance.
 * A slot update sets the entry's age to the current epoch. If a valid slot
-  has the branch's offset, that slot is trained: a conditional's counter
-  moves one step towards the resolved direction and saturates, the type is
+  has the branch's offset, that slot is trained: the counter moves one step
+  towards the resolved direction and saturates when the update is a
+  conditional, and is kept for a jump, call or return, the type is
   replaced, and a taken update replaces the target. Otherwise the branch
   goes into the first invalid slot, or, with both valid, replaces the slot
   of the larger offset.
@@ -256,7 +264,8 @@ Victim choice and insertion policy
 The victim is the first way in that order whose entry is invalid or has bad
 parity, else the first way whose age is largest. The age of an entry is
 ``(epoch - stamp) mod 4``. The pointer advances by one after every valid
-prediction.
+prediction. After a core reset the pointer and the epoch are 0, and a new
+group of ``EPOCH_ALLOCS`` allocations starts.
 
 The epoch is a 2-bit count that advances after every ``EPOCH_ALLOCS``
 accepted allocations, so the allocation that completes a group of 64 is
@@ -290,21 +299,31 @@ Windows for checking
 --------------------
 
 Where an effect crosses from one domain or queue to another, the outcome is
-fixed only outside these windows:
+fixed only outside these windows. The handshake cycle w of a register write
+is the ``clk`` cycle that ends with the ``axi_clk`` edge at which the later
+of its address and data is taken.
 
 ========================================  ================================================
 event                                     window
 ========================================  ================================================
-a ``CTRL`` write and a lookup             the lookup sees the old or the new value when it
-                                          is accepted from 12 cycles before to 4 cycles
-                                          after the write's handshake
+a ``CTRL`` write and a lookup             the lookup sees the old or the new value of each
+                                          field on its own when it is accepted from 12
+                                          cycles before to 4 cycles after the write's
+                                          handshake
+a ``CTRL`` write and an update, for       the update uses the old or the new value when
+``update_en``, ``dir_en``, ``policy``     it is accepted from 4 cycles before to 4 cycles
+and ``parity_inject``                     after the write's handshake
 epoch used by a lookup's victim choice    any value held from 2 cycles before the lookup's
                                           acceptance to 4 cycles after
 recent-allocation record                  matches up to 63 cycles after its allocation,
                                           never after 64
-counter read                              at most 8 ``clk`` cycles old at the read
-                                          handshake, also around ``clear_counters``
-ready outputs after ``rst_n`` rises       257 to 264 cycles after the first edge with
+counter read                              a value held from 8 ``clk`` cycles before the
+                                          read's address handshake up to the cycle in
+                                          which ``rvalid`` rises, also around
+                                          ``clear_counters``. ``STATUS`` fields follow
+                                          the same rule.
+ready outputs after ``rst_n`` rises       the first edge at which both are high is the
+                                          257th to 264th after the first edge with
                                           ``rst_n`` high
 invalidation                              256 to 656 cycles from ``busy`` rising to the
                                           ready outputs returning
@@ -348,9 +367,11 @@ read-only register is ignored and answered ``OKAY``. A read or write of any
 other offset returns ``SLVERR`` (2) and read data zero. The counters
 are 32 bits wide, wrap, live in the ``clk`` domain and are cleared by a
 core reset and by ``CMD.clear_counters``. A counter read returns a value
-that is at most 8 ``clk`` cycles old.
+held from 8 ``clk`` cycles before the read's address handshake up to the
+cycle in which ``rvalid`` rises.
 
-The slave takes one transaction at a time. A write needs both its address
+The slave takes one transaction at a time, and takes no address or data
+while a response waits. A write needs both its address
 and its data, which may arrive in either order or together. When a read and
 a write are offered in the same cycle the write is done first, so the read
 returns the written value. ``STATUS.busy`` is high during the initialization
@@ -360,9 +381,11 @@ Invalidation
 ^^^^^^^^^^^^
 
 Writing ``CMD.invalidate`` clears every entry of the four ways and the
-recent-allocation table. The direction table keeps its counters. Within 4
-``clk`` cycles of the write's acceptance ``fetch_ready`` and ``upd_ready``
-fall and ``STATUS.busy`` rises. Updates accepted before that are applied and
+recent-allocation table. The direction table keeps its counters. By the
+edge that ends cycle w+4 at the latest, where w is the write's handshake
+cycle, ``fetch_ready`` and ``upd_ready`` fall and ``STATUS.busy`` rises.
+Lookups accepted before ``fetch_ready`` falls are delivered and see the
+entries as before the erase. Updates accepted before that are applied and
 then erased. The sweep then writes all rows, and ``fetch_ready``,
 ``upd_ready`` and ``STATUS.busy`` return together. Every lookup accepted
 after that misses until a new allocation is seen. Predictions of lookups
@@ -376,9 +399,11 @@ Bit i of ``CTRL.way_disable`` takes way i out of use. With all four bits
 clear the block behaves exactly as without the field. A core reset clears
 it, and an AXI reset alone leaves it as written, because only the core
 reset's sweep empties the ways. It is cleared at the first ``axi_clk`` edge
-after ``rst_n`` falls, and a ``CTRL`` write accepted at or before the second
-``clk`` edge with ``rst_n`` high leaves it at zero. The other ``CTRL`` fields
-take such a write as usual.
+after ``rst_n`` falls. After that edge the slave takes no write address or
+data until the core reset's sweep has ended (Clocks and resets), so a
+``CTRL`` or ``CMD`` write offered during a core reset waits and then takes
+effect in full. A write whose handshake falls on that first edge is taken,
+and its ``way_disable`` value is cleared with the rest.
 
 A disabled way never hits. Every prediction field (``pred_hit``,
 ``pred_way``, ``pred_taken``, ``pred_target`` and the slot fields) is
@@ -447,7 +472,8 @@ aligned, and every path between the domains is timed as synchronous.
 
 ``rst_n`` resets the ``clk`` domain: the ways, the direction table, the
 history, the update queue, victim choice, the statistics counters and the
-``STATUS`` fields. It also clears ``CTRL.way_disable``. ``axi_rst_n`` resets
+``STATUS`` fields. It also clears ``CTRL.way_disable`` and holds the
+slave's write channels. ``axi_rst_n`` resets
 the ``axi_clk`` domain: the slave and the other ``CTRL`` fields, among them
 ``recent_dis``, which a core reset alone leaves as written. Each reset
 asserts asynchronously and is released two edges of its clock after the
@@ -462,7 +488,9 @@ event                                      what is seen
                                            lookup and update in flight is lost.
 ``rst_n`` rises                            two edges later the sweep writes every row of the
                                            20 SRAMs in 256 cycles, with both ready outputs low.
-                                           They rise together after the sweep. The first
+                                           They rise together after the sweep: the first edge
+                                           at which both are high is the 257th to 264th after
+                                           the first edge with ``rst_n`` high. The first
                                            lookup then misses, and the first update is applied.
 ``axi_rst_n`` falls                        the AXI ready outputs fall in the same cycle, and
                                            ``bvalid`` and ``rvalid`` fall at the next edge.
@@ -472,10 +500,16 @@ event                                      what is seen
                                            reset value of ``CTRL``.
 ``axi_rst_n`` rises                        the ready outputs rise two ``axi_clk`` edges later,
                                            and the first transaction then completes normally.
-``rst_n`` alone falls during AXI traffic   reads return the counters' reset values and
-                                           ``way_disable`` reads as zero. A command
-                                           written during the core reset or the sweep
-                                           has no effect.
+``rst_n`` alone falls during AXI traffic   ``axi_awready`` and ``axi_wready`` fall at the
+                                           first ``axi_clk`` edge after ``rst_n`` falls,
+                                           and rise again at the first ``axi_clk`` edge
+                                           after the edge at which ``fetch_ready`` and
+                                           ``upd_ready`` rise at the end of the sweep. A
+                                           write offered meanwhile, or with one part
+                                           taken before, completes then and takes
+                                           effect. Reads are answered throughout, with
+                                           the counters' reset values and
+                                           ``way_disable`` as zero.
 =========================================  ====================================================
 
 Scan and test

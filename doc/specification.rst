@@ -230,10 +230,10 @@ allocated twice, once for each miss. To keep it in one way, the top records
 the block address and the way of the last 8 accepted allocations. A record
 made in cycle u matches allocations accepted up to cycle u+64 and is void
 after that. An allocation whose block matches a live record goes to that
-record's way and stays an allocation. Only its way changes. Each accepted
-allocation, matched or not, writes a new record over the oldest one, so all
-live records of one block name the same way. ``CMD.invalidate`` clears the
-table.
+record's way and stays an allocation. Only its way changes. Each allocation
+that enters the queue, matched or not, writes a new record over the oldest
+one, so all live records of one block name the same way.
+``CMD.invalidate`` clears the table.
 
 The way's merge rule then does the rest. If the first allocation has already
 been written, the repeat finds a valid entry of its tag and is applied as a
@@ -333,7 +333,8 @@ p+1    the top's input register holds it and ``fetch_ready`` is low, so no looku
        is accepted
 p+2    the bubble is in L2
 p+3    the bubble is in L3, and no lookup uses any bank of any way
-p+4    earliest cycle of the way's next pulse
+p+4    the way can raise its next request, which is at its output register in
+       p+5 at the earliest
 =====  ==========================================================================
 
 A way raises no pulse in p+1 to p+3, whatever the need, and the free cycle
@@ -395,7 +396,8 @@ Direction table
 The direction table is the (M,2) correlation scheme of "Correlation-Based
 Branch Prediction" by Pan, So and Rahmeh (section 3), built as in its section
 4, with M = 4. Address bits select a row, and the M-bit global history selects
-the counters in it. Ten fetch-block bits (``B[9:0]``) select one 64-bit row,
+the counters in it. Unlike the paper's register, the history takes
+conditional slots only. Ten fetch-block bits (``B[9:0]``) select one 64-bit row,
 which holds 16 counter pairs, one pair for the two slots of a block, and the
 slot selects the counter in the pair. Row bits 1:0 pick the bank and bits 9:2
 the SRAM row, as in the ways. The row is read early, in L3 and L4. The 4
