@@ -104,6 +104,27 @@ btb_top_mo,setup_slack_ns,0.004529
 btb_top_mo,synth_cells,12027
 btb_top_mo,timed_endpoints,12618
 btb_top_mo,wire_length_um,256508
+btb_top_r23,bench_allocations_per_cycle,0.004
+btb_top_r23,bench_cycles,10628
+btb_top_r23,bench_holdoff_pct,0
+btb_top_r23,bench_lookup_latency_cycles,5
+btb_top_r23,bench_update_stall_pct,0
+btb_top_r23,bench_updates_per_cycle,0.119
+btb_top_r23,bench_window_end_ns,10268.1
+btb_top_r23,bench_window_start_ns,2268.12
+btb_top_r23,cell_area_um2,2586.81
+btb_top_r23,core_area_um2,86252.9
+btb_top_r23,die_area_um2,86252.9
+btb_top_r23,excepted_endpoints,12
+btb_top_r23,exceptions,7
+btb_top_r23,hold_slack_ns,0.017456
+btb_top_r23,max_delays_ns,2.92
+btb_top_r23,period_ns,1
+btb_top_r23,power_mw,77.9768
+btb_top_r23,setup_slack_ns,0.008771
+btb_top_r23,synth_cells,12140
+btb_top_r23,timed_endpoints,15284
+btb_top_r23,wire_length_um,270646
 btb_way,bench_allocations_per_cycle,0.004
 btb_way,bench_cycles,10628
 btb_way,bench_holdoff_pct,0
