@@ -1,10 +1,11 @@
 Release history
 ===============
 
-Prespa-BTB has five releases. Releases 1.0 and 1.1 are the 800 MHz grade,
+Prespa-BTB has six releases. Releases 1.0 and 1.1 are the 800 MHz grade,
 release 2.0 is the 1 GHz grade, release 2.1 is that grade with its power
-recovered, and release 2.2 is a metal-only change of release 2.1's top that
-adds ``CTRL.recent_dis``. Each section below gives the release's commit, the
+recovered, release 2.2 is a metal-only change of release 2.1's top that
+adds ``CTRL.recent_dis``, and release 2.3 is a new layout of the top that
+mends three faults of release 2.2. Each section below gives the release's commit, the
 runs that signed it off, what changed from the release before and its
 targets against the measured results.
 
@@ -783,8 +784,88 @@ and 47. The partition is release 2.1's, byte for byte (run 40).
        89,820 synthesized over all levels (run 48)
      - sign-off ``size``, ``placement``, ``levels``
 
+Release 2.3
+-----------
+
+Release 2.3 mends three function faults of release 2.2's top and two checks
+that were weaker than stated, in one new layout of the top on release 2.1's
+partition, byte for byte:
+
+- An allocation decided inside a ``way_disable`` write's update window
+  could follow a record of the way being disabled and write a fresh valid
+  record of it, which the next cycle's allocation followed again. The
+  recent-allocation table now writes such a record invalid, so outside the
+  window no valid record names a disabled way.
+- The parity-inject flag was taken when an update left the queue. Each of
+  the four queue entries now holds the flag of its acceptance cycle, and the
+  head sends it with the update.
+- The register port took ``CTRL`` and ``CMD`` writes while the core was in
+  reset and lost them. A registered flag that the core is out of reset and
+  past its initial sweep now gates the write address and data readies
+  (interface note, Way disable and Clocks and resets).
+- Both shift constraint files held ``scan_en`` at 1, so no sign-off mode
+  timed it. It is now free in shift and times with its 4 ns budget.
+- Flat timing derated the partitions' SRAMs by 5%. Each session now gives
+  them the partition's 10%.
+
+The top is built by the grade's flow from release 2.2's sources with the
+patches of ``r23/`` (``make r23-gds-top1g``), with release 2.1's settings and
+a scripted reset pin hold ECO on the routed database before the final stage
+(``flow/btb_top_1ghz/reset_hold_eco.tcl``), which took one of six hold
+buffers off ``rst_n``. The change of the shift files renewed the timed
+endpoints and exceptions in the records of the seven configurations that
+read them (run 55). The runs, the ECO and the figures are in
+``runs/018_release_2_3.rst``. Release 2.2's metal-only change, its checks
+and its proofs leave ``make signoff`` and CI and run at ``f537571``.
+
+Release 2.3's layout is that of ``9511a43``. Its partition and top each gave
+``SIGNOFF PASS`` in a whole sign-off run (runs 56 and 59), and its own checks
+ran one by one (run 61). ``make signoff SIGNOFF_FLAGS=--release`` and ``make
+signoff-800 SIGNOFF_FLAGS=--release`` were not run on it (What is open).
+
+Targets and results of release 2.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The targets, figures and runs are those of the README's table. Against
+release 2.2 (run 48): setup +8.8 ps against +4.5 ps at SS, hold +17.5 ps
+against +11.1 ps at FF, power 77.98 mW against 77.84 mW, IR 0.93% against
+0.87%, RVT 93.9% against 92.2%, 19,653 cells placed at the top against
+19,148, and the ``axi_clk`` scan chain of 91 flops against 90, with
+``u_csr.core_ready_q``.
+
 What is open
 ------------
+
+Release 2.3:
+
+- ``make signoff SIGNOFF_FLAGS=--release`` and ``make signoff-800
+  SIGNOFF_FLAGS=--release`` have not been run on release 2.3's tree. The
+  partition and the top each passed a whole sign-off run, the own checks ran
+  one by one, and releases 1.0 to 2.2 were rebuilt equal to their records by
+  hand, not in one run from a clean checkout.
+- The write channels close at the first ``axi_clk`` edge after ``rst_n``
+  falls, not at once, so a write whose handshake falls on that edge is
+  taken and its ``way_disable`` value cleared. Closing at once puts the core
+  reset's asynchronous clear on the write readies, and the first layout
+  built so missed the pin's bound to them by 574.7 ps (run 50).
+- The configurations of releases 1.0 to 2.1 were not signed off whole on
+  the new shift constraints. Their ``constrained`` and ``exceptions`` checks
+  passed and renewed their records (run 55), and release 2.1's partition
+  passed whole (run 56).
+- The hand-off bound fails on hold over the whole design, since flat
+  timing's worst hold (13.7 ps) ends inside a way, where the top's views
+  cannot time, and the views read 17.5 ps. Every class that the views time
+  is within the bound (run 61).
+- The reset pin hold ECO leaves 23.2 ps of removal slack at the core reset
+  synchronizer at FF and 3.9 ps of setup from ``rst_n`` to ``upd_ready`` at
+  SS, in the flow's figures.
+- The top's global route leaves 27 gcell edges one track over the reserve
+  after the second global route, none short of real tracks, with detailed
+  routing clean. It is listed here, not in ``signoff/pending``.
+- Release 2.3 has no proof against release 2.2, whose behaviour it changes,
+  and the locked bench's checks of the write readies after an AXI reset and
+  of writes during a core reset are moved by its bench patch (verification,
+  Release 2.3).
 
 Global route, in ``signoff/pending``:
 
@@ -975,11 +1056,12 @@ Make targets
    * - ``make xcheck``
      - the reset runs in four-state simulation
    * - ``make signoff``
-     - every release from a clean checkout to GDS, the sign-off command on
-       the grade's five configurations (``btb_way_1ghz``, ``btb_top_1ghz``,
-       ``btb_way_lp``, ``btb_top_lp``, ``btb_top_mo``), the comparison of
-       releases 1.0 to 2.1 with ``runs/release_hashes.tsv``, and the own
-       checks and hand-offs of releases 2.1 and 2.2. ``SIGNOFF_FLAGS``
+     - every release but 2.2 from a clean checkout to GDS, the sign-off
+       command on the grade's five configurations (``btb_way_1ghz``,
+       ``btb_top_1ghz``, ``btb_way_lp``, ``btb_top_lp``, ``btb_top_r23``),
+       the comparison of releases 1.0 to 2.1 with
+       ``runs/release_hashes.tsv``, and the own checks and hand-offs of
+       releases 2.1 and 2.3. ``SIGNOFF_FLAGS``
        passes flags such as ``--record`` or ``--release`` to the sign-off
        runs.
    * - ``make signoff-800``
@@ -1031,8 +1113,12 @@ Make targets
        within 10 ps and never above
    * - ``make lp-equiv``
      - each module that release 2.1 patches, proved equal to release 2.0's
+   * - ``make r23-TARGET``
+     - any grade target above for release 2.3, whose top is built in
+       build/btb_top_r23 on release 2.1's partition (``make r23-gds-top1g``,
+       ``make r23-grade-flat-timing``, for example)
    * - ``make mo-src``
-     - release 2.2's RTL and bench in build/mo/src: release 2.1's with
+     - outside ``make signoff`` and CI: release 2.2's RTL and bench in build/mo/src: release 2.1's with
        ``eco/mo/rtl.patch`` and ``eco/mo/tb.patch``
    * - ``make mo-layout``
      - release 2.2's top: the change list ``eco/mo/changes.tsv`` applied to
@@ -1081,12 +1167,11 @@ steps:
 - sign-off's function checks (lock, design, bench, coverage and mutants) of
   both levels of release 2.1
 - its partition's Vt report
-- release 2.2's patched sources, sign-off's function checks of
-  ``btb_top_mo`` (lock, design, bench, coverage and mutants), its four-state
-  reset check and the proofs of its patched modules against release 2.1
-  (``make mo-equiv``), which take seconds
-- the bad inputs of the own checks, among them release 2.2's proof, the
-  mask list and the hand-off comparison's reading of flat timing
+- release 2.3's sources, sign-off's function checks of ``btb_top_r23``
+  (lock, design, bench, coverage and mutants) and its four-state reset
+  check
+- the bad inputs of the own checks, among them release 2.3's four-state
+  check and the hand-off comparison's reading of flat timing
 
 Beside those, in two chains at three threads each, it runs sign-off's
 function checks of ``btb_way``, ``btb_top`` and ``btb_top-eco``, since the
@@ -1094,7 +1179,7 @@ bench script and the configurations are shared with the grade. The layouts
 of releases 1.0, 1.1 and 2.0 are frozen, so their flow steps and early
 checks run in ``make signoff`` and ``make signoff-800``, which rebuild them
 from a clean checkout, and release 2.0's function checks run within its
-sign-off runs there. The routing, release 2.2's layout stage, sign-off's
+sign-off runs there. The routing, release 2.3's layout, sign-off's
 layout checks, flat timing, scan shift, the gate-level bench, the proofs of
 release 2.1 against release 2.0 and the hand-offs run in ``make signoff``,
 not in CI.

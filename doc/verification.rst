@@ -913,3 +913,48 @@ its budget.
 Sign-off's ``equiv`` proves the final netlist of release 2.2's layout equal
 to its patched RTL synthesized afresh, and ``rtl`` compares it with the
 patched RTL. Scan mode is not compared by either.
+
+Release 2.3: the three mends
+----------------------------
+
+Release 2.3's bench patch (``r23/tb.patch``, on release 2.2's copy) adds a
+case for each mend and moves the checks that the write port's new rule
+changes. No run is added, so sign-off still runs the twelve runs.
+
+=============================  ======================  ==========================================
+mend                           case                    what fails on release 2.2
+=============================  ======================  ==========================================
+record of a disabled way       ``+test=disable``,      a block recorded in way 1 (way 3) and
+                               ``record_window_case``  allocated to victim 2 (0) in every cycle
+                                                       from w-6 to w+29 misses afterwards
+parity-inject flag             ``+test=buffer``,       a slot update waiting behind a full buffer
+                               ``parity_flag_case``    takes the flag of a ``CTRL`` write nine
+                                                       cycles after its acceptance, both ways
+write port in a core reset     ``+test=disable``,      ``CTRL`` = 0x4007 written while ``rst_n``
+                               ``resets_case``;        is low is answered during the reset and
+                               ``+test=core_reset``    reads 0x0007; ``CMD`` writes act not at all
+=============================  ======================  ==========================================
+
+``check_write_port`` in the bench checks on every run that ``axi_awready``
+and ``axi_wready`` are low from the first ``axi_clk`` edge with ``rst_n`` low
+until the initial sweep ends, and high at the next ``axi_clk`` edge unless
+the slave holds a part, a response or a read. So every run fails on release
+2.2's RTL, where the readies stay high in the start-up reset, and all twelve
+pass on release 2.3's. ``arready`` keeps its rule after an AXI reset, and a
+write held by a core reset gets the sweep added to the age limit. A copy
+whose readies close and reopen one edge late fails ``+test=core_reset``.
+In sign-off (run 59) the twelve runs pass, with 810 of 810 lines and 313 of
+313 branches covered and the mutants at 30 of 30 (whole draw) and 17 of 20
+(control draw, one set aside).
+
+Weaknesses of these cases:
+
+- Around the record window the model lets an allocation take either way
+  until the test tells it how many were dropped, and only that number is
+  known, not which allocations.
+- The parity case relies on the slot update still waiting in the queue nine
+  cycles after its acceptance, which holds at ``PUB_ENTRIES`` = 14, the only
+  value tried.
+- The reopen check is skipped when a read or a response is in flight at the
+  sweep's end, which background reads in ``+test=core_reset`` can cause.
+- ``rst_n`` pulses shorter than one ``axi_clk`` cycle are not exercised.

@@ -94,6 +94,15 @@ run  commit   level    stage      WNS (ps)  TNS    hold   overflow  DRC  area (u
 49   f537571  btb_way  release    +43.1     0      +13.2  --        0    4,067       `017_release_2_2.rst`
 49   f537571  btb_top  release    +26.3     0      +13.2  --        0    2,461       `017_release_2_2.rst`
 49   f537571  ECO top  release    +21.9     0      +12.9  --        0    2,489       `017_release_2_2.rst`
+50   (tree)   top r23  GDS        -342.7    --     -70.7  --        --   --          `018_release_2_3.rst`
+51   (tree)   top r23  GDS        -24.7     -1027  +15.9  27 edges  --   --          `018_release_2_3.rst`
+52   (tree)   top r23  GDS        -24.7     -1027  +15.9  --        --   --          `018_release_2_3.rst`
+53   ab71a1a  top r23  GDS        +4.0      0      +15.9  27 edges  --   --          `018_release_2_3.rst`
+54   ab71a1a  way lp   sign-off   +42.1     0      +13.7  --        0    4,142       `018_release_2_3.rst`
+56   4cc9edf  way lp   sign-off   +42.1     0      +13.7  --        0    4,142       `018_release_2_3.rst`
+57   9511a43  top r23  sign-off   +8.8      0      +17.5  27 edges  0    2,587       `018_release_2_3.rst`
+59   fffed2f  top r23  sign-off   +8.8      0      +17.5  27 edges  0    2,587       `018_release_2_3.rst`
+60   9511a43  top mo   flat       +9.8      0      +8.2   --        --   --          `018_release_2_3.rst`
 ===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are
@@ -184,3 +193,16 @@ release run (``signoff_btb_way.txt``, ``signoff_btb_top.txt``, run 15;
 ``signoff_btb_top_1ghz.txt``, run 31; ``signoff_btb_way_lp.txt``,
 ``signoff_btb_top_lp.txt``, run 38; ``signoff_btb_top_mo.txt``, run 48) and the worst paths of run 14
 (``paths_run14.txt``).
+
+Runs 50 to 62 are release 2.3's. Runs 50 to 53 are layouts of its top from
+the working tree, judged by the flow's own last report, and run 52 left the
+layout of run 51 as it was. Run 54 is the partition's sign-off on the new
+shift constraints, which failed only its record, and run 55 renewed two
+figures of the record of seven configurations with ``--only
+constrained,exceptions --record`` (no row, no layout). Run 57 is the top's
+sign-off with ``--record``, whose power, IR and levels checks found no
+partition report while run 56 ran, run 58 took those three with
+``--record`` (power 77.98 mW, IR 0.93%), and run 59 is one whole sign-off run
+of the same layout. Run 60 is release 2.2's flat timing with the partitions'
+SRAMs at 10%, run 61 release 2.3's own checks one by one, and run 62 CI on a
+clean clone of ``fffed2f``.

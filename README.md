@@ -11,44 +11,44 @@ with checkpoint repair, the update queue, victim choice and AXI4-Lite control
 registers. The core runs on `clk` and the control registers on `axi_clk`, at
 half its rate. The block is built on ASAP7 without SLVT cells at SS, 0.63 V,
 100 C, in two speed grades: 800 MHz (releases 1.0 and 1.1) and 1 GHz
-(release 2.0, release 2.1 with its power recovered, and release 2.2, a
-metal-only change of release 2.1's top that adds `CTRL.recent_dis`).
+(release 2.0, release 2.1 with its power recovered, release 2.2, a
+metal-only change of release 2.1's top that adds `CTRL.recent_dis`, and
+release 2.3, a new layout of the top that mends three faults of release
+2.2).
 
-![Routed top level of release 2.2](runs/btb_top_mo_final.png)
+![Routed top level of release 2.3](runs/btb_top_r23_final.png)
 
-## Targets and results of release 2.2
+## Targets and results of release 2.3
 
-Release 2.2 is commit `f537571`, signed off there. Its figures come from
-run 48 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that
-commit, 70 of 70 steps, `SIGNOFF PASS` for all five configurations of the
-1 GHz grade). The partition is release 2.1's, byte for byte, with its views
-and sign-off report (run 40). The SRAM views are typical only, so timing, power and IR
-are estimates.
+Release 2.3 is release 2.2's top with three function faults mended
+(`r23/rtl.patch`), laid out afresh by the grade's flow with a scripted reset
+pin hold ECO, on release 2.1's partition, byte for byte. The shift
+constraints of both levels now time `scan_en`, and flat timing derates the
+partitions' SRAMs by 10%. Its figures come from the sign-off runs 56
+(partition) and 59 (top) and the own checks of run 61, on the layout of
+`9511a43`, which the later commits do not change. `make signoff
+SIGNOFF_FLAGS=--release` has not been run on release 2.3 (What is open).
+The SRAM views are typical only, so timing, power and IR are estimates.
 
 | target | limit | measured | check | run |
 |---|---|---|---|---|
-| layout against release 2.1's routed top | ports, pins, pin order, outline, base layers, M6 to M9 and V5 to V8 unchanged; no cell added, removed, resized or moved | 13 of 13 held, 0 cells changed | sign-off `frozen` | 48 |
-| nets routed again | at most 42, the change's own nets | 42 (20 new, 12 joined, 10 only cut) | sign-off `frozen`, `goals` | 48 |
-| masks changed | listed | 9 of 48 GDS layers: M1 to M5, V1 to V4 | `make mo-grade-handoff` | 48 |
-| spares used | 20 to 35 logic spares and 2 flops planned | 18 logic spares and 2 flops; 158 and 20 left | `make mo-spare-check` | 48 |
-| setup at SS, hold at FF, release 2.1's constraints | no negative slack | +4.5 ps, +11.1 ps | sign-off `slack` | 48 |
-| flat timing, SS and FF, both modes, both clock offsets | no negative slack | func SS setup +9.8 ps, func FF hold +8.2 ps, shift FF hold +11.3 ps, reset to ready +10.0 ps | `make mo-grade-flat-timing` | 48 |
-| clock-offset window at the pins | release 2.1's, held at both ends | held: setup into `clk` 12.1 ps and hold into `axi_clk` 25.1 ps with `axi_clk` 39.5 ps late, hold into `clk` 17.1 ps with it 86.3 ps early | `make mo-grade-flat-timing` | 48 |
-| edited clock nets | each sink's arrival change timed | `axi_clk` leaf +11.7 to +12.8 ps (SS), two `clk` leaves -0.5 to -2.2 ps | `make mo-change-paths` | 48 |
-| function | `CTRL.recent_dis`; release 2.1 cycle for cycle with bit 3 clear | twelve bench runs pass with the new checks; layout netlist proved equal to the patched RTL; each patched module proved equal to release 2.1's with bit 3 clear | sign-off `bench`, `gatesim`, `equiv`, `rtl`, `make mo-equiv` | 48 |
-| coverage, mutants | 90%; 85% of the whole draw, 70% of the control draw | 100% lines and branches; 100% and 85% (17 of 20) | sign-off `coverage`, `mutants` | 48 |
-| power in the workload, block | at most 88.0 mW | 77.84 mW | sign-off `power`, `goals` | 48 |
-| static IR drop, top | at most 2% | 0.87% | sign-off `ir` | 48 |
-| SLVT cells, RVT share | none, at least 30% | none, RVT 92.2% (1,487 LVT of 19,148) | `make mo-grade-vt` | 48 |
-| scan | every register on a chain, chains flushed | 9 chains pass; the `axi_clk` chain 90 flops (88 in release 2.1) | `make mo-grade-scan-sim`, `make mo-targets` | 48 |
-| hand-off | release 2.1's partition views with release 2.2's top views, read back; no view class above flat timing, none over 10 ps below | 36 files, 20 of 20 views read back; bound met (hold over the whole design 8.256 ps with the views, 8.236 ps flat) | `make mo-grade-handoff`, `-handoff-check`, `-handoff-bound` | 48 |
-| DRC, LVS | clean | clean | sign-off `drc`, `lvs` | 48 |
-| cells | reported | 19,148 placed at the top, release 2.1's cells; 12,027 synthesized afresh from the patched RTL for the proof; 89,820 synthesized over all levels | sign-off `size`, `placement`, `levels` | 48 |
+| function | the three mends; release 2.2 otherwise | twelve bench runs pass, with a test of each mend that fails on release 2.2 | sign-off `bench`, `gatesim`, `equiv`, `rtl` | 59 |
+| coverage, mutants | 90%; 85% of the whole draw, 70% of the control draw | 100% of 810 lines and 313 branches; 100% (30 of 30) and 85% (17 of 20) | sign-off `coverage`, `mutants` | 59 |
+| drop-in for release 2.2 | ports, pins, pin order and outline of release 2.1's top | held | sign-off `frozen`, `goals` | 59 |
+| setup at SS, hold at FF | no negative slack | +8.8 ps, +17.5 ps | sign-off `slack` | 59 |
+| `scan_en` in shift | setup at SS, hold at FF with the 4 ns budget | top +2,549.5 ps, +34.5 ps; partition +3,783.1 ps, +26.1 ps | sign-off `slack` | 56, 59 |
+| flat timing, SS and FF, both modes, both clock offsets | no negative slack | func SS setup +5.4 ps (`rst_n` to `upd_ready`), func FF hold +13.7 ps, shift SS setup +1,538.6 ps, shift FF hold +13.7 ps; the clock-offset window held, with setup into `clk` 27.2 ps and hold into `axi_clk` 18.4 ps at `axi_clk` 39.5 ps late, and hold into `clk` 58.4 ps at 86.3 ps early | `make r23-grade-flat-timing` | 61 |
+| power in the workload, block | at most 88.0 mW | 77.98 mW | sign-off `power`, `goals` | 59 |
+| static IR drop, top | at most 2% | 0.93% | sign-off `ir` | 59 |
+| SLVT cells, RVT share | none, at least 30% | none, RVT 93.9% (1,190 LVT of 19,653) | `make r23-grade-vt` | 61 |
+| scan | every register on a chain, chains flushed | 9 chains pass, each flushed; the `axi_clk` chain 91 flops (90 in release 2.2), the others 316 or 317 | `make r23-grade-targets`, `make r23-grade-scan-sim` | 61 |
+| hand-off | views read back; no view class above flat timing, none over 10 ps below | 20 of 20 views read back; the bound fails on hold over the whole design (views 17.5 ps, flat 13.7 ps inside a way), every other class within it (What is open) | `make r23-grade-handoff`, `-handoff-check`, `-handoff-bound` | 61 |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` | 59 |
+| cells | reported | 19,653 placed at the top, 12,140 synthesized | sign-off `size`, `placement` | 59 |
 
-The power by kind, the targets of the earlier releases and the history of
-each release are in Release history (doc/releases.rst), one section for each
-release, and the change's design, paths and trials in
-runs/017_release_2_2.rst.
+The mends, the ECO and the runs are in `runs/018_release_2_3.rst`, and the
+targets and history of every release in Release history
+(doc/releases.rst).
 
 ## Releases
 
@@ -59,25 +59,51 @@ runs/017_release_2_2.rst.
 | 2.0 | c71dd36 | btb_way_1ghz, btb_top_1ghz, with btb_way, btb_top, btb_top-eco rebuilt | signed off | 31 |
 | 2.1 | 24269e6 | btb_way_lp, btb_top_lp, with btb_way_1ghz, btb_top_1ghz, and btb_way, btb_top, btb_top-eco in `make signoff-800` | signed off | 40, 41 (layouts of run 38) |
 | 2.2 | f537571 | btb_top_mo on release 2.1's btb_way_lp, with the five configurations of the 1 GHz grade and the three of `make signoff-800` | signed off | 48, 49 |
+| 2.3 | 9511a43 | btb_top_r23 on release 2.1's btb_way_lp | `SIGNOFF PASS` of both levels and own checks; release run open | 56, 59, 61 |
 
 Signed off means `SIGNOFF PASS` with the release bars on a clean checkout of
 the commit, with every own check passed on the same layouts. The ECO's
-configuration is btb_top-eco, in `signoff/btb_top_eco.toml`, and release
-2.2's is btb_top_mo, in `signoff/btb_top_mo.toml`.
+configuration is btb_top-eco, in `signoff/btb_top_eco.toml`, release 2.2's
+is btb_top_mo, in `signoff/btb_top_mo.toml`, and release 2.3's btb_top_r23,
+in `signoff/btb_top_r23.toml`. Release 2.2's metal-only change
+(`eco/mo/`, `flow/btb_top_mo/`, `make mo-layout` and its checks) stays in the
+tree but leaves `make signoff` and CI. It runs at `f537571`, and at this
+tree it still rebuilds release 2.2's top equal to run 48's.
 
 ## What is open
 
 Each item is given in full in Release history, section What is open.
 
-- `signoff/pending`, global route: releases 1.0 and 1.1 leave one gcell edge of the top one track over the reserve, release 2.0 one edge (partition) and 22 (top), release 2.1 6 and 12, none short of real tracks; release 2.2 routes its 42 nets with release 2.1's global route and adds none.
-- Release 2.2's top is proved equal to release 2.1's module by module (`btb_csr`, `btb_update_queue`) with bit 3 clear, not as a whole: the whole top gave no answer within 819 s and 1,902 s.
-- Release 2.2's new crossing keeps 17.1 ps of hold into `clk` at the window's early end (66.3 ps in release 2.1) and +11.1 ps in sign-off at FF (16.6 ps).
-- Release 2.2 uses 18 logic spares and 2 flops, under the plan's 20 to 35 logic spares; 158 and 20 are left.
-- The locked `+test=registers` case expects `CTRL` bit 3 to read 0, which release 2.2 changes; its bench patch moves five expected values, nothing of the patched bench fails, so no `tb/pending` row stands.
-- Release 2.2's bench weaknesses are listed in the verification notes, with two extra mutant draws outside sign-off: 26 and 25 of 30 (seed 3 under the 85% bar) and 16 and 17 of 20, and a survivor of seed 3 in the register file's read handshake that no test catches yet.
-- The change-paths table prints a number for a port with no path (`axi_wdata[3]` in release 2.1) rather than none.
-- Mutants 91, 98 and 107 of the top's control draw survive sign-off (17 of 20); 98 and 107 are understood, 91 stays undecided.
-- The flat hold at FF is 8.2 ps from `upd_pc[39]` (8.0 ps in release 2.1), below the top's own sign-off figure (11.1 ps), since flat timing counts the port budgets from a register in a way.
+- `make signoff SIGNOFF_FLAGS=--release` and `make signoff-800
+  SIGNOFF_FLAGS=--release` have not been run on release 2.3's tree. Its
+  layouts were signed off by single sign-off runs and its own checks run one
+  by one (runs 56, 59 and 61), and releases 1.0 to 2.2 were rebuilt equal to
+  their records by hand (runs 55 and 60).
+- The hand-off bound fails on hold over the whole design: flat timing's
+  worst hold, 13.7 ps, ends inside a way (`u_way3`, a scan path of the
+  pending buffer, the partition's own figure), which the top's views cannot
+  time, so the views read 3.7 ps more there. Every class that the views
+  time is within the bound (`build/handoff_r23/timing_comparison.txt`, run
+  61). The comparison's whole-design class does not yet leave out the ends
+  inside the ways. The bad cases of the hand-off's read-back and bound were
+  not run on release 2.3.
+- The register port closes its write channels at the first `axi_clk` edge
+  after `rst_n` falls, not at once. A write whose handshake falls on that
+  edge is still taken and its `way_disable` value cleared, since a path from
+  the core reset's clear to the write readies could not meet the port
+  budget (interface note, Way disable).
+- The configurations of releases 1.0 to 2.1 were not signed off whole on
+  the new shift constraints. Their `constrained` and `exceptions` checks
+  passed on them and renewed their records (run 55); release 2.1's
+  partition passed whole (run 56).
+- Release 2.3's reset pin hold ECO leaves 23.2 ps of removal slack at the
+  core reset synchronizer at FF, 3.9 ps of setup from `rst_n` to `upd_ready`
+  in the flow's figures.
+- `signoff/pending`, global route: releases 1.0 and 1.1 leave one gcell edge of the top one track over the reserve, release 2.0 one edge (partition) and 22 (top), release 2.1 6 and 12, none short of real tracks; release 2.3's top leaves 27 edges, one track each, after the second global route (90 after the first, 3 of them short of tracks), none short of real tracks and detailed routing clean, listed here and not in the file.
+- Release 2.2's top is proved equal to release 2.1's module by module (`btb_csr`, `btb_update_queue`) with bit 3 clear, not as a whole. Release 2.3 has no proof against release 2.2, whose faults it mends.
+- The locked bench expects the write readies two edges after an AXI reset and writes taken during a core reset, which release 2.3 changes; its bench patch moves those checks. Nothing of the patched bench fails, so no `tb/pending` row stands. The bench patch's own weaknesses are listed in the verification notes.
+- Mutants 91, 98 and 107 of the top's control draw survived up to release 2.2 (17 of 20); release 2.3's draw catches 17 of 20 too, with one set aside.
+- The flat hold at FF comes from a port path whose budget flat timing counts from a register in a way, below the top's own sign-off figure.
 - The reset pins reach the ready outputs only through the synchronizers' clear, which flat timing alone times, and the least reset pulse rests on flat timing and the Liberty tables.
 - Release 2.1's proofs against release 2.0 use a bridge model, prove `btb_top` only through `btb_dir_table`, and leave scan mode out.
 - Eight flow scripts are shared by releases 1.x and the 1 GHz grade; the others differ in settings as well as names, so a change to those steps goes into both.
@@ -89,14 +115,13 @@ Each item is given in full in Release history, section What is open.
 
 | command | what it does |
 |---|---|
-| `make signoff` | every release from a clean checkout to GDS, sign-off of the 1 GHz grade's five configurations, the rebuild comparison of releases 1.0 to 2.1, and the own checks and hand-offs of releases 2.1 and 2.2 |
+| `make signoff` | every release but 2.2 from a clean checkout to GDS, sign-off of the 1 GHz grade's five configurations (releases 2.0, 2.1 and 2.3), the rebuild comparison of releases 1.0 to 2.1, and the own checks and hand-offs of releases 2.1 and 2.3 |
 | `make signoff-800` | releases 1.0 and 1.1 to GDS, sign-off of btb_way, btb_top and btb_top-eco, their own checks and hand-offs |
 | `make signoff SIGNOFF_FLAGS=--release` | the release run, with the release bars (`SIGNOFF_FLAGS` passes any flag to the sign-off runs, `--record` for one) |
-| `make mo-layout` | release 2.2's top: the change list applied to release 2.1's routed top, to GDS |
-| `make mo-grade-TARGET` | any own check of release 2.1 on release 2.2's top (`make mo-grade-flat-timing`, `make mo-grade-handoff`, for example) |
-| `make mo-equiv`, `make mo-change-paths` | the patched modules proved equal to release 2.1's with bit 3 clear; the slack of every path through the change before and after |
-| `make handoff`, `make grade-handoff`, `make lp-grade-handoff` | the hand-offs of releases 1.x, 2.0 and 2.1, after `make signoff` |
+| `make r23-TARGET` | any target of the 1 GHz grade for release 2.3 (`make r23-gds-top1g`, `make r23-grade-flat-timing`, for example), on release 2.1's partition |
 | `make lp-TARGET` | any target of the 1 GHz grade for release 2.1, in its own build folders |
+| `make mo-layout`, `make mo-grade-TARGET` | release 2.2's metal-only change and its checks, outside `make signoff` |
+| `make handoff`, `make grade-handoff`, `make lp-grade-handoff`, `make r23-grade-handoff` | the hand-offs of releases 1.x, 2.0, 2.1 and 2.3, after `make signoff` |
 | `make ci` | the test command, which `.ci/run` calls |
 | `bash tests/run_bench.sh` | the twelve testbench runs of `design.json` |
 
@@ -104,16 +129,15 @@ Every other target is listed in Release history, section Make targets.
 
 CI runs release 2.1's partition flow to global placement, the function
 checks of sign-off at both levels of every release but 2.0 and of release
-2.2's top, release 2.2's proofs against release 2.1, and the bad inputs of
-the own checks. On a clean clone of `f537571` with an empty `HOME` it passed
-36 of 36 steps in about 1,915 s beside runs 48 and 49. Routing, layout
-checks, flat timing and the hand-offs run in `make signoff` alone (Release
-history, section Continuous integration).
+2.3's top, release 2.3's four-state check, and the bad inputs of the own
+checks. On a clean clone of `fffed2f` with an empty `HOME` it passed 34 of 34
+steps in about 2,280 s beside the sign-off and own-check runs of release
+2.3 (run 62). Routing, layout checks, flat timing and the hand-offs run
+in `make signoff` alone (Release history, section Continuous integration).
 
 `make signoff` took 8,218 s (2 hours 17 minutes) on a clean checkout of
-`f537571` beside `make signoff-800`, which took 6,665 s there (1 hour 51
-minutes), and CI (runs 48 and 49). Alone, before release 2.2's steps, it
-took 4,397 s on `e3150f7` (run 42).
+`f537571`, with release 2.2's steps in place of release 2.3's, beside `make
+signoff-800`, which took 6,665 s there (runs 48 and 49).
 
 The project needs the `signoff` command, which is the project's sign-off.
 Only `SIGNOFF PASS` from it counts as signed off. It also needs the
@@ -121,8 +145,9 @@ synthesis, place-and-route, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst), OpenROAD, OpenSTA, Yosys, KLayout,
 Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts.
 
-The figures in this file belong to commit `f537571` (runs 48 and 49). The
-commits after it add records and documents.
+The figures in this file belong to the layout of commit `9511a43` (runs 56
+to 61). The commits after it add records, documents, the floorplan check's
+target for release 2.3's top and sign-off's records, and change no layout.
 
 ## Documents
 
