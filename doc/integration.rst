@@ -405,9 +405,9 @@ event                      what the chip sees
 =========================  ==================================================================
 ``rst_n`` falls            ``fetch_ready`` and ``upd_ready`` fall in the same cycle, and
                            ``pred_valid`` is low from the next edge on. Lookups and updates
-                           in flight are lost. The AXI slave keeps serving, counters read
-                           their reset values, and a command written during the reset or
-                           the sweep has no effect.
+                           in flight are lost. The AXI slave answers reads, with the
+                           counters' reset values, and holds writes until the sweep has
+                           ended, when they take effect.
 ``rst_n`` rises            The sweep writes every row of the 20 SRAMs in 256 cycles. Both
                            ready outputs rise together, and the first edge at which both
                            are high is the 257th to 264th after the first edge with

@@ -509,7 +509,8 @@ event                                      what is seen
                                            taken before, completes then and takes
                                            effect. Reads are answered throughout, with
                                            the counters' reset values and
-                                           ``way_disable`` as zero.
+                                           ``way_disable`` as zero, except that a read
+                                           waits behind a write that has one part taken.
 =========================================  ====================================================
 
 Scan and test

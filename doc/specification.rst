@@ -566,10 +566,10 @@ Timing budgets).
 
 A reset of one domain alone leaves the other working:
 
-* A core reset loses the lookups and updates in flight and restarts the
-  sweep. The AXI slave keeps serving. Reads return the counters' reset values,
-  ``CTRL`` keeps its value, and a command written during the reset or the
-  sweep has no effect.
+* A core reset loses the lookups and updates in flight, clears
+  ``CTRL.way_disable`` and restarts the sweep. The AXI slave answers reads,
+  with the counters' reset values, and holds writes until the sweep has
+  ended, when they take effect.
 * An AXI reset loses the transaction in flight and returns ``CTRL`` to its
   reset value, which the ``clk`` logic sees at once. Lookups, updates and the
   counters go on.
