@@ -1,26 +1,26 @@
 {
   "top": "btb_top",
   "files": [
-    "build/r23/src/rtl/common/btb_pkg.sv",
-    "build/r23/src/rtl/common/btb_clock_gate.sv",
-    "build/r23/src/rtl/common/btb_reset_sync.sv",
-    "build/r23/src/rtl/common/btb_sram_256x128.sv",
-    "build/r23/src/rtl/common/btb_sram_256x64.sv",
-    "build/r23/src/rtl/way/btb_way.sv",
-    "build/r23/src/rtl/way/btb_way_merge.sv",
-    "build/r23/src/rtl/way/btb_way_oldest.sv",
-    "build/r23/src/rtl/way/btb_way_pub.sv",
-    "build/r23/src/rtl/way/btb_way_result.sv",
-    "build/r23/src/rtl/top/btb_control.sv",
-    "build/r23/src/rtl/top/btb_csr.sv",
-    "build/r23/src/rtl/top/btb_dir_table.sv",
-    "build/r23/src/rtl/top/btb_fetch.sv",
-    "build/r23/src/rtl/top/btb_insertion_policy.sv",
-    "build/r23/src/rtl/top/btb_predict.sv",
-    "build/r23/src/rtl/top/btb_recent_table.sv",
-    "build/r23/src/rtl/top/btb_stats.sv",
-    "build/r23/src/rtl/top/btb_top.sv",
-    "build/r23/src/rtl/top/btb_update_queue.sv"
+    "build/r24/src/rtl/common/btb_pkg.sv",
+    "build/r24/src/rtl/common/btb_clock_gate.sv",
+    "build/r24/src/rtl/common/btb_reset_sync.sv",
+    "build/r24/src/rtl/common/btb_sram_256x128.sv",
+    "build/r24/src/rtl/common/btb_sram_256x64.sv",
+    "build/r24/src/rtl/way/btb_way.sv",
+    "build/r24/src/rtl/way/btb_way_merge.sv",
+    "build/r24/src/rtl/way/btb_way_oldest.sv",
+    "build/r24/src/rtl/way/btb_way_pub.sv",
+    "build/r24/src/rtl/way/btb_way_result.sv",
+    "build/r24/src/rtl/top/btb_control.sv",
+    "build/r24/src/rtl/top/btb_csr.sv",
+    "build/r24/src/rtl/top/btb_dir_table.sv",
+    "build/r24/src/rtl/top/btb_fetch.sv",
+    "build/r24/src/rtl/top/btb_insertion_policy.sv",
+    "build/r24/src/rtl/top/btb_predict.sv",
+    "build/r24/src/rtl/top/btb_recent_table.sv",
+    "build/r24/src/rtl/top/btb_stats.sv",
+    "build/r24/src/rtl/top/btb_top.sv",
+    "build/r24/src/rtl/top/btb_update_queue.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,14 +50,14 @@
   "bench": {
     "top": "btb_tb",
     "files": [
-      "build/r23/src/tb/btb_random.sv",
-      "build/r23/src/tb/btb_model.sv",
-      "build/r23/src/tb/btb_program.sv",
-      "build/r23/src/tb/btb_frontend.sv",
-      "build/r23/src/tb/btb_tb.sv"
+      "build/r24/src/tb/btb_random.sv",
+      "build/r24/src/tb/btb_model.sv",
+      "build/r24/src/tb/btb_program.sv",
+      "build/r24/src/tb/btb_frontend.sv",
+      "build/r24/src/tb/btb_tb.sv"
     ],
     "inc": [
-      "build/r23/src/tb"
+      "build/r24/src/tb"
     ],
     "data": [],
     "plusargs": [
@@ -76,7 +76,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/r23/src/tb/btb_model.sv",
+  "model": "build/r24/src/tb/btb_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

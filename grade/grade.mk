@@ -28,6 +28,9 @@ lp-%: FORCE
 
 r23-%: FORCE
 	+$(MAKE) --no-print-directory GRADE_RELEASE=2.3 $*
+
+r24-%: FORCE
+	+$(MAKE) --no-print-directory GRADE_RELEASE=2.4 $*
 else ifeq ($(GRADE_RELEASE),2.1)
 GRADE_DIR := build/lp
 GRADE_WAY := btb_way_lp
@@ -65,8 +68,28 @@ GRADE_VIEW_SETTINGS := HANDOFF_WAY_VIEW_SPEF=build/signoff/$(GRADE_WAY)/parasiti
 
 $(GRADE_WAY_SRC)/applied: FORCE
 	+@$(MAKE) --no-print-directory GRADE_RELEASE=2.1 grade-src
+else ifeq ($(GRADE_RELEASE),2.4)
+# Release 2.4 lays out the top afresh from release 2.3's sources with the
+# patch of r24/, on release 2.1's partition, with release 2.3's settings.
+GRADE_DIR := build/r24
+GRADE_WAY := btb_way_lp
+GRADE_TOP := btb_top_r24
+GRADE_CHECKS := build/r24_checks
+GRADE_HANDOFF := build/handoff_r24
+grade_release_patches := $(sort $(wildcard lp/*.patch)) $(sort $(wildcard eco/mo/*.patch)) $(sort $(wildcard r23/*.patch)) $(sort $(wildcard r24/*.patch))
+GRADE_WAY_SRC := build/lp/src
+GRADE_SPARE_CELLS := 1
+GRADE_SRAM_CLOCK_GATES := 1
+GRADE_TOP_SCAN_HOLD_MARGIN := 15
+# the reset pin hold ECO (flow/btb_top_1ghz/reset_hold_eco.tcl)
+GRADE_TOP_RESET_HOLD_ECO := 1
+GRADE_VIEW_SETTINGS := HANDOFF_WAY_VIEW_SPEF=build/signoff/$(GRADE_WAY)/parasitics/CORNER.spef \
+  HANDOFF_TOP_VIEW_SPEF=build/signoff/$(GRADE_TOP)/parasitics/CORNER.spef HANDOFF_VIEW_GUARD=5
+
+$(GRADE_WAY_SRC)/applied: FORCE
+	+@$(MAKE) --no-print-directory GRADE_RELEASE=2.1 grade-src
 else
-$(error GRADE_RELEASE must be 2.0, 2.1 or 2.3, not $(GRADE_RELEASE))
+$(error GRADE_RELEASE must be 2.0, 2.1, 2.3 or 2.4, not $(GRADE_RELEASE))
 endif
 
 GRADE_SRC := $(GRADE_DIR)/src

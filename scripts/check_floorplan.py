@@ -51,6 +51,7 @@ TARGETS["btb_way_lp"] = TARGETS["btb_way_1ghz"]
 TARGETS["btb_top_lp"] = TARGETS["btb_top_1ghz"]
 TARGETS["btb_top_mo"] = TARGETS["btb_top_1ghz"]
 TARGETS["btb_top_r23"] = TARGETS["btb_top_1ghz"]
+TARGETS["btb_top_r24"] = TARGETS["btb_top_1ghz"]
 
 
 class Failure(Exception):

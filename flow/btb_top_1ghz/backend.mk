@@ -31,7 +31,7 @@ $(top1g_dir)/4_cts.odb: $(top1g_dir)/stamps/cts
 cts-top1g: $(top1g_dir)/4_cts.odb
 
 # global route, repair, antennas, detailed route, fill
-# With GRADE_TOP_RESET_HOLD_ECO set (release 2.3), the reset pin hold ECO
+# With GRADE_TOP_RESET_HOLD_ECO set (releases 2.3 and 2.4), the reset pin hold ECO
 # (flow/btb_top_1ghz/reset_hold_eco.tcl) follows on the routed database,
 # kept as 5_3_route.odb, and writes the stage's views again, so that the Vt
 # recovery of the final stage starts from its result.

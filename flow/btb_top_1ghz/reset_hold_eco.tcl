@@ -1,6 +1,6 @@
 # RESET PIN HOLD ECO
-# A scripted ECO on the routed top, run after the route stage in release
-# 2.3. It reads the stage's database as 5_3_route.odb and writes the stage's
+# A scripted ECO on the routed top, run after the route stage in releases
+# 2.3 and 2.4. It reads the stage's database as 5_3_route.odb and writes the stage's
 # views again, ahead of the final stage.
 #
 # rst_n reaches upd_ready and fetch_ready through the core reset
