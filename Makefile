@@ -41,10 +41,10 @@ vt-final:
 	python3 scripts/vt_report.py --level btb_top --netlist build/btb_top/final.v --def build/btb_top/final.def --gds build/btb_top/final.gds --top btb_top
 
 # SIGN-OFF
-# make signoff builds every release from a clean checkout, signs off the
-# five configurations of the 1 GHz grade (releases 2.0, 2.1 and 2.2),
-# compares the rebuilt layouts of releases 1.0 to 2.1 with their records,
-# and runs the own checks of releases 2.1 and 2.2. make signoff-800 signs
+# make signoff builds every release but 2.2 and 2.3 from a clean checkout,
+# signs off the five configurations of the 1 GHz grade (releases 2.0, 2.1
+# and 2.4), compares the rebuilt layouts of releases 1.0 to 2.1 with their
+# records, and runs the own checks of releases 2.1 and 2.4. make signoff-800 signs
 # off the three configurations of releases 1.0 and 1.1 with their own
 # checks.
 signoff:

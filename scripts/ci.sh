@@ -48,10 +48,10 @@ step stats make stats-test
 step signoff-toplp-function signoff run signoff/btb_top_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_toplp_function
 step signoff-waylp-function signoff run signoff/btb_way_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_waylp_function
 
-# RELEASE 2.3: FUNCTION CHECKS
-step r23-sources make r23-grade-src
-step signoff-topr23-function signoff run signoff/btb_top_r23.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_topr23_function
-step four-state-r23 make r23-grade-xcheck
+# RELEASE 2.4: FUNCTION CHECKS
+step r24-sources make r24-grade-src
+step signoff-topr24-function signoff run signoff/btb_top_r24.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_topr24_function
+step four-state-r24 make r24-grade-xcheck
 
 step vt-waylp python3 scripts/vt_report.py --level btb_way_lp --netlist build/btb_way_lp/1_synth.v --def build/btb_way_lp/3_place.def
 
@@ -69,7 +69,7 @@ step targets-bad-input must_fail "FLOORPLAN FAIL" python3 scripts/check_floorpla
 step vt-bad-input must_fail "VT FAIL" python3 scripts/vt_report.py --level case --netlist tests/cases/vt_slvt_netlist.v
 step handoff-reference bash tests/handoff_reference/run.sh
 step flat-levels bash tests/flat_levels/run.sh
-step four-state-r23-bad-input make r23-grade-xcheck-bad
+step four-state-r24-bad-input make r24-grade-xcheck-bad
 step handoff-sdc-bad-input must_fail "HANDOFF FAIL: .*port 'no_such_port' not found" make handoff-check HANDOFF_DIR=build/handoff_bad/sdc
 step handoff-lib-bad-input must_fail "HANDOFF FAIL: .*fakeram_256x128.lib.*syntax error" make handoff-check HANDOFF_DIR=build/handoff_bad/liberty
 

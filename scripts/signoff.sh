@@ -23,9 +23,9 @@ timed() {
 # The kit copy comes first, since the chains would each start one. Releases
 # 1.0 and 1.1, and release 2.0, are rebuilt in chains of their own and
 # compared with run 31's files. Release 2.1 is laid out meanwhile and
-# compared with run 40's, and release 2.3's top is laid out on its
-# partition. Release 2.2's metal-only change is not rebuilt here (README,
-# Releases). Every layout runs at the pinned thread count, on which its
+# compared with run 40's, and release 2.4's top is laid out on its
+# partition. Release 2.2's metal-only change and release 2.3's top are not
+# rebuilt here (README, Releases). Every layout runs at the pinned thread count, on which its
 # result depends.
 releases_1x_layouts() {
   step layout-way make gds-way
@@ -52,13 +52,13 @@ step layout-waylp make lp-gds-way1g
 step views-waylp make lp-abstract-way1g
 step layout-toplp make lp-gds-top1g
 step rebuild-2.1 $PYTHON_EXE scripts/release_hashes.py --build build --record runs/release_hashes.tsv --releases 2.1
-step r23-sources make r23-grade-src
-step layout-topr23 make r23-gds-top1g
+step r24-sources make r24-grade-src
+step layout-topr24 make r24-gds-top1g
 join_chain release-2.0
 
 # OWN CHECKS THAT NEED ONLY THE LAYOUTS
 # Release 2.0's layouts equal run 31's, whose own checks passed on them, so
-# only the quick ones run again here. Releases 2.1 and 2.3 get every check.
+# only the quick ones run again here. Releases 2.1 and 2.4 get every check.
 layout_checks() {
   step targets-1g make grade-targets
   step vt-1g make grade-vt
@@ -79,29 +79,29 @@ layout_checks() {
   step idle-read-bad make idle-read-check-bad
   step rtl-equiv-lp make lp-equiv
   step rtl-equiv-lp-bad make lp-equiv-bad
-  step targets-r23 make r23-grade-targets
-  step vt-r23 make r23-grade-vt
-  step spares-r23 make r23-grade-spare-check
-  step scan-shift-r23 make r23-grade-scan-sim
-  step scan-shift-r23-bad make r23-grade-scan-sim-bad
-  step four-state-r23 make r23-grade-xcheck
-  step four-state-r23-bad make r23-grade-xcheck-bad
+  step targets-r24 make r24-grade-targets
+  step vt-r24 make r24-grade-vt
+  step spares-r24 make r24-grade-spare-check
+  step scan-shift-r24 make r24-grade-scan-sim
+  step scan-shift-r24-bad make r24-grade-scan-sim-bad
+  step four-state-r24 make r24-grade-xcheck
+  step four-state-r24-bad make r24-grade-xcheck-bad
 }
 chain layout layout_checks
 
 # SIGN-OFF RUNS
 # The two partitions side by side, then the three tops, since a top takes
-# its partition's verdict. Release 2.3's top stands on release 2.1's
+# its partition's verdict. Release 2.4's top stands on release 2.1's
 # partition. SIGNOFF_FLAGS passes more flags to every run, such as --record
 # or --release.
 chain signoff-way1g step signoff-way1g signed_off signoff/btb_way_1ghz.toml -j 6 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_way_1ghz
 step signoff-waylp signed_off signoff/btb_way_lp.toml -j 6 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_way_lp
 join_chain signoff-way1g
 chain signoff-top1g step signoff-top1g signed_off signoff/btb_top_1ghz.toml -j 5 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top_1ghz
-chain signoff-topr23 step signoff-topr23 signed_off signoff/btb_top_r23.toml -j 5 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top_r23
+chain signoff-topr24 step signoff-topr24 signed_off signoff/btb_top_r24.toml -j 5 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top_r24
 step signoff-toplp signed_off signoff/btb_top_lp.toml -j 5 ${SIGNOFF_FLAGS:-} --out build/signoff/btb_top_lp
 join_chain signoff-top1g
-join_chain signoff-topr23
+join_chain signoff-topr24
 
 # CHECKS THAT READ THE EXTRACTION OF RELEASE 2.1
 lp_timing_checks() {
@@ -116,18 +116,18 @@ lp_timing_checks() {
 }
 lp_timing_checks
 
-# CHECKS THAT READ THE EXTRACTION OF RELEASE 2.3
-r23_timing_checks() {
-  step flat-timing-r23 timed -j 2 r23-grade-flat-timing
-  step flat-timing-r23-committed timed -j 2 r23-grade-flat-committed
-  step handoff-r23 timed r23-grade-handoff
-  step handoff-check-r23 timed r23-grade-handoff-check
-  step handoff-bound-r23 timed r23-grade-handoff-bound
-  step flat-timing-r23-bad timed r23-grade-flat-timing-bad
-  step handoff-check-r23-bad timed r23-grade-handoff-check-bad
-  step handoff-bound-r23-bad timed r23-grade-handoff-bound-bad
+# CHECKS THAT READ THE EXTRACTION OF RELEASE 2.4
+r24_timing_checks() {
+  step flat-timing-r24 timed -j 2 r24-grade-flat-timing
+  step flat-timing-r24-committed timed -j 2 r24-grade-flat-committed
+  step handoff-r24 timed r24-grade-handoff
+  step handoff-check-r24 timed r24-grade-handoff-check
+  step handoff-bound-r24 timed r24-grade-handoff-bound
+  step flat-timing-r24-bad timed r24-grade-flat-timing-bad
+  step handoff-check-r24-bad timed r24-grade-handoff-check-bad
+  step handoff-bound-r24-bad timed r24-grade-handoff-bound-bad
 }
-r23_timing_checks
+r24_timing_checks
 
 after_chains
 summary
