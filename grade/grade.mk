@@ -83,6 +83,8 @@ GRADE_SRAM_CLOCK_GATES := 1
 GRADE_TOP_SCAN_HOLD_MARGIN := 15
 # the reset pin hold ECO (flow/btb_top_1ghz/reset_hold_eco.tcl)
 GRADE_TOP_RESET_HOLD_ECO := 1
+# the input hold ECO, for budgets 25 ps earlier (flow/btb_top_1ghz/input_hold_eco.tcl)
+GRADE_TOP_INPUT_HOLD_MARGIN := 25
 GRADE_VIEW_SETTINGS := HANDOFF_WAY_VIEW_SPEF=build/signoff/$(GRADE_WAY)/parasitics/CORNER.spef \
   HANDOFF_TOP_VIEW_SPEF=build/signoff/$(GRADE_TOP)/parasitics/CORNER.spef HANDOFF_VIEW_GUARD=5
 

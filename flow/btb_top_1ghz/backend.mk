@@ -61,12 +61,16 @@ route-top1g: $(top1g_dir)/5_route.odb
 # With GRADE_TOP_SCAN_HOLD_MARGIN set (release 2.1), the scan input hold ECO
 # (flow/btb_top_1ghz/scan_hold_eco.tcl) follows on the final stage's
 # database, kept as 6_1_finish.odb, and writes the final views again.
-top1g_eco_files := $(if $(GRADE_TOP_SCAN_HOLD_MARGIN),flow/btb_top_1ghz/scan_hold_eco.tcl)
-top1g_eco_setting := $(if $(GRADE_TOP_SCAN_HOLD_MARGIN), scan hold margin $(GRADE_TOP_SCAN_HOLD_MARGIN))
+# With GRADE_TOP_INPUT_HOLD_MARGIN set as well (release 2.4), the input hold
+# ECO (flow/btb_top_1ghz/input_hold_eco.tcl) follows on its result, kept as
+# 6_3_scan.odb.
+top1g_eco_files := $(if $(GRADE_TOP_SCAN_HOLD_MARGIN),flow/btb_top_1ghz/scan_hold_eco.tcl)$(if $(GRADE_TOP_INPUT_HOLD_MARGIN), flow/btb_top_1ghz/input_hold_eco.tcl)
+top1g_eco_setting := $(if $(GRADE_TOP_SCAN_HOLD_MARGIN), scan hold margin $(GRADE_TOP_SCAN_HOLD_MARGIN))$(if $(GRADE_TOP_INPUT_HOLD_MARGIN), input hold margin $(GRADE_TOP_INPUT_HOLD_MARGIN))
 $(top1g_dir)/stamps/finish: FORCE $(top1g_dir)/5_route.odb
 	$(call content_stamp,$@,$(top1g_dir)/5_route.def $(btb_top_1ghz_SDC) $(top1g_backend_views) $(top1g_backend_tcl) flow/btb_top_1ghz/finish.tcl $(top1g_eco_files),$(btb_top_1ghz_MACROS)$(top1g_eco_setting))
 
 $(top1g_dir)/final.odb: export TOP_SCAN_HOLD_MARGIN := $(GRADE_TOP_SCAN_HOLD_MARGIN)
+$(top1g_dir)/final.odb: export TOP_INPUT_HOLD_MARGIN := $(GRADE_TOP_INPUT_HOLD_MARGIN)
 $(top1g_dir)/final.odb: $(top1g_dir)/stamps/finish
 	@echo "final views of btb_top_1ghz"
 	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(top1g_dir)/logs/6_finish.time $(PNR_RUN) flow/btb_top_1ghz/finish.tcl > $(top1g_dir)/logs/6_finish.log 2>&1 \
@@ -79,6 +83,14 @@ ifneq ($(GRADE_TOP_SCAN_HOLD_MARGIN),)
 	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(top1g_dir)/logs/6_2_eco.time $(PNR_RUN) flow/btb_top_1ghz/scan_hold_eco.tcl > $(top1g_dir)/logs/6_2_eco.log 2>&1 \
 	  || { tail -20 $(top1g_dir)/logs/6_2_eco.log; exit 1; }
 	@grep -h "^eco:\|^route:" $(top1g_dir)/logs/6_2_eco.log
+	@cat $(top1g_dir)/reports/6_final_corners.txt
+endif
+ifneq ($(GRADE_TOP_INPUT_HOLD_MARGIN),)
+	@echo "input hold ECO of btb_top_1ghz"
+	@for ext in odb def v spef; do mv $(top1g_dir)/final.$$ext $(top1g_dir)/6_3_scan.$$ext || exit 1; done
+	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o $(top1g_dir)/logs/6_3_eco.time $(PNR_RUN) flow/btb_top_1ghz/input_hold_eco.tcl > $(top1g_dir)/logs/6_3_eco.log 2>&1 \
+	  || { tail -20 $(top1g_dir)/logs/6_3_eco.log; exit 1; }
+	@grep -h "^eco:\|^route:" $(top1g_dir)/logs/6_3_eco.log
 	@cat $(top1g_dir)/reports/6_final_corners.txt
 endif
 	@python3 scripts/cell_counts.py $(top1g_dir)/final.def | tee $(top1g_dir)/reports/final_cells.txt
