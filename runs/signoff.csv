@@ -133,19 +133,19 @@ btb_top_r24,bench_update_stall_pct,0
 btb_top_r24,bench_updates_per_cycle,0.119
 btb_top_r24,bench_window_end_ns,10268.1
 btb_top_r24,bench_window_start_ns,2268.12
-btb_top_r24,cell_area_um2,2570.12
+btb_top_r24,cell_area_um2,2621
 btb_top_r24,core_area_um2,86252.9
 btb_top_r24,die_area_um2,86252.9
 btb_top_r24,excepted_endpoints,12
 btb_top_r24,exceptions,7
-btb_top_r24,hold_slack_ns,0.015146
+btb_top_r24,hold_slack_ns,0.01515
 btb_top_r24,max_delays_ns,2.92
 btb_top_r24,period_ns,1
-btb_top_r24,power_mw,77.8876
-btb_top_r24,setup_slack_ns,0.013262
+btb_top_r24,power_mw,78.1134
+btb_top_r24,setup_slack_ns,0.013253
 btb_top_r24,synth_cells,11876
 btb_top_r24,timed_endpoints,15284
-btb_top_r24,wire_length_um,271619
+btb_top_r24,wire_length_um,272275
 btb_way,bench_allocations_per_cycle,0.004
 btb_way,bench_cycles,10628
 btb_way,bench_holdoff_pct,0
