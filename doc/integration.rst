@@ -132,6 +132,25 @@ early end of the window (17.1 ps at FF with ``axi_clk`` 86.3 ps early,
 against 66.3 ps in release 2.1), so the window of release 1.1 still holds
 at both ends.
 
+Release 2.4
+-----------
+
+Release 2.4 is a new layout of the top on release 2.1's partition, with the
+outline, every pin and its order and the supply pins of release 2.1's top,
+which releases 2.2 and 2.3 kept. Releases 2.3 and 2.4 both hold a register
+write offered during a core reset until the sweep has ended, and release
+2.4 also holds one taken at the first ``axi_clk`` edge of the reset
+(interface note, Way disable). The constraints, budgets and clock-offset
+window are release 2.1's, and ``make r24-grade-handoff`` writes the
+hand-off to ``build/handoff_r24``. Its views read no class with more slack than flat
+timing and none more than 7.5 ps less (run 71).
+
+Flat timing of release 2.4 misses removal from ``rst_n`` at the core reset
+synchronizer in the shift mode at FF by 11.1 ps, where the top's own
+sign-off reads +19.5 ps (run 71). A chip that drives ``rst_n`` in shift
+from a register clocked like the partitions' registers must give the pin
+at least 11.1 ps more delay at FF.
+
 Outline and pins
 ----------------
 

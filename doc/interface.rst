@@ -108,10 +108,10 @@ South edge, clocks, resets and test:
 port             dir   width  description
 ===============  ====  =====  =============================================================
 ``clk``          in    1      core clock, 1.25 ns in releases 1.x, 1.0 ns in releases 2.0
-                              to 2.3
+                              to 2.4
 ``axi_clk``      in    1      register clock, ``clk`` divided by two with rising edges
                               aligned (2.5 ns in releases 1.x, 2.0 ns in releases 2.0
-                              to 2.3)
+                              to 2.4)
 ``rst_n``        in    1      reset of the ``clk`` domain, asynchronous assertion
 ``axi_rst_n``    in    1      reset of the ``axi_clk`` domain, asynchronous assertion
 ``scan_en``      in    1      scan shift enable
@@ -399,11 +399,11 @@ Bit i of ``CTRL.way_disable`` takes way i out of use. With all four bits
 clear the block behaves exactly as without the field. A core reset clears
 it, and an AXI reset alone leaves it as written, because only the core
 reset's sweep empties the ways. It is cleared at the first ``axi_clk`` edge
-after ``rst_n`` falls. After that edge the slave takes no write address or
-data until the core reset's sweep has ended (Clocks and resets), so a
-``CTRL`` or ``CMD`` write offered during a core reset waits and then takes
-effect in full. A write whose handshake falls on that first edge is taken,
-and its ``way_disable`` value is cleared with the rest.
+after ``rst_n`` falls. From the fall of ``rst_n`` to the end of the core
+reset's sweep no write completes, and after that first edge the slave takes
+no write address or data (Clocks and resets). A ``CTRL`` or ``CMD`` write
+offered during a core reset, one taken at that first edge included, waits
+and then takes effect in full.
 
 A disabled way never hits. Every prediction field (``pred_hit``,
 ``pred_way``, ``pred_taken``, ``pred_target`` and the slot fields) is
@@ -505,9 +505,10 @@ event                                      what is seen
                                            and rise again at the first ``axi_clk`` edge
                                            after the edge at which ``fetch_ready`` and
                                            ``upd_ready`` rise at the end of the sweep. A
-                                           write offered meanwhile, or with one part
-                                           taken before, completes then and takes
-                                           effect. Reads are answered throughout, with
+                                           write taken at that first edge or offered
+                                           meanwhile, or with one part taken before,
+                                           completes then and takes effect, with its
+                                           response. Reads are answered throughout, with
                                            the counters' reset values and
                                            ``way_disable`` as zero, except that a read
                                            waits behind a write that has one part taken.

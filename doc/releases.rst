@@ -1,11 +1,13 @@
 Release history
 ===============
 
-Prespa-BTB has six releases. Releases 1.0 and 1.1 are the 800 MHz grade,
+Prespa-BTB has seven releases. Releases 1.0 and 1.1 are the 800 MHz grade,
 release 2.0 is the 1 GHz grade, release 2.1 is that grade with its power
 recovered, release 2.2 is a metal-only change of release 2.1's top that
-adds ``CTRL.recent_dis``, and release 2.3 is a new layout of the top that
-mends three faults of release 2.2. Each section below gives the release's commit, the
+adds ``CTRL.recent_dis``, release 2.3 is a new layout of the top that
+mends three faults of release 2.2, and release 2.4 is a new layout of the
+top that holds a register write taken at the first ``axi_clk`` edge of a
+core reset. Each section below gives the release's commit, the
 runs that signed it off, what changed from the release before and its
 targets against the measured results.
 
@@ -833,8 +835,84 @@ against +11.1 ps at FF, power 77.98 mW against 77.84 mW, IR 0.93% against
 19,148, and the ``axi_clk`` scan chain of 91 flops against 90, with
 ``u_csr.core_ready_q``.
 
+Release 2.4
+-----------
+
+Release 2.3 closed the register port's write channels at the first
+``axi_clk`` edge after ``rst_n`` fell. A ``CTRL`` or ``CMD`` write whose
+address and data were taken at that edge was done there, answered OKAY and
+lost: ``way_disable`` was cleared by the core reset at the same edge, and a
+command reached the controller in its initial sweep, which ignores it.
+Release 2.4 does a write only while the core's own ready flag is high
+(``r24/rtl.patch``). The flag falls at once with ``rst_n``, through the
+synchronizer's asynchronous clear, so a write taken at that edge is held
+like a later one and done at the first ``axi_clk`` edge after the sweep.
+The change adds paths from ``rst_n`` to ``axi_clk`` registers only, none to
+a pin. A metal-only change of release 2.3's top was not tried.
+
+The top is built by the grade's flow from release 2.3's sources with the
+patch of ``r24/`` (``make r24-gds-top1g``), with release 2.3's settings and
+its reset pin hold ECO, on release 2.1's partition, byte for byte. Its
+first layout passed sign-off but failed flat timing's hold on the update
+inputs by up to 16.8 ps at FF (run 67). The top counts the port budgets
+from a register near its own registers' mean clock arrival, and flat timing
+from one in a way, about 35 ps earlier at FF on that layout. An input hold
+ECO after the scan input hold ECO (``flow/btb_top_1ghz/input_hold_eco.tcl``,
+release 2.4 only) buffers each fetch and update input end that keeps under
+20 ps of hold at FF with the inputs 25 ps earlier, as far as its setup
+slack allows (698 buffers on 392 nets). The runs are in
+``runs/019_release_2_4.rst``. Release 2.3's top leaves ``make signoff`` and
+CI, and still builds at this tree (``make r23-TARGET``).
+
+Release 2.4's layout is that of ``596b839``. Its partition and top each gave
+``SIGNOFF PASS`` in a whole sign-off run (runs 65 and 70), and its own
+checks ran one by one (run 71). ``make signoff SIGNOFF_FLAGS=--release`` on
+``b899bf9`` (run 72) has not finished.
+
+Targets and results of release 2.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The targets, figures and runs are those of the README's table. Against
+release 2.3 (runs 59 and 61): setup +13.3 ps against +8.8 ps at SS, hold
++15.2 ps against +17.5 ps at FF, power 78.11 mW against 77.98 mW, IR 0.89%
+against 0.93%, RVT 92.4% against 93.9%, 20,359 cells placed at the top
+against 19,653 (698 of them the input hold ECO's buffers), and flat
+timing's hold at FF +1.3 ps against +13.7 ps.
+
 What is open
 ------------
+
+Release 2.4:
+
+- ``make signoff SIGNOFF_FLAGS=--release`` on ``b899bf9`` (run 72) has not
+  finished.
+- Flat timing fails in the shift mode at FF: removal from ``rst_n`` at the
+  core reset synchronizer misses by 11.1 ps (``stage1_n``) and 11.0 ps
+  (``stage2_n``) at both clock offsets, where sign-off reads +19.5 ps
+  (run 71). Flat timing counts the pin's budget from a spare flop in
+  ``u_way3``, 66 ps ahead of the synchronizer's clock at FF. The pin's bound
+  to ``upd_ready`` at SS keeps +10.7 ps in flat timing, and a hold buffer
+  costs about 30 ps there, so none fits. The row stands in
+  ``signoff/pending``.
+- The hand-off bound's whole-design hold class still takes flat timing's
+  ends inside the ways, release 2.3's miss. On release 2.4 the worst hold
+  lies in the top (views 1.3 ps, flat 1.3 ps), so the bound passes (run
+  71). Flat timing's bad case fails, since it first requires the table to
+  pass on the run's own summaries.
+- Flat timing's hold at FF in the functional mode is +1.3 ps
+  (``scan_in[7]``), and the input ends that the input hold ECO held back
+  for setup keep 2.6 to 10.4 ps there.
+- The top's global route leaves 318 gcell edges, 325 tracks, over the
+  reserve after the second global route (55 after the first), in the logic
+  strip along the pin edge, all with free tracks and detailed routing clean.
+  The row stands in ``signoff/pending``. No trial was made.
+- ``make signoff-800 SIGNOFF_FLAGS=--release`` has not been run since
+  release 2.2, so releases 1.0 and 1.1 were not signed off whole on the new
+  shift constraints (their ``constrained`` and ``exceptions`` checks passed,
+  run 55).
+- Release 2.4 has no proof against release 2.3, whose behaviour it changes.
+  Its bench patch teaches the model that a write taken in a core reset is
+  done after the sweep (verification, Release 2.4).
 
 Release 2.3:
 
@@ -847,7 +925,8 @@ Release 2.3:
   falls, not at once, so a write whose handshake falls on that edge is
   taken and its ``way_disable`` value cleared. Closing at once puts the core
   reset's asynchronous clear on the write readies, and the first layout
-  built so missed the pin's bound to them by 574.7 ps (run 50).
+  built so missed the pin's bound to them by 574.7 ps (run 50). Release 2.4
+  mends it by holding such a write until the sweep has ended.
 - The configurations of releases 1.0 to 2.1 were not signed off whole on
   the new shift constraints. Their ``constrained`` and ``exceptions`` checks
   passed and renewed their records (run 55), and release 2.1's partition
@@ -1056,12 +1135,12 @@ Make targets
    * - ``make xcheck``
      - the reset runs in four-state simulation
    * - ``make signoff``
-     - every release but 2.2 from a clean checkout to GDS, the sign-off
+     - every release but 2.2 and 2.3 from a clean checkout to GDS, the sign-off
        command on the grade's five configurations (``btb_way_1ghz``,
-       ``btb_top_1ghz``, ``btb_way_lp``, ``btb_top_lp``, ``btb_top_r23``),
+       ``btb_top_1ghz``, ``btb_way_lp``, ``btb_top_lp``, ``btb_top_r24``),
        the comparison of releases 1.0 to 2.1 with
        ``runs/release_hashes.tsv``, and the own checks and hand-offs of
-       releases 2.1 and 2.3. ``SIGNOFF_FLAGS``
+       releases 2.1 and 2.4. ``SIGNOFF_FLAGS``
        passes flags such as ``--record`` or ``--release`` to the sign-off
        runs.
    * - ``make signoff-800``
@@ -1113,10 +1192,13 @@ Make targets
        within 10 ps and never above
    * - ``make lp-equiv``
      - each module that release 2.1 patches, proved equal to release 2.0's
+   * - ``make r24-TARGET``
+     - any grade target above for release 2.4, whose top is built in
+       build/btb_top_r24 on release 2.1's partition (``make r24-gds-top1g``,
+       ``make r24-grade-flat-timing``, for example)
    * - ``make r23-TARGET``
-     - any grade target above for release 2.3, whose top is built in
-       build/btb_top_r23 on release 2.1's partition (``make r23-gds-top1g``,
-       ``make r23-grade-flat-timing``, for example)
+     - outside ``make signoff`` and CI: the same for release 2.3, in
+       build/btb_top_r23
    * - ``make mo-src``
      - outside ``make signoff`` and CI: release 2.2's RTL and bench in build/mo/src: release 2.1's with
        ``eco/mo/rtl.patch`` and ``eco/mo/tb.patch``
@@ -1167,10 +1249,10 @@ steps:
 - sign-off's function checks (lock, design, bench, coverage and mutants) of
   both levels of release 2.1
 - its partition's Vt report
-- release 2.3's sources, sign-off's function checks of ``btb_top_r23``
+- release 2.4's sources, sign-off's function checks of ``btb_top_r24``
   (lock, design, bench, coverage and mutants) and its four-state reset
   check
-- the bad inputs of the own checks, among them release 2.3's four-state
+- the bad inputs of the own checks, among them release 2.4's four-state
   check and the hand-off comparison's reading of flat timing
 
 Beside those, in two chains at three threads each, it runs sign-off's
@@ -1179,7 +1261,7 @@ bench script and the configurations are shared with the grade. The layouts
 of releases 1.0, 1.1 and 2.0 are frozen, so their flow steps and early
 checks run in ``make signoff`` and ``make signoff-800``, which rebuild them
 from a clean checkout, and release 2.0's function checks run within its
-sign-off runs there. The routing, release 2.3's layout, sign-off's
+sign-off runs there. The routing, release 2.4's layout, sign-off's
 layout checks, flat timing, scan shift, the gate-level bench, the proofs of
 release 2.1 against release 2.0 and the hand-offs run in ``make signoff``,
 not in CI.

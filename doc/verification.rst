@@ -958,3 +958,46 @@ Weaknesses of these cases:
 - The reopen check is skipped when a read or a response is in flight at the
   sweep's end, which background reads in ``+test=core_reset`` can cause.
 - ``rst_n`` pulses shorter than one ``axi_clk`` cycle are not exercised.
+
+Release 2.4: writes at the first edge of a core reset
+-----------------------------------------------------
+
+Release 2.4's bench patch (``r24/tb.patch``, on release 2.3's copy) adds
+``reset_edge_write_case`` to ``+test=core_reset``. No run is added.
+
+=============================  ======================  ==========================================
+mend                           case                    what fails on release 2.3
+=============================  ======================  ==========================================
+a write taken at the first     ``+test=core_reset``,   ``CTRL`` = 0x5007 and ``CMD.invalidate``
+``axi_clk`` edge of a core     ``reset_edge_write_``   taken at that edge are answered during the
+reset is done after the sweep  ``case``                reset, ``CTRL`` reads 0x0007, a disabled
+                                                       way is named as victim and no invalidation
+                                                       runs (20 bench errors)
+=============================  ======================  ==========================================
+
+Each of the four calls offers the write with its address and data together
+for the first ``axi_clk`` edge of the reset, with ``rst_n`` falling in the
+``clk`` cycle that ends at that edge (two calls) or one cycle earlier (two
+calls), and holds the reset so that the sweep ends on either phase of
+``axi_clk``. The write must be taken whole at that edge, get no response
+before the sweep ends, be answered OKAY at the first ``axi_clk`` edge after
+it, and act. The reference model holds a write whose second part is taken
+while the core is in reset or its initial sweep and applies it at the first
+``axi_clk`` sample after the sweep, an AXI reset drops it, and the port
+checker fails a response to it given earlier. With release 2.3's RTL only
+``+test=core_reset`` fails, and on release 2.4 all twelve runs pass, also
+``+test=core_reset`` in the second simulator.
+
+Weaknesses of the case:
+
+- Only a write with both parts at that edge is offered. One part at that
+  edge and the other later is left to the release 2.3 cases, which offer
+  writes four cycles into the reset.
+- Both phases of the sweep's end are reached because the sweep takes 260
+  cycles in this RTL. The log's ``BENCH NOTE`` lines show the phase of each
+  call.
+- The invalidation is seen through ``STATUS.busy`` and the model's check of
+  the ready outputs, and ``way_disable`` through one victim on an empty row.
+- The model's drop of a held write by an AXI reset is not exercised.
+- On release 2.3 the run reaches 20 of the bench's 25 errors, so more checks
+  in the case could hide its last call there.

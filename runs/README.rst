@@ -103,6 +103,14 @@ run  commit   level    stage      WNS (ps)  TNS    hold   overflow  DRC  area (u
 57   9511a43  top r23  sign-off   +8.8      0      +17.5  27 edges  0    2,587       `018_release_2_3.rst`
 59   fffed2f  top r23  sign-off   +8.8      0      +17.5  27 edges  0    2,587       `018_release_2_3.rst`
 60   9511a43  top mo   flat       +9.8      0      +8.2   --        --   --          `018_release_2_3.rst`
+64   0971c50  top r24  GDS        -1.2      -1     +11.6  318       --   --          `019_release_2_4.rst`
+65   0971c50  way lp   sign-off   +42.1     0      +13.7  --        0    4,142       `019_release_2_4.rst`
+66   70dd87f  top r24  sign-off   +13.3     0      +15.1  318       0    2,570       `019_release_2_4.rst`
+67   70dd87f  top r24  flat       +10.8     0      -16.8  --        --   --          `019_release_2_4.rst`
+68   (tree)   top r24  GDS        -13.7     -27    +11.6  --        --   --          `019_release_2_4.rst`
+69   596b839  top r24  GDS        -1.2      -1     +11.6  318       --   --          `019_release_2_4.rst`
+70   596b839  top r24  sign-off   +13.3     0      +15.2  318       0    2,621       `019_release_2_4.rst`
+71   596b839  top r24  flat       +10.7     0      +1.3   --        --   --          `019_release_2_4.rst`
 ===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are
@@ -206,3 +214,15 @@ partition report while run 56 ran, run 58 took those three with
 of the same layout. Run 60 is release 2.2's flat timing with the partitions'
 SRAMs at 10%, run 61 release 2.3's own checks one by one, and run 62 CI on a
 clean clone of ``fffed2f``.
+
+Runs 63 to 73 are release 2.4's, on a new machine. Run 63 rebuilt release
+2.1's partition, its views and its top from a clean build folder, equal to
+``runs/release_hashes.tsv`` (``REBUILD PASS releases 2.1``), and the
+partition's sign-off (run 65) passed on it with the figures of runs 54 and
+56. Runs 64, 68 and 69 are layouts of release 2.4's top judged by the
+flow's own last report; run 64 is the first, run 68 the input hold ECO's
+first form and run 69 its second. Run 66 is the top's sign-off with
+``--record`` on run 64's layout and run 70 on run 69's. Runs 67 and 71 are
+the own checks of those layouts, whose flat timing rows give the worst of
+the functional sessions. Run 72 is ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of ``b899bf9``, and run 73 CI on the same commit.
