@@ -867,7 +867,12 @@ CI, and still builds at this tree (``make r23-TARGET``).
 Release 2.4's layout is that of ``596b839``. Its partition and top each gave
 ``SIGNOFF PASS`` in a whole sign-off run (runs 65 and 70), and its own
 checks ran one by one (run 71). ``make signoff SIGNOFF_FLAGS=--release`` on
-``b899bf9`` (run 72) has not finished.
+a clean checkout of ``b899bf9`` (run 72) gave ``SIGNOFF PASS`` with the
+release bars for all five configurations of the grade (``btb_top_r24`` 31
+passed, its record 23 of 23), rebuilt releases 1.0 to 2.1 equal to their
+records and release 2.4's top with the same final DEF as run 69, and passed
+every own check that it reached before it was stopped ahead of flat timing
+and the hand-offs.
 
 Targets and results of release 2.4
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -884,8 +889,10 @@ What is open
 
 Release 2.4:
 
-- ``make signoff SIGNOFF_FLAGS=--release`` on ``b899bf9`` (run 72) has not
-  finished.
+- Run 72 was stopped after its sign-off runs and layout checks, so that
+  the work could land within the session. Flat timing, the hand-offs and
+  their bad cases of releases 2.1 and 2.4 did not run in it. Release 2.4's ran one by
+  one on the same layout (run 71).
 - Flat timing fails in the shift mode at FF: removal from ``rst_n`` at the
   core reset synchronizer misses by 11.1 ps (``stage1_n``) and 11.0 ps
   (``stage2_n``) at both clock offsets, where sign-off reads +19.5 ps

@@ -111,6 +111,8 @@ run  commit   level    stage      WNS (ps)  TNS    hold   overflow  DRC  area (u
 69   596b839  top r24  GDS        -1.2      -1     +11.6  318       --   --          `019_release_2_4.rst`
 70   596b839  top r24  sign-off   +13.3     0      +15.2  318       0    2,621       `019_release_2_4.rst`
 71   596b839  top r24  flat       +10.7     0      +1.3   --        --   --          `019_release_2_4.rst`
+72   b899bf9  way lp   release    +42.1     0      +13.7  --        0    4,142       `019_release_2_4.rst`
+72   b899bf9  top r24  release    +13.3     0      +15.2  --        0    2,621       `019_release_2_4.rst`
 ===  =======  =======  =========  ========  =====  =====  ========  ===  ==========  =====================================
 
 Area is the standard-cell area after placement. The core areas are
@@ -225,4 +227,7 @@ first form and run 69 its second. Run 66 is the top's sign-off with
 ``--record`` on run 64's layout and run 70 on run 69's. Runs 67 and 71 are
 the own checks of those layouts, whose flat timing rows give the worst of
 the functional sessions. Run 72 is ``make signoff SIGNOFF_FLAGS=--release``
-on a clean checkout of ``b899bf9``, and run 73 CI on the same commit.
+on a clean checkout of ``b899bf9``, stopped after its sign-off runs and
+layout checks, and run 73 CI on the same commit. Release 2.4's picture is
+``btb_top_r24_final.png`` and its excerpt ``signoff_btb_top_r24.txt``, from
+run 72.
