@@ -1283,6 +1283,12 @@ CI passed on these commits:
      - steps passed
      - time
      - conditions
+   * - ``b899bf9``
+     - 34 of 34
+     - 2,331 s
+     - a clean clone with an empty ``HOME``, beside the release run 72.
+       Release 2.4's sources, function checks and four-state check take the
+       place of release 2.3's.
    * - ``f537571``
      - 36 of 36
      - about 1,915 s
