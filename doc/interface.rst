@@ -389,8 +389,9 @@ entries as before the erase. Updates accepted before that are applied and
 then erased. The sweep then writes all rows, and ``fetch_ready``,
 ``upd_ready`` and ``STATUS.busy`` return together. Every lookup accepted
 after that misses until a new allocation is seen. Predictions of lookups
-accepted before the command are delivered as usual. A second command during
-an invalidation has no further effect.
+accepted before the command are delivered as usual. A second command taken
+before the edge at which the ready outputs return has no further effect, and
+one taken at that edge starts a new invalidation.
 
 Way disable
 ^^^^^^^^^^^
@@ -511,7 +512,8 @@ event                                      what is seen
                                            response. Reads are answered throughout, with
                                            the counters' reset values and
                                            ``way_disable`` as zero, except that a read
-                                           waits behind a write that has one part taken.
+                                           waits behind a write taken at that first edge
+                                           or with one part taken.
 =========================================  ====================================================
 
 Scan and test
