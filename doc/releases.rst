@@ -1283,6 +1283,11 @@ CI passed on these commits:
      - steps passed
      - time
      - conditions
+   * - ``6f05e2a``
+     - 34 of 34
+     - 1,846 s
+     - a clean clone with an empty ``HOME`` (run 74). The commit changes the
+       interface note alone.
    * - ``b899bf9``
      - 34 of 34
      - 2,331 s

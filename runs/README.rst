@@ -231,3 +231,6 @@ on a clean checkout of ``b899bf9``, stopped after its sign-off runs and
 layout checks, and run 73 CI on the same commit. Release 2.4's picture is
 ``btb_top_r24_final.png`` and its excerpt ``signoff_btb_top_r24.txt``, from
 run 72.
+
+Run 74 is CI on a clean clone of ``6f05e2a``, which changes the interface
+note alone: 34 of 34 steps passed in 1,846 s.

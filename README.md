@@ -173,7 +173,8 @@ CI runs release 2.1's partition flow to global placement, the function
 checks of sign-off at both levels of every release but 2.0 and of release
 2.4's top, release 2.4's four-state check, and the bad inputs of the own
 checks. On a clean clone of `b899bf9` with an empty `HOME` it passed 34 of
-34 steps in 2,331 s beside the release run of release 2.4 (run 73). Routing, layout checks, flat timing and the hand-offs run
+34 steps in 2,331 s beside the release run of release 2.4 (run 73), and
+on a clean clone of `6f05e2a` 34 of 34 in 1,846 s alone (run 74). Routing, layout checks, flat timing and the hand-offs run
 in `make signoff` alone (Release history, section Continuous integration).
 
 `make signoff` took 8,218 s (2 hours 17 minutes) on a clean checkout of
